@@ -1,0 +1,168 @@
+Colfax-DPD interface
+====================
+
+This document gives every port of ``colfax_dpd``, the register-port protocol,
+the register map and the outcome of every pair of requests that can meet on
+one register, table word or the clock switch. The arithmetic and the timing
+of the outputs are in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+===========================  =====  ======  ==============  =================================================
+Port                         Dir    Width   Clock           Meaning
+===========================  =====  ======  ==============  =================================================
+``west_a_data``              in     32      datapath        band A sample, I in 31:16, Q in 15:0
+``west_a_valid``             in     1       datapath        band A sample present
+``west_b_data``              in     32      datapath        band B sample
+``west_b_valid``             in     1       datapath        band B sample present
+``east_a_data``              out    32      egress          band A output, zero while its valid is low
+``east_a_valid``             out    1       egress          band A output present
+``east_b_data``              out    32      egress          band B output, zero while its valid is low
+``east_b_valid``             out    1       egress          band B output present
+``east_supply``              out    12      egress          supply-modulator drive, upper 12 bits of the level
+``east_supply_valid``        out    1       egress          supply drive accompanies a sample or a ramp
+``cfg_req``                  in     1       ``clk_cfg``     register request, held until acknowledged
+``cfg_write``                in     1       ``clk_cfg``     1 for a write
+``cfg_addr``                 in     16      ``clk_cfg``     word address
+``cfg_wdata``                in     32      ``clk_cfg``     write data
+``cfg_ack``                  out    1       ``clk_cfg``     one-cycle acknowledge
+``cfg_rdata``                out    32      ``clk_cfg``     read data, valid with the acknowledge, else zero
+``clk_wb``                   in     1       --              1474.56 MHz wide-mode clock
+``clk_nb``                   in     1       --              983.04 MHz narrow-mode clock
+``clk_cfg``                  in     1       --              100 MHz register clock
+``scan_clk``                 in     1       --              100 MHz scan shift clock
+``rst_core_n``               in     1       asynchronous    datapath and egress reset, active low
+``rst_cfg_n``                in     1       asynchronous    register-port reset, active low
+``scan_mode``                in     1       static          selects ``scan_clk`` on every tree
+``scan_en``                  in     1       ``scan_clk``    shift enable
+``scan_in``                  in     12      ``scan_clk``    chain inputs
+``scan_out``                 out    12      ``scan_clk``    chain outputs, low until the chains are stitched
+===========================  =====  ======  ==============  =================================================
+
+The west ports are sampled on the rising edge of the datapath clock, and the
+east ports change after the rising edge of the egress clock. Both run at
+1474.56 MHz in wide mode and 983.04 MHz in narrow mode, and are the same
+clock for timing. There is no backpressure on either side.
+
+Register-port protocol
+----------------------
+
+The register port runs on ``clk_cfg``. A request is sampled on a rising edge
+at which ``cfg_req`` is high and the port is idle. ``cfg_ack`` is then high
+for exactly the next cycle, with ``cfg_rdata`` holding the read data (zero
+for a write). The port ignores ``cfg_req`` on the edge that ends the
+acknowledge cycle, and is idle again after it. A master that holds
+``cfg_req`` high after seeing the acknowledge starts its next request on the
+following edge, so the port completes one request every two cycles.
+
+A write takes effect at the edge that samples it. ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` must be stable while ``cfg_req`` is high.
+While ``rst_cfg_n`` is low, and until its synchronizer has released the
+port, ``cfg_ack`` stays low and no request is taken.
+
+Register map
+------------
+
+Addresses are word addresses. Reserved bits read as zero and ignore writes.
+An address that names nothing reads as zero, ignores writes and is
+acknowledged.
+
+===========  ===========  ======  ================  ===========================================
+Address      Name         Access  Reset             Fields
+===========  ===========  ======  ================  ===========================================
+``0x0000``   ``ID``       RO      ``0xCFD0_01NN``   31:16 block code, 15:8 version 1, 7:0 ``TAPS``
+``0x0001``   ``CONTROL``  RW      ``0x0000_0000``   0 ``TX_ENABLE``, 1 ``UPDATE``
+``0x0002``   ``STATUS``   RO      --                see below
+``0x0003``   ``ENABLE``   RW      all enables set   0 band A, 1 band B, 8+m tap m of band A,
+                                                    16+m tap m of band B
+``0x0004``   ``SLEW``     RW      ``0xFFFF_FFFF``   15:0 rise step, 31:16 fall step
+``0x0005``   ``DELAY``    RW      ``0x0000_0000``   4:0 band A, 12:8 band B, 20:16 supply
+``0x0006``   ``RATE``     RW      current rate      0 ``NARROW`` (1 selects ``clk_nb``)
+===========  ===========  ======  ================  ===========================================
+
+At ``TAPS`` = 4 the ``ID`` reads ``0xCFD0_0104`` and ``ENABLE`` resets to
+``0x000F_0F03``. Tap enable bits at or above ``TAPS`` are reserved.
+
+``CONTROL.TX_ENABLE`` is passed straight to the core. Writing 1 to
+``CONTROL.UPDATE`` requests an update. The bit reads as 1 until the update's
+handshake has completed, and writing 0 to it has no effect.
+
+``STATUS`` fields, each passed through a two-flip-flop synchronizer:
+
+=====  ==================  ======================================================
+Bit    Name                Meaning
+=====  ==================  ======================================================
+0      ``TX_ACTIVE``       the core is transmitting or still draining
+1      ``UPDATE_BUSY``     an update request is in flight (same as ``CONTROL.UPDATE``)
+2      ``RATE_NARROW``     the clocks run at the narrow rate
+3      ``CORE_RESET``      the core is in reset
+4      ``CONFIGURED``      the core has completed an update since its last reset
+=====  ==================  ======================================================
+
+``ENABLE``, ``SLEW``, ``DELAY`` and ``RATE`` are shadow registers. The core
+takes their values at an update and never otherwise.
+
+Tables
+~~~~~~
+
+========================================================  =====================
+Address                                                   Table
+========================================================  =====================
+``0x1000 + 2w + h``                                       shaping table word w
+``0x4000 + 0x2000 b + 0x400 m + 0x100 k + 2w + h``        gain table of band b
+                                                          (0 A, 1 B), tap m,
+                                                          bank k, word w
+========================================================  =====================
+
+``w`` is 0 to 127 and ``h`` selects the half. Tables are write-only and read
+as zero. A write to ``h`` = 0 stores the low half (bits 31:0 of the word) in
+one staging register shared by all tables. A write to ``h`` = 1 writes the
+whole word, its data as bits 63:32 and the staging register as bits 31:0, to
+the macro on the next ``clk_cfg`` edge, with every mask bit set. The staging
+register is not cleared by the write, and is cleared by ``rst_cfg_n``.
+
+Bank ``k`` of a tap holds the supply levels whose bits 15:14 equal ``k``.
+Within a bank, word ``w`` holds the gain for supply bit 13 equal to ``w[6]``
+and magnitude bits 15:10 equal to ``w[5:0]``. The shaping word ``w`` holds
+points ``4w`` to ``4w + 3``, point ``4w`` in bits 15:0.
+
+Requests that meet
+------------------
+
+========================================================  =====================================================
+Case                                                      Outcome
+========================================================  =====================================================
+a shadow register written while ``UPDATE_BUSY`` is set    the write is acknowledged and has no effect
+``UPDATE`` written with 1 while ``UPDATE_BUSY`` is set    no effect, the update in flight is not repeated
+update requested while transmit is on                     the update waits until the core reports transmit off
+``TX_ENABLE`` set while an update is in flight            the core stays off until the update, including any rate
+                                                          switch, has completed, and then transmits
+``TX_ENABLE`` cleared and set again before the core       the core resumes transmitting; no update or rate switch
+reports off                                               can start, because neither runs unless transmit is off
+table word written while the datapath reads it            the read returns the old or the new word
+high half written with no low half since reset            the low half is zero
+``RATE`` written while transmit is on                     nothing until an update, which then waits for transmit
+                                                          off and switches before acknowledging
+``rst_core_n`` alone during an update                     the request is kept; the core carries it out after its
+                                                          reset, without the rate select if it was already high
+``rst_cfg_n`` alone during an update                      the request is withdrawn; an update that the core had
+                                                          already started completes
+``rst_core_n`` alone while a rate change waits            the rate does not change; ``RATE`` reloads the current
+                                                          rate once no update is in flight
+a request in the first cycle after ``rst_cfg_n``          taken as soon as the port's reset synchronizer has
+rises                                                     released, two ``clk_cfg`` edges after the pin rises
+a west sample in the first cycle after ``rst_core_n``     ignored: the core is unconfigured until an update
+rises
+========================================================  =====================================================
+
+Resets
+------
+
+Each reset pin must be held low for at least 8 ``clk_cfg`` cycles (80 ns),
+alone or together. The register port releases its reset two ``clk_cfg``
+edges after ``rst_cfg_n`` rises. After ``rst_core_n`` rises alone, the core
+leaves reset three datapath clock edges later and reports ``CONFIGURED`` low
+until the next update. After both pins rise together, the switch controller
+starts ``clk_wb`` within eight ``clk_wb`` cycles and holds the core in reset
+for 32 cycles of it.

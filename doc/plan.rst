@@ -1,0 +1,419 @@
+Colfax-DPD specification
+========================
+
+Colfax-DPD is the envelope-tracking predistortion actuator of one transmit
+chain. Two complex sample streams, band A and band B, enter on the west edge.
+The block computes a supply level from the sum of both band magnitudes, sends
+it to the supply modulator as a 12-bit drive, and multiplies each band's
+samples, tap by tap, by gains that are looked up from that supply level and
+from the band's own magnitude. Both predistorted streams leave on the east
+edge. The block is hardened as one level, ``colfax_dpd``, in ASAP7 at
+1474.56 MHz (SS, 0.63 V, 100 C).
+
+The register map and every port are in the interface description
+(``doc/interface.rst``). This document fixes the arithmetic, the timing of
+each output, the clocking, the resets and the physical plan.
+
+Parameters
+----------
+
+=============  =====================  ==========================================
+Name           Value                  Meaning
+=============  =====================  ==========================================
+``TAPS``       4 (2 to 5)             memory taps per band
+``LATENCY``    32 + ``TAPS`` (36)     west valid to east valid, zero programmed delay
+gain macros    4 x ``TAPS`` per band  32 at ``TAPS`` = 4
+other macros   4                      shaping table, three alignment delay lines
+=============  =====================  ==========================================
+
+Number formats
+--------------
+
+Samples are 16-bit two's complement, I in bits 31:16 and Q in bits 15:0 of a
+32-bit word. A magnitude is 16-bit unsigned. The supply level is 16-bit
+unsigned and the supply drive is its upper 12 bits. Gains are 16-bit two's
+complement with 14 fractional bits (Q2.14, range -2 to just under 2).
+
+In the formulas below ``>>>`` is an arithmetic shift right (rounding toward
+minus infinity), ``sat16(v)`` limits ``v`` to -32768..32767, and ``usat16(v)``
+limits ``v`` to 0..65535.
+
+Data path
+---------
+
+Every cycle of the datapath clock is one sample slot per band. There are no
+stalls. A slot whose valid is low, or that arrives while the core is not
+transmitting, is a zero sample: its data is replaced by zero at the west
+registers, and it adds nothing to the envelope or to any tap.
+
+Magnitude
+~~~~~~~~~
+
+The magnitude of ``x = I + jQ`` is computed by a CORDIC in vectoring mode
+with a quadrant fold and ten iterations, on 20-bit signed intermediates that
+carry two guard bits::
+
+    X0 = |I| << 2
+    Y0 = Q << 2
+    for i in 0..9:
+        if Y >= 0:  X, Y = X + (Y >>> i), Y - (X >>> i)
+        else:       X, Y = X - (Y >>> i), Y + (X >>> i)
+    m = usat16((X9 + 2) >>> 2)
+
+The CORDIC gain (about 1.6468) is kept, so ``m`` is about 1.647 times the
+true magnitude. A sample on an axis at full scale (32767) gives 53,962. Only
+samples beyond a radius of about 39,795 saturate, which no sample on an axis
+reaches. Both updates of one iteration use the values from before it.
+
+A band whose enable is clear contributes magnitude zero and valid low to the
+envelope, whatever its pipeline holds.
+
+Envelope and shaping table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The envelope is the 17-bit sum ``e = mA + mB``. It indexes the 512-point
+shaping table with its upper nine bits, ``k = e[16:8]``. The table holds four
+16-bit points a 64-bit word: point ``k`` is in word ``k[8:2]``, bits
+``16*k[1:0]+15`` down to ``16*k[1:0]``. There is no interpolation. The point
+read is the limiter's target ``T``, except while the core is not transmitting,
+when the target is zero.
+
+Slew limiter
+~~~~~~~~~~~~
+
+The limiter holds the 16-bit level ``L`` and updates it every cycle from the
+target ``T`` and the programmed rise and fall steps::
+
+    up   = L + rise              (17 bits)
+    down = L - fall              (18 bits, signed)
+    L'   = up    if T > up
+           down  if T < down
+           T     otherwise
+
+No saturation is needed, because ``up`` is only taken below ``T`` and
+``down`` only above it. A step of zero holds the level in that direction. The
+level is cleared by a core reset and by an update.
+
+Supply valid
+~~~~~~~~~~~~
+
+The supply valid ``sv`` that accompanies level ``L(n)`` is high when either
+enabled band's valid at the envelope was high in slot ``n`` or in any of the
+``TAPS - 1`` slots before it, or when ``L(n)`` differs from the target
+``T(n)`` that produced it. It therefore stays high through short gaps, over
+each band's memory tail, and while the level is still ramping after the last
+sample.
+
+Alignment delay lines
+~~~~~~~~~~~~~~~~~~~~~
+
+Three delay lines, each one ``fakeregfile_64x64``, delay the supply level
+(with its valid) and each band's sample, magnitude and valid by a programmed
+0 to 31 slots. A line writes one word every cycle at a free-running pointer
+``w`` and reads the word written ``D + 1`` cycles earlier, at ``w - D - 1``.
+It therefore never reads the word that it is writing on the same edge, which
+the macro does not define. The line's latency is ``D + 3`` cycles: the write
+edge, the read edge and the read register.
+
+After a flush the line's output is zero with valid low until the first word
+written after the flush is read. A flush happens at every core reset and at
+every update.
+
+========  =============================================  ===========
+Line      Word                                           Write mask
+========  =============================================  ===========
+band      sample [31:0], magnitude [47:32], valid [48]   bits 48:0
+supply    level [15:0], valid [16]                       bits 16:0
+========  =============================================  ===========
+
+Gain taps
+~~~~~~~~~
+
+Each band has ``TAPS`` taps. Tap ``m`` uses the band's delayed sample
+``xd(n-m)`` and magnitude ``md(n-m)``, and the delayed supply level
+``Ld(n)``, which is the level that leaves the east edge with output ``n``.
+Its table is split into four banks (four macros) by ``Ld[15:14]``. The macro
+address is ``{Ld[13], md[15:10]}`` and the interpolation fraction is
+``f = md[9:0]``. All four banks are read in the same cycle and the bank is
+selected before the read register.
+
+A gain word holds, from bit 63 down, the base gain I, the base gain Q, the
+step I and the step Q, each 16-bit two's complement. The interpolated gain
+is::
+
+    gI = baseI + ((stepI * f + 512) >>> 10)     (17-bit signed)
+    gQ = baseQ + ((stepQ * f + 512) >>> 10)
+
+The tap product is rounded to 20 bits before the sum::
+
+    pI = (xI*gI - xQ*gQ + 8192) >>> 14
+    pQ = (xI*gQ + xQ*gI + 8192) >>> 14
+
+A tap whose enable is clear, or whose band is disabled, adds zero. Its
+accumulate register still moves the partial sum east.
+
+Band output
+~~~~~~~~~~~
+
+``y(n) = sat16(sum over m of pI_m)`` and likewise for Q. The east valid of a
+band is high when any of the ``TAPS`` delayed valids ``vd(n)`` to
+``vd(n-TAPS+1)`` that the output sums over is high, whatever the tap enables.
+East band data is zero in every cycle in which its valid is low.
+
+The east supply drive is ``Ld(n)[15:4]`` and its valid is the delayed supply
+valid. The drive is not zeroed when its valid is low: the modulator is given
+the slew-limited level in every cycle.
+
+Latency
+~~~~~~~
+
+With every programmed delay at zero, a sample presented with valid in west
+cycle 0 leaves on all three east outputs in cycle ``32 + TAPS``, 36 at
+``TAPS`` = 4. The count does not depend on the rate. Each programmed delay
+adds its value to the outputs that it delays: ``D_A`` to band A, ``D_B`` to
+band B, and ``D_S`` to the supply drive, and the gains of each band follow the
+supply level that leaves with that band's output.
+
+=================================================  ==========  ================
+Stage                                              Cycles      Register at edge
+=================================================  ==========  ================
+west input registers                               1           1
+magnitude (fold, ten iterations, rounding)         12          13
+band delay line (zero delay)                       3           16
+envelope sum                                       1           14
+shaping table (macro edge, read register)          2           16
+slew limiter                                       1           17
+supply delay line (zero delay)                     3           20
+tap (spine to complex multiply, listed below)      10          30
+partial sum, one register a tap                    ``TAPS``    30 + ``TAPS``
+saturation                                         1           31 + ``TAPS``
+east output registers (egress clock)               1           32 + ``TAPS``
+=================================================  ==========  ================
+
+A tap's ten cycles are its spine register, the gain address register, the
+macro's read edge, the read register after the bank mux, three cycles of
+interpolation and three of complex multiply.
+
+The band samples and magnitudes wait in the sample chain from edge 16 to
+edge 21, where they meet the supply spine at tap 0. The supply drive passes
+from the supply delay line to the east register through ``11 + TAPS``
+flip-flops. The latency rose by two cycles over the first estimate: one for
+the delay lines' read of the previous word, one for tap 0's accumulate
+register.
+
+Throughput
+~~~~~~~~~~
+
+One sample per band per cycle: 1474.56 MS/s per band in wide mode and
+983.04 MS/s in narrow mode.
+
+Transmit, updates and rate
+--------------------------
+
+Transmit enable is one register bit synchronized straight into the core and
+accepted at any time. The core transmits while the synchronized enable is
+set, the core has been configured by an update since its last reset, and no
+rate switch is in progress. While it is not transmitting, west valids are
+ignored and the slew limiter's target is zero. When transmission stops the
+core drains: it reports transmit off 128 cycles later, which covers the
+longest sample in flight (``LATENCY`` + 31 cycles).
+
+The band and tap enables, slew steps, alignment delays and rate select are
+written to shadow registers and moved into the core by an update. An update
+is a four-phase handshake: the register port raises the request, the core
+acts while the request is high and its acknowledge is low, raises its
+acknowledge, and the register port lowers the request and waits for the
+acknowledge to fall. The shadows are held from the request until the
+acknowledge has fallen. The core acts only while it reports transmit off. It
+then loads the settings, flushes the delay lines, clears the slew limiter's
+level, marks itself configured, and, where the rate select differs from the
+current rate, switches the clocks. It raises its acknowledge after the switch
+has completed, so transmit enable has no effect until then. An update
+requested while transmit is on waits until transmit is off.
+
+The rate changes only through an update, only while the core is off, and
+only after the core has seen the request low once since its last reset. A
+request that was already pending when the core left reset is carried out
+without its rate select. The register port reloads the rate select from the
+current rate after every core reset and every register-port reset, once no
+update is in flight. A reset of one domain alone therefore never changes the
+rate.
+
+Clocks
+------
+
+================  ==================================  ============  ==========================================
+Clock             Source                              Period        Reaches
+================  ==================================  ============  ==========================================
+``clk_wb``        pin                                 678.168 ps    datapath and egress trees in wide mode
+``clk_nb``        pin                                 1017.253 ps   the same trees in narrow mode
+datapath clock    switch mux, then scan mux           as selected   core registers, table read ports, delay lines
+egress clock      second switch mux, then scan mux    as selected   east output registers
+``clk_cfg``       pin, scan mux                       10 ns         register port, table write ports
+``scan_clk``      pin                                 10 ns         every register while ``scan_mode`` is set
+================  ==================================  ============  ==========================================
+
+The switch controller drives two glitch-free muxes (``clock_mux``). Each mux
+gates ``clk_wb`` and ``clk_nb`` with integrated clock gates, whose enables
+``en_wb`` and ``en_nb`` come from flip-flops clocked by the raw source
+clocks, and ORs the gated clocks. Both muxes share the two enables, so their
+outputs change on the same source edges and stay one clock for timing. To
+switch, the controller lowers the old source's enable in that source's domain
+and raises the new one in its own domain only after the old enable has been
+seen low there through a two-flip-flop synchronizer. No output pulse is
+shorter than the shorter half period of either source, and a switch completes
+within eight ``clk_nb`` cycles of the request.
+
+The scan muxes (``scan_clock_mux``) select ``scan_clk`` while ``scan_mode``
+is set, for the datapath, egress and ``clk_cfg`` trees and for the
+controller's own ``clk_wb`` and ``clk_nb`` flip-flops.
+
+The clock gates (``clock_gate``) sit on one level of the tree: one per band,
+covering the band's magnitude, sample chain and saturation registers, and
+one per tap, covering the tap's address, read, interpolation and multiply
+registers. A tap gate's enable is the tap enable and the band enable
+together. Each gate is held open during a core reset, so the reset reaches
+every gated register. The accumulate registers and the envelope are on the
+ungated datapath clock.
+
+Modes
+~~~~~
+
+==========  ====================================================  ================================================
+Mode        Case analysis                                         Clocks timed
+==========  ====================================================  ================================================
+``wide``    ``scan_mode`` 0, ``scan_en`` 0, ``en_nb`` gates off   ``clk_wb`` through both muxes, ``clk_nb`` at its
+                                                                  controller flip-flops, ``clk_cfg``
+``narrow``  ``scan_mode`` 0, ``scan_en`` 0, ``en_wb`` gates off   ``clk_nb`` through both muxes, ``clk_wb`` at its
+                                                                  controller flip-flops, ``clk_cfg``
+``shift``   ``scan_mode`` 1, ``scan_en`` 1                        ``scan_clk`` on every tree
+==========  ====================================================  ================================================
+
+Case analysis is set only on the gate that is off, because the timer passes
+no rising edge through a clock gate whose enable is held at 1. The flow times
+one constraint set with ``scan_en`` free, so that shift paths through the
+clock gates are repaired, and only the sign-off modes hold it.
+
+Resets
+------
+
+Two reset pins, both active low. ``rst_core_n`` resets the datapath and
+egress domains and ``rst_cfg_n`` the register port and the shadows. Each is
+synchronized into every domain that it resets by two flip-flops and used
+there as a synchronous reset. The switch controller is reset only while both
+pins are low.
+
+================  =============================================================================================
+Reset             Effect
+================  =============================================================================================
+``rst_core_n``    West valids are ignored and east valids are low. Core settings return to their reset values,
+                  the core is unconfigured and reports transmit off, the delay lines are flushed and the limiter
+                  level is zero. Transmission resumes only after the next update. The rate does not change.
+``rst_cfg_n``     ``cfg_ack`` stays low. Registers return to their reset values, so transmit enable clears and the
+                  core drains and stops. An update request in flight is withdrawn. The shadows return to their
+                  reset values once the core's acknowledge has been seen low. The rate select reloads from the
+                  current rate.
+both              As both rows. The switch controller clears both enables while both pins are low, then starts
+                  ``clk_wb`` and holds the core in reset for 32 ``clk_wb`` cycles after the clock starts.
+================  =============================================================================================
+
+A reset pin must stay low for at least 8 ``clk_cfg`` cycles (80 ns). That
+covers the two-flip-flop synchronizers in every domain, the status
+synchronizers between the domains and the withdrawal of an update request. Because the datapath
+clock may be stopped while both pins are low, the core reset is held in the
+switch controller and released only after the datapath and egress clocks have
+run for 32 cycles.
+
+Each side's reset reaches the other through a status synchronizer, so no
+reset creates or drops an update request. ``scan_mode`` may change only while
+both reset pins are low.
+
+Crossings
+---------
+
+================================================================  ===============================
+Crossing                                                          Scheme
+================================================================  ===============================
+transmit enable, update request, register-port reset to core      two-flip-flop synchronizer
+acknowledge, transmit status, rate, core reset to ``clk_cfg``     two-flip-flop synchronizer
+rate request and each source's enable to the controller domains   two-flip-flop synchronizer
+shadow settings into the core                                     qualified by the update request
+reset pins into each domain                                       reset synchronizer
+table macros, written on ``clk_cfg``, read on the datapath clock  inside the macro
+================================================================  ===============================
+
+The datapath and egress clocks are one clock for timing. There are no
+multicycle paths and no false paths inside a clock.
+
+Test
+----
+
+Full scan in 12 chains, ``scan_in[11:0]`` to ``scan_out[11:0]``, with
+``scan_en`` and ``scan_mode``. Every flip-flop is a scan flip-flop (ASAP7
+``SDFH*``, whose output is inverted, so a chain inverts at every stage),
+including the switch controller's. Chains are balanced within one flip-flop,
+stitched by location after the first global placement, and get a lockup
+latch wherever a chain passes from one clock tree to another. No chain ends
+on the first stage of a synchronizer. The scan outputs are tied low in the
+RTL until stitching.
+
+Floorplan
+---------
+
+The die is twice as wide as it is tall, sized from the synthesized area for
+62% starting utilization of standard cells and macros over the core.
+
+=====================  ==========================================================================
+Region                 Contents
+=====================  ==========================================================================
+north macro row        shaping table and band A's delay line at the west end, then band A's tap
+                       macros in tap order
+south macro row        band B's and the supply's delay lines at the west end, then band B's tap
+                       macros in tap order, with a gap at mid-edge for the clock pins and cells
+west logic             input registers, magnitudes, envelope, slew limiter, register port
+middle logic           supply spine on the centre line, band A's taps north of it, band B's south
+east logic             last tap sums, saturation, supply drive delay, east output registers
+=====================  ==========================================================================
+
+Macros are flush with the north and south core edges. The ``fakeregfile``
+pins are all on one long edge on M4, so the macros of a tap stand in facing
+pairs across a pin channel, two pairs per tap. Each row is oriented to put
+the clock and enable pins on the side that faces the logic band. Signals use
+M2 to M7. M8 and M9 carry power, and the block's supply pins are the M9
+straps.
+
+Pins: band A on the northern half of the west and east edges and band B on
+the southern half, with the supply drive between them on the east edge; the
+register port on the north edge; clocks, resets and scan on the south edge,
+with the clock pins together at mid-edge.
+
+Timing budgets
+--------------
+
+================================  ===============================================
+Item                              Figure
+================================  ===============================================
+wide period, setup, hold margin   678.168 ps, 20 ps, 8 ps
+narrow period, setup, hold        1017.253 ps, 30 ps, 8 ps
+shift period, setup, hold         10 ns, 30 ps, 8 ps
+west input delay                  40% of the period (271.3 ps wide, 406.9 ps narrow)
+east output delay                 340 ps wide, 510 ps narrow
+register port and scan ports      4.5 ns in and out
+insertion delay, pin to sink      380 ps at most
+skew per domain                   60 ps at most, datapath against egress included
+SLVT share of cells               35% at most
+static IR drop                    2% per rail, 2.0 mW per macro
+================================  ===============================================
+
+The insertion budget from either clock pin, at SS, is about 60 ps for the
+switch and scan mux cells at the pins, 40 ps for a trunk to the middle of
+the logic band, 240 ps for the tree with its one level of clock gates, and
+40 ps of margin.
+
+Of a wide cycle, after 5% OCV, 20 ps uncertainty and a scan flip-flop's clock
+to output and setup, about 490 ps remain for logic and wire. One 20-bit add
+whose direction depends on the previous sign fits, two do not, so the CORDIC
+takes one iteration a stage. The slew limiter computes both sums and both
+comparisons in parallel and selects among them in its one cycle. A gain
+read leaves about 350 ps after the macro's 218 ps clock to data (240 ps with
+the 10% derate for its typical-only view) for the bank mux, wire and setup.
