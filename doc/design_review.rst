@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it. They worked concrete cases by hand, and nothing was simulated or laid out
+for the review itself. Every fault below was fixed in the specification
+before the RTL was written. The last column names the test or run that must
+show the fix, and says whether it has been run.
+
+First review
+------------
+
+==  ==========================================  ========  =========================================================  ==========================================
+#   Failing case                                Severity  Fix                                                        Covered by
+==  ==========================================  ========  =========================================================  ==========================================
+1   Clearing transmit enable needed an update,  serious   Transmit enable is synchronized straight into the core     bench run ``txonoff``
+    which was refused while transmitting, so              and accepted at any time. Updates and rate changes wait
+    transmit could never be turned off                    for the core's transmit status to show off.
+2   A disabled tap's clock gate froze the       serious   The accumulate adder and partial-sum register stay on      bench run ``taps``
+    partial sum of every later output                     the band clock, and a disabled tap adds zero.
+3   The latency table summed to 30 where the    moderate  The macro read takes two edges after its address           bench latency figures on all three outputs
+    text said 31, and the gain read was                   register. The specification states one total.
+    counted as one cycle
+4   A low valid inside a burst dropped the      moderate  A low valid is a zero sample. A band's east valid is high  bench run ``gaps``
+    output that still held the previous                   when any valid in its tap window was high.
+    samples' taps, and burst ends lost the
+    memory tail
+5   A one-sided reset of an update toggle       serious   A four-phase level handshake. Each side's reset reaches    bench runs ``reset_*``
+    created or lost an update                             the other through a status synchronizer.
+6   Holding ``scan_en`` at 1 in the flow left   serious   The flow times one constraint set with ``scan_en`` free,   sign-off slack in mode ``shift``
+    every gated register without a clock, so              and only the sign-off modes hold it.
+    shift hold was never repaired
+7   A register-port reset set the rate back to  moderate  A one-domain reset never changes the rate. The rate        bench run ``reset_cfg``
+    wide under narrow traffic                             select reloads from the current rate.
+8   Scan exit could leave both clock enables    moderate  The controller's reset clears both enables, never sets     clock-switching simulation (not yet run)
+    set, giving a 40 ps pulse                             one. ``scan_mode`` changes only under both resets.
+9   Two CORDIC iterations need about 680 ps     serious   One iteration a stage, twelve magnitude stages.            placed timing, magnitude paths
+    against about 490 ps available
+10  The insertion delay of 380 ps had no        serious   One level of clock gates, LVT or SLVT clock cells, a       insertion-delay script (not yet run)
+    budget, and a stock tree reached 480 ps               trunk to the middle, macros on the register tree.
+11  The south macro row covered the middle of   moderate  A gap in the south row at mid-edge for the clock pins      floorplan check, layout picture
+    the south edge, leaving no room for the               and the switch and scan mux cells.
+    clock cells at the clock pins
+12  The stated core gave 60.6% utilization      minor     The core is sized from the first synthesis.                floorplan check
+    against 62%
+13  The gain tables were indexed by the supply  serious   The supply delay line's output indexes the gains and       bench run ``delays``
+    level before its programmed delay                     feeds the east drive through a fixed delay. Each band's
+                                                          delay line moves ahead of its taps.
+==  ==========================================  ========  =========================================================  ==========================================
+
+Second review
+-------------
+
+==  ==========================================  ========  =========================================================  ==========================================
+#   Failing case                                Severity  Fix                                                        Covered by
+==  ==========================================  ========  =========================================================  ==========================================
+14  With both resets low the datapath clock     serious   The switch controller holds the core in reset for 32       bench run ``reset_both`` from a random
+    stops, so synchronous core resets are                 ``clk_wb`` cycles after the clock starts.                  start state
+    never sampled, and the core can start
+    from its power-up state
+15  At zero delay a delay line read the word    serious   A line reads the word written ``D + 1`` cycles earlier,    bench latency figures; the macro model
+    it was writing on the same edge, which                so it never reads the word being written. The latency      returns unknown data on a collision
+    the macro does not define                             grew by one cycle.
+16  Zeroing ``east_supply`` when its valid was  moderate  The drive is never zeroed, and its valid stays high over   bench run ``gaps``
+    low stepped the drive to zero while the               the band tails, short gaps and the ramp.
+    band tails were still sent
+17  A disabled band's gated registers missed    serious   Gates are held open during a core reset, and a disabled    bench run ``taps`` (band enables)
+    the reset, and their stale magnitude                  band's magnitude and valid are forced to zero in
+    entered the envelope                                  ungated logic at the envelope.
+18  A waiting rate change could switch the      serious   The rate changes only inside an update, which the core     bench run ``txonoff``
+    clocks after transmission had restarted               carries out only while off and acknowledges after the
+                                                          switch. Transmit enable has no effect until then.
+19  A core reset alone applied a waiting rate   moderate  A request pending when the core leaves reset is carried    bench run ``reset_core``
+    change                                                out without its rate, and the rate select reloads from
+                                                          the current rate.
+==  ==========================================  ========  =========================================================  ==========================================
+
+Fixes 15 and 2 added two cycles to the latency, which is now
+``32 + TAPS`` (36 at ``TAPS`` = 4), within the bound of 40.
