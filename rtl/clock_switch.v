@@ -1,0 +1,192 @@
+module clock_switch (
+    input  clk_wb,
+    input  clk_nb,
+    input  scan_clk,
+    input  scan_mode,
+    input  rst_core_n,
+    input  rst_cfg_n,
+    input  rate_request,
+    output clk_datapath,
+    output clk_egress,
+    output rate_narrow,
+    output core_hold
+);
+
+// A new owner keeps the clock for eight of its cycles. The core may still
+// hold a stale request for the first few edges of the new clock, and this
+// keeps such a request from sending the clock straight back.
+localparam [2:0] OWN_LAST = 3'd7;
+localparam [4:0] HOLD_LAST = 5'd31;
+
+// controller clocks
+wire clk_wb_control;
+wire clk_nb_control;
+
+scan_clock_mux u_scan_wb (
+    .clk(clk_wb),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(clk_wb_control)
+);
+
+scan_clock_mux u_scan_nb (
+    .clk(clk_nb),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(clk_nb_control)
+);
+
+// reset only while both pins are low
+wire either_pin_high = rst_core_n | rst_cfg_n;
+wire rst_wb;
+wire rst_nb;
+
+reset_sync u_reset_wb (
+    .clk(clk_wb_control),
+    .rst_n_in(either_pin_high),
+    .rst(rst_wb)
+);
+
+reset_sync u_reset_nb (
+    .clk(clk_nb_control),
+    .rst_n_in(either_pin_high),
+    .rst(rst_nb)
+);
+
+// crossings into the controller domains
+reg  en_wb_q;
+reg  en_nb_q;
+wire narrow_at_wb;
+wire narrow_at_nb;
+wire nb_seen;
+wire wb_seen;
+
+bit_sync u_sync_request_wb (
+    .clk(clk_wb_control),
+    .d(rate_request),
+    .q(narrow_at_wb)
+);
+
+bit_sync u_sync_enable_nb (
+    .clk(clk_wb_control),
+    .d(en_nb_q),
+    .q(nb_seen)
+);
+
+bit_sync u_sync_request_nb (
+    .clk(clk_nb_control),
+    .d(rate_request),
+    .q(narrow_at_nb)
+);
+
+bit_sync u_sync_enable_wb (
+    .clk(clk_nb_control),
+    .d(en_wb_q),
+    .q(wb_seen)
+);
+
+// The two sides pass the clock like a token. A side that has given it up
+// waits to see the other enable rise and fall again before it takes the
+// clock back, and takes it whatever the request says then. Both enables
+// can therefore never be high together, even if the request changes during
+// a switch.
+reg       wb_wait_rise;
+reg [2:0] wb_own_count;
+reg       core_hold_q;
+reg [4:0] hold_count;
+
+always @(posedge clk_wb_control) begin
+    if (rst_wb) begin
+        en_wb_q <= 1'b0;
+        wb_wait_rise <= 1'b0;
+        wb_own_count <= 3'd0;
+    end else if (en_wb_q) begin
+        if (wb_own_count != OWN_LAST)
+            wb_own_count <= wb_own_count + 3'd1;
+        if (narrow_at_wb & ~core_hold_q & (wb_own_count == OWN_LAST)) begin
+            en_wb_q <= 1'b0;
+            wb_wait_rise <= 1'b1;
+        end
+    end else if (wb_wait_rise) begin
+        if (nb_seen)
+            wb_wait_rise <= 1'b0;
+    end else if (~nb_seen) begin
+        en_wb_q <= 1'b1;
+        wb_own_count <= 3'd0;
+    end
+end
+
+// core hold for the first wide cycles
+always @(posedge clk_wb_control) begin
+    if (rst_wb) begin
+        core_hold_q <= 1'b1;
+        hold_count <= 5'd0;
+    end else if (core_hold_q & en_wb_q) begin
+        hold_count <= hold_count + 5'd1;
+        if (hold_count == HOLD_LAST)
+            core_hold_q <= 1'b0;
+    end
+end
+
+reg       nb_wait_rise;
+reg [2:0] nb_own_count;
+
+always @(posedge clk_nb_control) begin
+    if (rst_nb) begin
+        en_nb_q <= 1'b0;
+        nb_wait_rise <= 1'b1;
+        nb_own_count <= 3'd0;
+    end else if (en_nb_q) begin
+        if (nb_own_count != OWN_LAST)
+            nb_own_count <= nb_own_count + 3'd1;
+        if (~narrow_at_nb & (nb_own_count == OWN_LAST)) begin
+            en_nb_q <= 1'b0;
+            nb_wait_rise <= 1'b1;
+        end
+    end else if (nb_wait_rise) begin
+        if (wb_seen)
+            nb_wait_rise <= 1'b0;
+    end else if (~wb_seen) begin
+        en_nb_q <= 1'b1;
+        nb_own_count <= 3'd0;
+    end
+end
+
+assign rate_narrow = en_nb_q;
+assign core_hold = core_hold_q;
+
+// glitch-free muxes, then scan muxes
+wire datapath_selected;
+wire egress_selected;
+
+clock_mux u_mux_datapath (
+    .clk_wb(clk_wb),
+    .clk_nb(clk_nb),
+    .en_wb(en_wb_q),
+    .en_nb(en_nb_q),
+    .clk_out(datapath_selected)
+);
+
+scan_clock_mux u_scan_datapath (
+    .clk(datapath_selected),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(clk_datapath)
+);
+
+clock_mux u_mux_egress (
+    .clk_wb(clk_wb),
+    .clk_nb(clk_nb),
+    .en_wb(en_wb_q),
+    .en_nb(en_nb_q),
+    .clk_out(egress_selected)
+);
+
+scan_clock_mux u_scan_egress (
+    .clk(egress_selected),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(clk_egress)
+);
+
+endmodule

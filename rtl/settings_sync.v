@@ -1,0 +1,174 @@
+module settings_sync #(
+    parameter TAPS = 4
+) (
+    input                 clk,
+    input                 rst,
+    input                 tx_enable,
+    input                 update_request,
+    input                 cfg_in_reset,
+    input  [1:0]          band_enable_shadow,
+    input  [2*TAPS-1:0]   tap_enable_shadow,
+    input  [15:0]         rise_shadow,
+    input  [15:0]         fall_shadow,
+    input  [4:0]          delay_a_shadow,
+    input  [4:0]          delay_b_shadow,
+    input  [4:0]          delay_s_shadow,
+    input                 rate_shadow,
+    output                update_ack,
+    output                tx_active,
+    output                configured,
+    output                tx_on,
+    output                flush,
+    output [1:0]          band_enable,
+    output [2*TAPS-1:0]   tap_enable,
+    output [15:0]         rise_step,
+    output [15:0]         fall_step,
+    output [4:0]          delay_a,
+    output [4:0]          delay_b,
+    output [4:0]          delay_s,
+    output                rate_request,
+    input                 rate_narrow
+);
+
+localparam [7:0] DRAIN_CYCLES = 8'd128;
+
+// crossings into the core
+wire enable_seen;
+wire request_seen;
+wire cfg_reset_seen;
+wire rate_seen;
+
+bit_sync u_sync_enable (
+    .clk(clk),
+    .d(tx_enable),
+    .q(enable_seen)
+);
+
+bit_sync u_sync_request (
+    .clk(clk),
+    .d(update_request),
+    .q(request_seen)
+);
+
+bit_sync u_sync_cfg_reset (
+    .clk(clk),
+    .d(cfg_in_reset),
+    .q(cfg_reset_seen)
+);
+
+bit_sync u_sync_rate (
+    .clk(clk),
+    .d(rate_narrow),
+    .q(rate_seen)
+);
+
+// update handshake
+reg       update_ack_q;
+reg       switching;
+reg       configured_q;
+reg       request_was_low;
+reg       rate_request_q;
+reg       flush_q;
+reg       tx_on_q;
+reg       tx_active_q;
+reg [7:0] drain_count;
+
+wire pending = request_seen & ~cfg_reset_seen & ~update_ack_q & ~switching;
+wire start = pending & ~tx_active_q;
+wire rate_change = request_was_low & (rate_shadow != rate_seen);
+wire rate_reached = rate_seen == rate_request_q;
+
+// A request that waits while the core is off keeps transmission off, so an
+// update never starts in a cycle in which the core transmits.
+wire tx_on_next = enable_seen & configured_q & ~switching & ~start;
+
+always @(posedge clk) begin
+    if (rst) begin
+        update_ack_q <= 1'b0;
+        switching <= 1'b0;
+        configured_q <= 1'b0;
+        request_was_low <= ~request_seen;
+        rate_request_q <= rate_seen;
+        flush_q <= 1'b0;
+    end else begin
+        flush_q <= start;
+        if (~request_seen)
+            request_was_low <= 1'b1;
+        if (start) begin
+            configured_q <= 1'b1;
+            if (rate_change) begin
+                rate_request_q <= rate_shadow;
+                switching <= 1'b1;
+            end else begin
+                update_ack_q <= 1'b1;
+            end
+        end
+        if (switching & rate_reached) begin
+            switching <= 1'b0;
+            update_ack_q <= 1'b1;
+        end
+        if (update_ack_q & ~request_seen)
+            update_ack_q <= 1'b0;
+    end
+end
+
+// transmit and drain
+always @(posedge clk) begin
+    if (rst) begin
+        tx_on_q <= 1'b0;
+        tx_active_q <= 1'b0;
+        drain_count <= 8'd0;
+    end else begin
+        tx_on_q <= tx_on_next;
+        tx_active_q <= tx_on_next | (drain_count != 8'd0);
+        if (tx_on_next)
+            drain_count <= DRAIN_CYCLES;
+        else if (drain_count != 8'd0)
+            drain_count <= drain_count - 8'd1;
+    end
+end
+
+// settings
+reg [1:0]        band_enable_q;
+reg [2*TAPS-1:0] tap_enable_q;
+reg [15:0]       rise_step_q;
+reg [15:0]       fall_step_q;
+reg [4:0]        delay_a_q;
+reg [4:0]        delay_b_q;
+reg [4:0]        delay_s_q;
+
+always @(posedge clk) begin
+    if (rst) begin
+        band_enable_q <= 2'b11;
+        tap_enable_q <= {2*TAPS{1'b1}};
+        rise_step_q <= 16'hFFFF;
+        fall_step_q <= 16'hFFFF;
+        delay_a_q <= 5'd0;
+        delay_b_q <= 5'd0;
+        delay_s_q <= 5'd0;
+    end else if (start) begin
+        band_enable_q <= band_enable_shadow;
+        tap_enable_q <= tap_enable_shadow;
+        rise_step_q <= rise_shadow;
+        fall_step_q <= fall_shadow;
+        delay_a_q <= delay_a_shadow;
+        delay_b_q <= delay_b_shadow;
+        delay_s_q <= delay_s_shadow;
+    end
+end
+
+assign update_ack = update_ack_q;
+assign tx_active = tx_active_q;
+assign configured = configured_q;
+assign tx_on = tx_on_q;
+assign flush = rst | flush_q;
+assign rate_request = rate_request_q;
+assign band_enable = band_enable_q;
+assign tap_enable = tap_enable_q;
+assign rise_step = rise_step_q;
+assign fall_step = fall_step_q;
+assign delay_a = delay_a_q;
+assign delay_b = delay_b_q;
+assign delay_s = delay_s_q;
+
+endmodule
