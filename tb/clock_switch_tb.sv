@@ -135,6 +135,11 @@ module clock_switch_tb;
   endtask
 
   integer round;
+  integer hold_cycles = 0;
+
+  always @(posedge clk_datapath) begin
+    if (core_hold === 1'b1) hold_cycles = hold_cycles + 1;
+  end
 
   initial begin
     // start with both enables set, as the last scan pattern can leave them
@@ -165,19 +170,12 @@ module clock_switch_tb;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     wait (core_hold === 1'b1 || $realtime > 100.0);
-    expect_source(1'b0);
-    begin : hold_count
-      integer cycles;
-      cycles = 0;
-      while (core_hold === 1'b1 && cycles < 200) begin
-        @(posedge clk_datapath);
-        cycles = cycles + 1;
-      end
-      if (cycles < 30 || cycles > 40) begin
-        errors = errors + 1;
-        $display("ERROR: core held in reset for %0d datapath cycles after start", cycles);
-      end
+    wait (core_hold === 1'b0 || $realtime > 200.0);
+    if (hold_cycles < 30 || hold_cycles > 40) begin
+      errors = errors + 1;
+      $display("ERROR: core held in reset for %0d datapath cycles after start", hold_cycles);
     end
+    expect_source(1'b0);
 
     // switches in each direction at random phase
     for (round = 0; round < 40; round = round + 1) begin
