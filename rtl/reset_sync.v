@@ -7,11 +7,11 @@ module reset_sync (
 reg first_stage;
 reg second_stage;
 
-// the raw reset also reaches the second stage, so reset asserts at the first
-// edge that sees the pin low; release still passes through both stages
+// assert and release both pass the two stages, so no flip-flop of the
+// domain sees the raw pin
 always @(posedge clk) begin
     first_stage <= ~rst_n_in;
-    second_stage <= first_stage | ~rst_n_in;
+    second_stage <= first_stage;
 end
 
 assign rst = second_stage;
