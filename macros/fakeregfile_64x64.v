@@ -1,0 +1,59 @@
+module fakeregfile_64x64 (
+    output reg [63:0] rdata_out,
+    input      [5:0]  raddr_in,
+    input             ren_in,
+    input             rclk,
+    input      [63:0] wdata_in,
+    input      [5:0]  waddr_in,
+    input             wen_in,
+    input             wclk,
+    input      [63:0] wmask_in
+);
+
+    reg [63:0] memory [0:63];
+
+    // same-step detection
+    // each port flips its own marker with a blocking assignment and copies it with a non-blocking one,
+    // so the two differ only between that port's edge and the end of the time step.
+    reg        write_marker;
+    reg        write_settled;
+    reg [5:0]  write_address;
+    reg        read_marker;
+    reg        read_settled;
+    reg [5:0]  read_address;
+
+    initial begin
+        write_marker = 1'b0;
+        write_settled = 1'b0;
+        read_marker = 1'b0;
+        read_settled = 1'b0;
+        write_address = 6'd0;
+        read_address = 6'd0;
+    end
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+            write_address = waddr_in;
+            write_marker = ~write_marker;
+            write_settled <= write_marker;
+            if (read_marker != read_settled && read_address == waddr_in) begin
+                rdata_out <= {64{1'bx}};
+            end
+        end
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            read_address = raddr_in;
+            read_marker = ~read_marker;
+            read_settled <= read_marker;
+            if (write_marker != write_settled && write_address == raddr_in) begin
+                rdata_out <= {64{1'bx}};
+            end else begin
+                rdata_out <= memory[raddr_in];
+            end
+        end
+    end
+
+endmodule

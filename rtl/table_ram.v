@@ -1,0 +1,23 @@
+module table_ram (
+    input         rclk,
+    input  [6:0]  raddr,
+    output [63:0] rdata,
+    input         wclk,
+    input         wen,
+    input  [6:0]  waddr,
+    input  [63:0] wdata
+);
+
+    fakeregfile_128x64 u_macro (
+        .rdata_out (rdata),
+        .raddr_in  (raddr),
+        .ren_in    (1'b1),
+        .rclk      (rclk),
+        .wdata_in  (wdata),
+        .waddr_in  (waddr),
+        .wen_in    (wen),
+        .wclk      (wclk),
+        .wmask_in  ({64{1'b1}})
+    );
+
+endmodule
