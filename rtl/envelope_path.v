@@ -1,0 +1,64 @@
+module envelope_path (
+    input             clk,
+    input             rst,
+    input      [1:0]  band_enable,
+    input      [15:0] magnitude_a,
+    input             valid_a,
+    input      [15:0] magnitude_b,
+    input             valid_b,
+    input             table_clk,
+    input             table_write,
+    input      [6:0]  table_address,
+    input      [63:0] table_data,
+    output reg [15:0] target,
+    output reg        valid
+);
+
+    // envelope
+    wire [16:0] share_a = band_enable[0] ? {1'b0, magnitude_a} : 17'd0;
+    wire [16:0] share_b = band_enable[1] ? {1'b0, magnitude_b} : 17'd0;
+
+    reg  [16:0] envelope;
+    reg         envelope_valid;
+
+    always @(posedge clk) begin
+        envelope <= share_a + share_b;
+    end
+
+    // shaping table
+    wire [63:0] point_word;
+    reg  [1:0]  point_lane;
+    reg         lane_valid;
+
+    table_ram u_shaping (
+        .rclk  (clk),
+        .raddr (envelope[16:10]),
+        .rdata (point_word),
+        .wclk  (table_clk),
+        .wen   (table_write),
+        .waddr (table_address),
+        .wdata (table_data)
+    );
+
+    always @(posedge clk) begin
+        point_lane <= envelope[9:8];
+    end
+
+    always @(posedge clk) begin
+        target <= point_word[16*point_lane +: 16];
+    end
+
+    // valid alongside
+    always @(posedge clk) begin
+        if (rst) begin
+            envelope_valid <= 1'b0;
+            lane_valid <= 1'b0;
+            valid <= 1'b0;
+        end else begin
+            envelope_valid <= (valid_a & band_enable[0]) | (valid_b & band_enable[1]);
+            lane_valid <= envelope_valid;
+            valid <= lane_valid;
+        end
+    end
+
+endmodule
