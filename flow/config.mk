@@ -1,0 +1,90 @@
+# platform
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SITE = asap7sc7p5t
+
+# The first threshold voltage named gives the flops, the clock buffers, the taps and the tie cells.
+VT_LIST = L R SL
+PRIMARY_VT = L
+export SC_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_NAME_L = LVT
+VT_NAME_R = RVT
+VT_NAME_SL = SLVT
+SS_LIB_KINDS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+               SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+export SS_LIBS = $(foreach vt,$(VT_LIST),$(foreach kind,$(SS_LIB_KINDS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(VT_NAME_$(vt)),$(kind))))
+
+# macros
+# Macro libraries come after the cells, since the first library read sets the time unit (ps).
+MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64
+export MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export ALL_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+
+# synthesis
+export SYNTH_THREADS = 8
+export SYNTH_EFFORT = medium
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* \
+                        $(foreach vt,$(filter-out $(PRIMARY_VT),$(VT_LIST)),DFFHQN*_ASAP7_75t_$(vt))
+export SLVT_SHARE_MAX = 35
+
+# floorplan
+export CORE_UTILIZATION = 62
+# die width over die height
+export DIE_ASPECT = 2
+# Eight rows of margin leave room for the pins and keep the core on the row and site grid.
+export CORE_MARGIN = 2.16
+# Four sites between a macro's pin edge and the rows leave room for the M4 stubs and their vias to M5.
+export HALO_PIN_SIDE = 1.08
+# The clock and enable ends face the logic band, and four rows there give the clock pins room.
+export HALO_LOGIC_SIDE = 1.08
+# Macro backs abut, since they have no pins and a row between them would be too short to tap.
+export HALO_BACK_SIDE = 0
+# Two pin halos, plus 2.3 um of rows for five hold buffers on each of the 80 inputs of two facing macros.
+export PIN_CHANNEL_MIN = 5.4
+# The four clock pins, the switch and scan mux cells and the root buffers stand in this gap.
+export CLOCK_GAP = 10.8
+# The tap rule allows 30 um; a tap every 25 um in alternate rows keeps every cell within 12.5 um.
+export TAP_DISTANCE = 25
+export TAP_CELL = TAPCELL_ASAP7_75t_$(PRIMARY_VT)
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export SIGNAL_LAYERS = M2-M7
+export POWER_LAYERS = M8-M9
+
+# macro queries, by master and by a pattern on the instance path
+export TABLE_MASTER = fakeregfile_128x64
+export LINE_MASTER = fakeregfile_64x64
+export TAP_PATTERN = tap_([ab])[^0-9]*([0-9]+).*bank([0-9]+)
+export LINE_PATTERN = u_delay_(a|b|supply)\.
+
+# power grid
+# At half these pitches on M5 to M9 the drop at 2.0 mW per macro was 8.5%, against 2% allowed per rail.
+export GRID_M5_WIDTH = 0.12
+export GRID_M5_PITCH = 2.16
+export GRID_M6_WIDTH = 0.288
+export GRID_M6_PITCH = 4.32
+export GRID_M7_WIDTH = 0.544
+export GRID_M7_PITCH = 10.8
+export GRID_M8_WIDTH = 1.6
+export GRID_M8_PITCH = 10.8
+export GRID_M9_WIDTH = 1.6
+export GRID_M9_PITCH = 10.8
+# The kit's deck wants the V6 cuts 45 nm apart and the V8 cuts on the wire grid, wider than the defaults.
+export CUT_PITCH_M6_M7 = 0.078
+export CUT_PITCH_M8_M9 = 0.114
+# The platform gives M8 and M9 no resistance, so the grid analysis takes these from the extraction rules.
+export M8_RESISTANCE = 8.4e-3
+export M9_RESISTANCE = 8.9e-3
+
+# placement
+# Repair keeps to the synthesis bars, and its flops stay scan flops in the first Vt.
+export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* \
+                      $(foreach vt,$(filter-out $(PRIMARY_VT),$(VT_LIST)),SDFH*_ASAP7_75t_$(vt) ICG*_ASAP7_75t_$(vt))
+export PLACE_THREADS = 8
+export PLACE_DENSITY = 0.70
+export SCAN_ENABLE_PORT = scan_en
+export MACRO_POWER = 2.0e-3
+export SCAN_STITCH_TCL =
