@@ -88,8 +88,14 @@ module gain_tap (
     // interpolation, partial products
     wire signed [15:0] step_i = gain_word[31:16];
     wire signed [15:0] step_q = gain_word[15:0];
-    wire signed [5:0]  fraction_low = {1'b0, fraction[4:0]};
-    wire signed [5:0]  fraction_high = {1'b0, fraction[9:5]};
+    reg         [9:0]  fraction_held;
+
+    always @(posedge clk) begin
+        fraction_held <= fraction;
+    end
+
+    wire signed [5:0]  fraction_low = {1'b0, fraction_held[4:0]};
+    wire signed [5:0]  fraction_high = {1'b0, fraction_held[9:5]};
 
     reg signed [15:0] base_i1;
     reg signed [15:0] base_q1;
@@ -133,50 +139,80 @@ module gain_tap (
     end
 
     // complex multiply, partial products
-    // each gain is split into a signed upper part (16:9) and an unsigned lower part (8:0).
-    wire signed [15:0] sample_i = sample[31:16];
-    wire signed [15:0] sample_q = sample[15:0];
-    wire signed [9:0]  gain_i_low = {1'b0, gain_i[8:0]};
-    wire signed [7:0]  gain_i_high = gain_i[16:9];
-    wire signed [9:0]  gain_q_low = {1'b0, gain_q[8:0]};
-    wire signed [7:0]  gain_q_high = gain_q[16:9];
-
-    reg signed [24:0] ii_low;
-    reg signed [23:0] ii_high;
-    reg signed [24:0] qq_low;
-    reg signed [23:0] qq_high;
-    reg signed [24:0] iq_low;
-    reg signed [23:0] iq_high;
-    reg signed [24:0] qi_low;
-    reg signed [23:0] qi_high;
+    // samples split into a signed upper and an unsigned lower byte, gains into a signed upper part
+    // (16:9) and an unsigned lower part (8:0), so each product is four small ones
+    reg [31:0] sample_held;
 
     always @(posedge clk) begin
-        ii_low <= sample_i * gain_i_low;
-        ii_high <= sample_i * gain_i_high;
-        qq_low <= sample_q * gain_q_low;
-        qq_high <= sample_q * gain_q_high;
-        iq_low <= sample_i * gain_q_low;
-        iq_high <= sample_i * gain_q_high;
-        qi_low <= sample_q * gain_i_low;
-        qi_high <= sample_q * gain_i_high;
+        sample_held <= sample;
     end
 
-    // complex multiply, cross sums
-    reg signed [25:0] real_low;
-    reg signed [24:0] real_high;
-    reg signed [25:0] imag_low;
-    reg signed [24:0] imag_high;
+    wire signed [7:0] sample_i_high = sample_held[31:24];
+    wire signed [8:0] sample_i_low = {1'b0, sample_held[23:16]};
+    wire signed [7:0] sample_q_high = sample_held[15:8];
+    wire signed [8:0] sample_q_low = {1'b0, sample_held[7:0]};
+    wire signed [7:0] gain_i_high = gain_i[16:9];
+    wire signed [9:0] gain_i_low = {1'b0, gain_i[8:0]};
+    wire signed [7:0] gain_q_high = gain_q[16:9];
+    wire signed [9:0] gain_q_low = {1'b0, gain_q[8:0]};
+
+    reg signed [15:0] ii_hh;
+    reg signed [16:0] ii_hl;
+    reg signed [15:0] ii_lh;
+    reg signed [17:0] ii_ll;
+    reg signed [15:0] qq_hh;
+    reg signed [16:0] qq_hl;
+    reg signed [15:0] qq_lh;
+    reg signed [17:0] qq_ll;
+    reg signed [15:0] iq_hh;
+    reg signed [16:0] iq_hl;
+    reg signed [15:0] iq_lh;
+    reg signed [17:0] iq_ll;
+    reg signed [15:0] qi_hh;
+    reg signed [16:0] qi_hl;
+    reg signed [15:0] qi_lh;
+    reg signed [17:0] qi_ll;
 
     always @(posedge clk) begin
-        real_low <= ii_low - qq_low;
-        real_high <= ii_high - qq_high;
-        imag_low <= iq_low + qi_low;
-        imag_high <= iq_high + qi_high;
+        ii_hh <= sample_i_high * gain_i_high;
+        ii_hl <= sample_i_high * gain_i_low;
+        ii_lh <= sample_i_low * gain_i_high;
+        ii_ll <= sample_i_low * gain_i_low;
+        qq_hh <= sample_q_high * gain_q_high;
+        qq_hl <= sample_q_high * gain_q_low;
+        qq_lh <= sample_q_low * gain_q_high;
+        qq_ll <= sample_q_low * gain_q_low;
+        iq_hh <= sample_i_high * gain_q_high;
+        iq_hl <= sample_i_high * gain_q_low;
+        iq_lh <= sample_i_low * gain_q_high;
+        iq_ll <= sample_i_low * gain_q_low;
+        qi_hh <= sample_q_high * gain_i_high;
+        qi_hl <= sample_q_high * gain_i_low;
+        qi_lh <= sample_q_low * gain_i_high;
+        qi_ll <= sample_q_low * gain_i_low;
+    end
+
+    // complex multiply, whole products
+    wire signed [32:0] ii_sum = {ii_hh, 17'd0} + {{8{ii_hl[16]}}, ii_hl, 8'd0} + {{8{ii_lh[15]}}, ii_lh, 9'd0} + {{15{ii_ll[17]}}, ii_ll};
+    wire signed [32:0] qq_sum = {qq_hh, 17'd0} + {{8{qq_hl[16]}}, qq_hl, 8'd0} + {{8{qq_lh[15]}}, qq_lh, 9'd0} + {{15{qq_ll[17]}}, qq_ll};
+    wire signed [32:0] iq_sum = {iq_hh, 17'd0} + {{8{iq_hl[16]}}, iq_hl, 8'd0} + {{8{iq_lh[15]}}, iq_lh, 9'd0} + {{15{iq_ll[17]}}, iq_ll};
+    wire signed [32:0] qi_sum = {qi_hh, 17'd0} + {{8{qi_hl[16]}}, qi_hl, 8'd0} + {{8{qi_lh[15]}}, qi_lh, 9'd0} + {{15{qi_ll[17]}}, qi_ll};
+
+    reg signed [32:0] ii;
+    reg signed [32:0] qq;
+    reg signed [32:0] iq;
+    reg signed [32:0] qi;
+
+    always @(posedge clk) begin
+        ii <= ii_sum;
+        qq <= qq_sum;
+        iq <= iq_sum;
+        qi <= qi_sum;
     end
 
     // complex multiply, rounded product
-    wire signed [33:0] real_sum = {real_high, 9'd0} + {{8{real_low[25]}}, real_low} + 34'sd8192;
-    wire signed [33:0] imag_sum = {imag_high, 9'd0} + {{8{imag_low[25]}}, imag_low} + 34'sd8192;
+    wire signed [33:0] real_sum = {ii[32], ii} - {qq[32], qq} + 34'sd8192;
+    wire signed [33:0] imag_sum = {iq[32], iq} + {qi[32], qi} + 34'sd8192;
 
     reg signed [19:0] product_i;
     reg signed [19:0] product_q;

@@ -10,11 +10,11 @@ module sample_chain #(
     output                   any_valid
 );
 
-    // stage j of every chain holds the word of edge 17 + j. Tap m reads its address bits at
-    // edge 21 + 2m, its fraction at 24 + 2m and its sample at 27 + 2m.
-    localparam SAMPLE_SPAN = 9 + 2*TAPS;
+    // stage j of every chain holds the word of edge 17 + j. Tap m takes its address bits at
+    // edge 21 + 2m, and its fraction at 23 + 2m and sample at 26 + 2m into registers of its own.
+    localparam SAMPLE_SPAN = 8 + 2*TAPS;
     localparam ADDRESS_SPAN = 3 + 2*TAPS;
-    localparam FRACTION_SPAN = 6 + 2*TAPS;
+    localparam FRACTION_SPAN = 5 + 2*TAPS;
     localparam VALID_SPAN = 13 + 2*TAPS;
 
     reg [32*SAMPLE_SPAN-1:0]   sample_chain;
@@ -39,9 +39,9 @@ module sample_chain #(
     genvar tap;
     generate
         for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_tap
-            assign tap_sample[32*tap +: 32] = sample_chain[32*(10 + 2*tap) +: 32];
+            assign tap_sample[32*tap +: 32] = sample_chain[32*(9 + 2*tap) +: 32];
             assign tap_address[6*tap +: 6] = address_chain[6*(4 + 2*tap) +: 6];
-            assign tap_fraction[10*tap +: 10] = fraction_chain[10*(7 + 2*tap) +: 10];
+            assign tap_fraction[10*tap +: 10] = fraction_chain[10*(6 + 2*tap) +: 10];
         end
     endgenerate
 
