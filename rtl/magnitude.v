@@ -40,11 +40,14 @@ module magnitude (
             wire signed [19:0] y_shifted = y >>> step;
             reg  signed [19:0] x_next;
 
+            // the last iteration also adds the rounding constant, which keeps the rounding stage to a clamp
+            wire signed [19:0] x_bias = (step == STEPS - 1) ? 20'sd2 : 20'sd0;
+
             always @(posedge clk) begin
                 if (y[19]) begin
-                    x_next <= x - y_shifted;
+                    x_next <= x - y_shifted + x_bias;
                 end else begin
-                    x_next <= x + y_shifted;
+                    x_next <= x + y_shifted + x_bias;
                 end
             end
 
@@ -68,13 +71,13 @@ module magnitude (
     endgenerate
 
     // rounding and saturation
-    wire signed [19:0] x_last = x_bus[20*STEPS +: 20];
-    wire signed [19:0] x_rounded = (x_last + 20'sd2) >>> 2;
+    wire signed [19:0] x_biased = x_bus[20*STEPS +: 20];
+    wire signed [17:0] x_rounded = x_biased[19:2];
 
     always @(posedge clk) begin
-        if (x_rounded[19]) begin
+        if (x_rounded[17]) begin
             magnitude <= 16'd0;
-        end else if (|x_rounded[18:16]) begin
+        end else if (x_rounded[16]) begin
             magnitude <= 16'hFFFF;
         end else begin
             magnitude <= x_rounded[15:0];
