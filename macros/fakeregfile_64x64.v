@@ -1,5 +1,5 @@
 module fakeregfile_64x64 (
-    output reg [63:0] rdata_out,
+    output     [63:0] rdata_out,
     input      [5:0]  raddr_in,
     input             ren_in,
     input             rclk,
@@ -11,6 +11,9 @@ module fakeregfile_64x64 (
 );
 
     reg [63:0] memory [0:63];
+    reg [63:0] read_word;
+    reg [31:0] read_count;
+    reg [31:0] spoiled_count;
 
     // same-step detection
     // each port flips its own marker with a blocking assignment and copies it with a non-blocking one,
@@ -29,8 +32,11 @@ module fakeregfile_64x64 (
         read_settled = 1'b0;
         write_address = 6'd0;
         read_address = 6'd0;
+        read_count = 32'd0;
+        spoiled_count = 32'hFFFF_FFFF;
     end
 
+    // a write that meets a read of the same word in its time step spoils that read
     always @(posedge wclk) begin
         if (wen_in) begin
             memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -38,7 +44,7 @@ module fakeregfile_64x64 (
             write_marker = ~write_marker;
             write_settled <= write_marker;
             if (read_marker != read_settled && read_address == waddr_in) begin
-                rdata_out <= {64{1'bx}};
+                spoiled_count <= read_count + 32'd1;
             end
         end
     end
@@ -48,12 +54,15 @@ module fakeregfile_64x64 (
             read_address = raddr_in;
             read_marker = ~read_marker;
             read_settled <= read_marker;
+            read_count <= read_count + 32'd1;
             if (write_marker != write_settled && write_address == raddr_in) begin
-                rdata_out <= {64{1'bx}};
+                read_word <= {64{1'bx}};
             end else begin
-                rdata_out <= memory[raddr_in];
+                read_word <= memory[raddr_in];
             end
         end
     end
+
+    assign rdata_out = (spoiled_count == read_count) ? {64{1'bx}} : read_word;
 
 endmodule
