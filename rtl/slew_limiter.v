@@ -14,21 +14,23 @@ module slew_limiter #(
 );
 
     wire        [15:0] target = tx_on ? target_in : 16'd0;
-    wire        [16:0] up = {1'b0, level} + {1'b0, rise_step};
-    wire signed [17:0] down = {2'b00, level} - {2'b00, fall_step};
-    wire signed [17:0] target_wide = {2'b00, target};
+    wire        [15:0] up = level + rise_step;
+    wire        [15:0] down = level - fall_step;
 
     // both comparisons in parallel
-    wire above = {1'b0, target} > up;
-    wire below = target_wide < down;
+    // each compares three operands in one sum, so neither waits for up or down
+    wire        [17:0] room_up = {2'b00, target} - {2'b00, level} - {2'b00, rise_step} - 18'd1;
+    wire        [17:0] room_down = {2'b00, level} - {2'b00, fall_step} - {2'b00, target} - 18'd1;
+    wire               above = ~room_up[17];
+    wire               below = ~room_down[17];
 
     always @(posedge clk) begin
         if (rst || flush) begin
             level <= 16'd0;
         end else if (above) begin
-            level <= up[15:0];
+            level <= up;
         end else if (below) begin
-            level <= down[15:0];
+            level <= down;
         end else begin
             level <= target;
         end
