@@ -27,11 +27,17 @@ module east_port (
         end
     end
 
-    // band data clears with its valid in an egress reset. The drive is never cleared.
+    // outside reset the drive is never cleared, even with its valid low
     always @(posedge clk) begin
-        east_a_data <= rst ? 32'd0 : data_a;
-        east_b_data <= rst ? 32'd0 : data_b;
-        east_supply <= drive;
+        if (rst) begin
+            east_a_data <= 32'd0;
+            east_b_data <= 32'd0;
+            east_supply <= 12'd0;
+        end else begin
+            east_a_data <= data_a;
+            east_b_data <= data_b;
+            east_supply <= drive;
+        end
     end
 
 endmodule

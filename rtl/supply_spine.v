@@ -16,14 +16,13 @@ module supply_spine #(
     reg [12*SPAN-1:0] level_chain;
     reg [SPAN-1:0]    valid_chain;
 
-    always @(posedge clk) begin
-        level_chain <= {level_chain[12*(SPAN-1)-1:0], level_in[15:4]};
-    end
-
+    // the drive is zero in reset, like the level it follows
     always @(posedge clk) begin
         if (rst) begin
+            level_chain <= {(12*SPAN){1'b0}};
             valid_chain <= {SPAN{1'b0}};
         end else begin
+            level_chain <= {level_chain[12*(SPAN-1)-1:0], level_in[15:4]};
             valid_chain <= {valid_chain[SPAN-2:0], valid_in};
         end
     end
