@@ -32,3 +32,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after the first global placement, so scan_in drives nothing and scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.tx_enable_q", "u_register_port.update_request_q", "u_register_port.cfg_in_reset_q"]
+reason = "transmit enable, update request and register-port reset enter the core through two-flip-flop synchronizers in the settings block"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_sync.update_ack_q", "u_settings_sync.tx_active_q", "u_settings_sync.configured_q", "u_reset_core.second_stage"]
+reason = "acknowledge, transmit status, configured and core reset return to clk_cfg through two-flip-flop synchronizers in the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_sync.rate_request_q", "u_clock_switch.en_wb_q", "u_clock_switch.en_nb_q", "u_clock_switch.core_hold_q"]
+reason = "the rate request and each source's enable reach the controller domains through two-flip-flop synchronizers, the narrow enable is also the rate status, and the core hold enters the core reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.band_enable_q", "u_register_port.tap_enable_q", "u_register_port.rise_q", "u_register_port.fall_q", "u_register_port.delay_a_q", "u_register_port.delay_b_q", "u_register_port.delay_s_q", "u_register_port.rate_q"]
+reason = "the shadows are held from the update request until its acknowledge has fallen, and the core loads them only on the start that follows the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "both reset pins are asynchronous and reach each domain only through its reset synchronizer"
