@@ -87,4 +87,4 @@ export PLACE_THREADS = 8
 export PLACE_DENSITY = 0.70
 export SCAN_ENABLE_PORT = scan_en
 export MACRO_POWER = 2.0e-3
-export SCAN_STITCH_TCL =
+export SCAN_STITCH_TCL = flow/scan_stitch.tcl
