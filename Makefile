@@ -102,3 +102,9 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/place
 
 FORCE:
+
+# scan shift simulation of the placed netlist
+.PHONY: scan-sim
+scan-sim: $(BUILD)/place/5_place.odb
+	@PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" CELL_LIBS="$(SS_LIBS)" \
+	    scripts/scan_shift_sim.sh build/scan_work/sim $< $(BUILD)/place/scan_chains.rpt
