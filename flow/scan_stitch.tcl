@@ -69,6 +69,11 @@ proc scan_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc scan_port_center {block name} {
+    set box [[$block findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # chain ports
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
@@ -133,11 +138,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr start $length
 }
 
-# Segments go to the ports in the order of their mean x, so a chain's port wires stay within its slice.
-proc scan_port_center {block name} {
-    set box [[$block findBTerm $name] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# segments to ports, both by x
 set by_x {}
 foreach segment $segments {
     set sum 0
