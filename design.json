@@ -38,7 +38,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=narrow", "+test=transmit", "+test=enables", "+test=gaps", "+test=delays",
+                 "+test=reset_core", "+test=reset_cfg", "+test=reset_both", "+test=full_scale", "+test=registers"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/colfax_model.sv",
