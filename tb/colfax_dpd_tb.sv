@@ -8,7 +8,7 @@ typedef enum int {
   DO_WRITE, DO_WRITE_CUT, DO_EXPECT, DO_REGISTERS, DO_STATUS, DO_UPDATE, DO_WAIT_UPDATE,
   DO_DRAINED, DO_TICKS, DO_NS, DO_TRAFFIC, DO_PROBE, DO_WINDOW, DO_RESET_CORE, DO_RESET_CFG,
   DO_RESET_BOTH, DO_CONFIGURE, DO_LATE_ID, DO_RATE_IS, DO_STATUS_BIT, DO_FULL_SCALE,
-  DO_GARBAGE, DO_REGIONS
+  DO_GARBAGE, DO_REGIONS, DO_RESUME
 } operation_t;
 
 class colfax_script;
@@ -332,13 +332,18 @@ class colfax_script;
     traffic(100, 100);
     add(DO_TICKS, 300);
     add(DO_RESET_BOTH, 8);
-    add(DO_EXPECT, ADDRESS_ID, ID_VALUE);
+    add(DO_LATE_ID);
+    add(DO_NS, 200);
+    add(DO_RESUME);
     add(DO_REGISTERS);
     add(DO_STATUS);
     add(DO_UPDATE);
     transmit(1);
     add(DO_TICKS, 300);
     add(DO_RESET_BOTH, 8 + random_range(0, 4));
+    add(DO_LATE_ID);
+    add(DO_NS, 200);
+    add(DO_RESUME);
     add(DO_UPDATE);
     transmit(1);
     add(DO_TICKS, 300);
@@ -555,7 +560,6 @@ module colfax_dpd_tb;
   longint ticks = 0;
   longint dp_edges = 0;
   int merge_countdown = 0;
-  int mismatch_reports = 0;
 
   always @(posedge clk_wb) if (!step_narrow) dp_edges++;
   always @(posedge clk_nb) if (step_narrow) dp_edges++;
@@ -736,13 +740,10 @@ module colfax_dpd_tb;
 
   // register port
 
-  bit port_busy = 0;
   longint cfg_cycles = 0;
   bit previous_ack = 0;
-  int post_reset_slack = 0;
   int first_access_edges = -1;
 
-  realtime last_cfg_negedge = -1;
 
   bit request_sampled = 0;
 
@@ -750,7 +751,6 @@ module colfax_dpd_tb;
     cfg_cycles++;
     request_sampled = cfg_req === 1'b1;
   end
-  always @(negedge clk_cfg) last_cfg_negedge = $realtime;
 
   always @(negedge clk_cfg) begin
     if (cfg_ack !== 1'b1 && cfg_rdata !== 32'h0 && rst_cfg_n === 1'b1)
@@ -849,7 +849,6 @@ module colfax_dpd_tb;
       cfg_write <= write;
       cfg_addr <= address;
       cfg_wdata <= data;
-      port_busy = 1;
       if (late < 0) begin
         // a write that a register-port reset may cut: its acknowledge is not checked
         @(negedge clk_cfg);
@@ -877,16 +876,10 @@ module colfax_dpd_tb;
       cfg_write <= script.random_word();
       cfg_addr <= script.random_word();
       cfg_wdata <= script.random_word();
-      port_busy = 0;
       if (!access_result.exists(accesses_done)) access_result[accesses_done] = 0;
       accesses_done++;
     end
   end
-
-  task automatic cfg_write_unchecked(bit [15:0] address, bit [31:0] data);
-    bit [31:0] unused;
-    cfg_access(1'b1, address, data, unused, -1);
-  endtask
 
   task automatic cfg_read_word(bit [15:0] address, output bit [31:0] data);
     cfg_access(1'b0, address, 32'h0, data);
@@ -1018,9 +1011,6 @@ module colfax_dpd_tb;
     start_models();
     shadows_to_reset();
     branch(EVENT_RELEASE, dp_edges + 1, dp_edges + 1, 1'b0, shadow_settings());
-    wait_ns(200.0);
-    merge();
-    compare_on = 1;
   endtask
 
   function automatic void finish_run();
@@ -1110,6 +1100,11 @@ module colfax_dpd_tb;
           reset_cfg(first);
         end
         DO_RESET_BOTH: reset_both(first);
+        DO_RESUME: begin
+          // the clock has restarted and the core has left its reset
+          merge();
+          compare_on = 1;
+        end
         DO_CONFIGURE: if (!candidates[0].configured) begin
           cfg_access(1'b1, ADDRESS_CONTROL, {30'h0, 1'b1, control_transmit}, data);
           wait_update();

@@ -6,8 +6,6 @@ package colfax_model;
   // stage offsets in datapath edges, west register edge = 0
   localparam int MAGNITUDE_EDGE = 12;
   localparam int LIMITER_EDGE = 16;
-  localparam int BAND_READ_EDGE = 15;
-  localparam int SUPPLY_READ_EDGE = 19;
   localparam int DRAIN_CYCLES = 128;
 
   // cycles between the target gate and the west gate, both driven by one transmit state
@@ -215,7 +213,6 @@ package colfax_model;
     int event_count;
 
     longint now;
-    int acted;
 
     // east outputs after the last edge
     bit [31:0] east_a;
@@ -231,7 +228,6 @@ package colfax_model;
       update_settings = settings;
       event_count = 0;
       now = 0;
-      acted = 0;
       clear_state();
     endfunction
 
@@ -263,7 +259,6 @@ package colfax_model;
       other.event_settings = event_settings;
       other.event_count = event_count;
       other.now = now;
-      other.acted = acted;
       other.east_a = east_a;
       other.east_b = east_b;
       other.east_a_valid = east_a_valid;
@@ -472,7 +467,6 @@ package colfax_model;
           next_supply_valid = any_valid;
           configured = 1;
           update_pending = 0;
-          acted++;
         end
       end
 
