@@ -46,7 +46,6 @@ class colfax_script;
     endcase
   endfunction
 
-  // run programs: built without timing, then carried out by one interpreter
 
 
   operation_t operation[$];
