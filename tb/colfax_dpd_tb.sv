@@ -46,8 +46,6 @@ class colfax_script;
     endcase
   endfunction
 
-
-
   operation_t operation[$];
   bit [31:0] first[$];
   bit [31:0] second[$];
@@ -742,7 +740,6 @@ module colfax_dpd_tb;
   longint cfg_cycles = 0;
   bit previous_ack = 0;
   int first_access_edges = -1;
-
 
   bit request_sampled = 0;
 
