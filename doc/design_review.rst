@@ -76,4 +76,4 @@ Second review
 ==  ==========================================  ========  =========================================================  ==========================================
 
 Fixes 15 and 2 added two cycles to the latency, which is now
-``32 + TAPS`` (36 at ``TAPS`` = 4), within the bound of 40.
+``32 + TAPS`` (37 at ``TAPS`` = 5), within the bound of 40.

@@ -81,8 +81,8 @@ Address      Name         Access  Reset             Fields
 ``0x0006``   ``RATE``     RW      current rate      0 ``NARROW`` (1 selects ``clk_nb``)
 ===========  ===========  ======  ================  ===========================================
 
-At ``TAPS`` = 4 the ``ID`` reads ``0xCFD0_0104`` and ``ENABLE`` resets to
-``0x000F_0F03``. Tap enable bits at or above ``TAPS`` are reserved.
+At ``TAPS`` = 5 the ``ID`` reads ``0xCFD0_0105`` and ``ENABLE`` resets to
+``0x001F_1F03``. Tap enable bits at or above ``TAPS`` are reserved.
 
 ``CONTROL.TX_ENABLE`` is passed straight to the core. Writing 1 to
 ``CONTROL.UPDATE`` requests an update. The bit reads as 1 until the update's

@@ -20,11 +20,15 @@ Parameters
 =============  =====================  ==========================================
 Name           Value                  Meaning
 =============  =====================  ==========================================
-``TAPS``       4 (2 to 5)             memory taps per band
-``LATENCY``    32 + ``TAPS`` (36)     west valid to east valid, zero programmed delay
-gain macros    4 x ``TAPS`` per band  32 at ``TAPS`` = 4
+``TAPS``       5 (2 to 5)             memory taps per band
+``LATENCY``    32 + ``TAPS`` (37)     west valid to east valid, zero programmed delay
+gain macros    4 x ``TAPS`` per band  40 at ``TAPS`` = 5
 other macros   4                      shaping table, three alignment delay lines
 =============  =====================  ==========================================
+
+``TAPS`` was set from the first synthesis, which gave 57,700 cells at four
+taps and 70,076 at five. Five taps come nearest the planned 82,000 cells, and
+make 44 macros. The runs record gives the counts.
 
 Number formats
 --------------
@@ -61,7 +65,7 @@ carry two guard bits::
     m = usat16((X9 + 2) >>> 2)
 
 The CORDIC gain (about 1.6468) is kept, so ``m`` is about 1.647 times the
-true magnitude. A sample on an axis at full scale (32767) gives 53,962. Only
+true magnitude. A sample on an axis at full scale (32767) gives 53,959. Only
 samples beyond a radius of about 39,795 saturate, which no sample on an axis
 reaches. Both updates of one iteration use the values from before it.
 
@@ -168,8 +172,8 @@ Latency
 ~~~~~~~
 
 With every programmed delay at zero, a sample presented with valid in west
-cycle 0 leaves on all three east outputs in cycle ``32 + TAPS``, 36 at
-``TAPS`` = 4. The count does not depend on the rate. Each programmed delay
+cycle 0 leaves on all three east outputs in cycle ``32 + TAPS``, 37 at
+``TAPS`` = 5. The count does not depend on the rate. Each programmed delay
 adds its value to the outputs that it delays: ``D_A`` to band A, ``D_B`` to
 band B, and ``D_S`` to the supply drive, and the gains of each band follow the
 supply level that leaves with that band's output.

@@ -1,5 +1,5 @@
 module colfax_dpd #(
-    parameter TAPS = 4
+    parameter TAPS = 5
 ) (
     input  [31:0] west_a_data,
     input         west_a_valid,

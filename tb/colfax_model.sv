@@ -1,6 +1,6 @@
 package colfax_model;
 
-  localparam int TAPS = 4;
+  localparam int TAPS = 5;
   localparam int LATENCY = 32 + TAPS;
 
   // stage offsets in datapath edges, west register edge = 0
