@@ -18,3 +18,14 @@ SIM_RUN = $(SIM_TOOL) sim
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
 TOOL_VERSIONS = $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
+
+# the router's own options and hooks for the clock tree and detailed routing
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -no_gate_clones
+CTS_BEFORE_TCL = tools/cts_before.tcl
+CTS_AFTER_TCL = tools/cts_after.tcl
+DETAILED_ROUTE_TOOL_ARGS = -droute_time_limit $(DETAILED_ROUTE_TIME_LIMIT)
+export CTS_TOOL_ARGS CTS_BEFORE_TCL CTS_AFTER_TCL DETAILED_ROUTE_TOOL_ARGS
+
+# GDS merge and the layout technology file, with the flow scripts where they are installed
+GDS_RUN = klayout -zz -rm $(FLOW_HOME)/util/def2stream.py
+LYT_RUN = python3 $(FLOW_HOME)/util/generate_klayout_tech.py
