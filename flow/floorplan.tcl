@@ -118,11 +118,24 @@ proc place_pairs {pairs x0 x1 north} {
 
 # north row over the whole width, south row in two groups around the clock gap
 set north_channel [place_pairs $north_pairs $core_x0 $core_x1 1]
-set middle [expr {($core_x0 + $core_x1) / 2.0}]
+# Both groups get the same channel width, so the gap sits as near mid-edge as
+# the odd pair allows.
 set gap [expr {$::env(CLOCK_GAP) / 2.0}]
 set west_count [expr {([llength $south_pairs] + 1) / 2}]
-set south_west_channel [place_pairs [lrange $south_pairs 0 [expr {$west_count - 1}]] $core_x0 [expr {$middle - $gap}] 0]
-set south_east_channel [place_pairs [lrange $south_pairs $west_count end] [expr {$middle + $gap}] $core_x1 0]
+set west_pairs [lrange $south_pairs 0 [expr {$west_count - 1}]]
+set east_pairs [lrange $south_pairs $west_count end]
+set south_macro_width 0.0
+foreach pair $south_pairs {
+    set south_macro_width [expr {$south_macro_width + [pair_width $pair]}]
+}
+set south_channel [expr {($core_x1 - $core_x0 - 2.0 * $gap - $south_macro_width) / [llength $south_pairs]}]
+set west_span 0.0
+foreach pair $west_pairs {
+    set west_span [expr {$west_span + [pair_width $pair] + $south_channel}]
+}
+set middle [expr {$core_x0 + $west_span + $gap}]
+set south_west_channel [place_pairs $west_pairs $core_x0 [expr {$middle - $gap}] 0]
+set south_east_channel [place_pairs $east_pairs [expr {$middle + $gap}] $core_x1 0]
 
 # rows and taps
 tapcell -distance $::env(TAP_DISTANCE) \
