@@ -80,7 +80,7 @@ $(BUILD)/place/5_place.odb: $(BUILD)/place/inputs.sha
 	$(call run_stage,place,STAGE_INPUT=$(BUILD)/scan/4_scan.odb)
 	@IMAGE_DEF=$(@D)/5_place.def IMAGE_FILE=doc/images/$(DESIGN)_placed.png \
 	    $(VIEW_RUN) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
-	@convert doc/images/$(DESIGN)_placed.png -colors 16 doc/images/$(DESIGN)_placed.png
+	@convert doc/images/$(DESIGN)_placed.png -resize 1000x -colors 16 doc/images/$(DESIGN)_placed.png
 	@ls -l doc/images/$(DESIGN)_placed.png
 
 place: $(BUILD)/place/5_place.odb
