@@ -14,7 +14,7 @@ PNR_FILES = flow/load.tcl tools/tools.mk $(SDC_FILES)
 export PNR_THREADS = $(PLACE_THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan place check-floorplan clean FORCE
+.PHONY: all synth floorplan grid scan place cts route eco final check-floorplan check-clocks check-slvt clean FORCE
 
 all: place
 
@@ -85,6 +85,60 @@ $(BUILD)/place/5_place.odb: $(BUILD)/place/inputs.sha
 
 place: $(BUILD)/place/5_place.odb
 
+# 6 clock tree
+LAYOUT_FILES = flow/corners.tcl tools/tools.mk $(SDC_FILES)
+CTS_VARS = FF_LIBS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_TOOL_ARGS CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN \
+           SIGNAL_LAYERS PNR_DONT_USE PNR_THREADS
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/5_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(CTS_BEFORE_TCL) $(CTS_AFTER_TCL) $(LAYOUT_FILES),$(CTS_VARS))
+
+$(BUILD)/cts/6_cts.odb: $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts,STAGE_INPUT=$(BUILD)/place/5_place.odb)
+
+cts: $(BUILD)/cts/6_cts.odb
+
+# 7 global and detailed routing
+ROUTE_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_FLOOR DETAILED_ROUTE_ITERATIONS \
+             DETAILED_ROUTE_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN PNR_DONT_USE PNR_THREADS
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/6_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(LAYOUT_FILES),$(ROUTE_VARS))
+
+$(BUILD)/route/7_route.odb: $(BUILD)/route/inputs.sha
+	$(call run_stage,route,STAGE_INPUT=$(BUILD)/cts/6_cts.odb CLOCK_TREE_BUILT=1)
+
+route: $(BUILD)/route/7_route.odb
+
+# 8 repair rounds on the routed layout
+ECO_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS ECO_ROUNDS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TOOL_ARGS \
+           SETUP_MARGIN HOLD_MARGIN PNR_DONT_USE PNR_THREADS
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/7_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(LAYOUT_FILES),$(ECO_VARS))
+
+$(BUILD)/eco/8_eco.odb: $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco,STAGE_INPUT=$(BUILD)/route/7_route.odb ROUTE_DRC=$(BUILD)/route/route_drc.rpt CLOCK_TREE_BUILT=1)
+
+eco: $(BUILD)/eco/8_eco.odb
+
+# 9 fill, final database, GDS and picture
+FINAL_VARS = FF_LIBS CLOCK_WIRE_LAYER FILL_CELLS GDS_ALLOW_EMPTY PNR_THREADS
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/8_eco.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/image.tcl $(LAYOUT_FILES),$(FINAL_VARS))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(call run_stage,final,STAGE_INPUT=$(BUILD)/eco/8_eco.odb CLOCK_TREE_BUILT=1)
+	@$(LYT_RUN) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(@D)/layout.lyt \
+	    --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(@D)
+	@/usr/bin/time -f 'gds: %e s' env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_RUN) -rd design_name=$(DESIGN) \
+	    -rd in_def=$(@D)/$(DESIGN).def -rd 'in_files=$(GDS_FILES)' -rd seal_file= -rd out_file=$(@D)/$(DESIGN).gds \
+	    -rd tech_file=$(@D)/layout.lyt -rd layer_map= > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -E '^gds:' $(@D)/gds.log
+	@IMAGE_DEF=$(@D)/$(DESIGN).def IMAGE_FILE=doc/images/$(DESIGN)_final.png \
+	    $(VIEW_RUN) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
+	@convert doc/images/$(DESIGN)_final.png -colors 16 doc/images/$(DESIGN)_final.png
+	@ls -l $(@D)/$(DESIGN).gds doc/images/$(DESIGN)_final.png
+
+final: $(BUILD)/final/$(DESIGN).odb
+
 # A stage script reads its input, writes STAGE_OUTPUT.odb and .def, and ends its log with its figures.
 define run_stage
 	@echo "$(1): $(@D)/$(1).log"
@@ -98,8 +152,21 @@ check-floorplan:
 	    --floorplan $(BUILD)/floorplan/2_floorplan.def --placed $(BUILD)/place/5_place.def \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
+# Clock insertion and skew in both functional modes, and the SLVT share, on the final layout.
+check-clocks:
+	@for mode in wide narrow; do \
+	    LAYOUT=$(BUILD)/final/$(DESIGN).def MODE=$$mode PARASITICS=extract REPORT=$(BUILD)/final/clocks_$$mode.txt \
+	        $(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/final/clocks_$$mode.log 2>&1; status=$$?; \
+	    grep '^clock_report:' $(BUILD)/final/clocks_$$mode.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-slvt:
+	python3 scripts/slvt_share.py --netlist $(BUILD)/final/$(DESIGN).v --max $(SLVT_SHARE_MAX)
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/place \
+	    $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final
 
 FORCE:
 

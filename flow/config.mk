@@ -88,3 +88,41 @@ export PLACE_DENSITY = 0.70
 export SCAN_ENABLE_PORT = scan_en
 export MACRO_POWER = 2.0e-3
 export SCAN_STITCH_TCL = flow/scan_stitch.tcl
+
+# clock tree
+export FF_LIBS = $(subst _SS_,_FF_,$(SS_LIBS))
+# The platform prices clock wires at 51 ohm/um; the tree is routed on M5, which has 19.
+export CLOCK_WIRE_LAYER = M5
+# LVT buffers of x8 and up keep the tree to four or five levels below the clock gates.
+export CTS_BUFFERS = BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT) BUFx16f_ASAP7_75t_$(PRIMARY_VT)
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_$(PRIMARY_VT)
+export CTS_CLUSTER_SIZE = 40
+export CTS_MAX_SKEW = 30
+# Slew at the register pins at SS; about 40 ps at the typical corner, against the limit of 60.
+export CTS_MAX_SLEW = 60
+export SETUP_MARGIN = 5
+export HOLD_MARGIN = 10
+
+# routing
+export ROUTE_LAYER_ADJUSTMENT = 0.25
+# Detailed routing starts only at or above this setup WNS at global route, in ps.
+export ROUTE_SETUP_FLOOR = -15
+export DETAILED_ROUTE_ITERATIONS = 64
+# A route that has not closed in 20 minutes is stopped, to keep the whole flow near 30 minutes.
+export DETAILED_ROUTE_TIME_LIMIT = 1200
+
+# clock measurement, domain name and the cell at its root
+export CLOCK_DOMAINS = datapath u_clock_switch.u_scan_datapath.u_mux egress u_clock_switch.u_scan_egress.u_mux \
+                       cfg u_scan_cfg.u_mux switch_wb u_clock_switch.u_scan_wb.u_mux switch_nb u_clock_switch.u_scan_nb.u_mux
+export INSERTION_MAX = 380
+export SKEW_MAX = 60
+
+# repair rounds on the routed layout
+export ECO_ROUNDS = 2
+
+# final
+# Each threshold voltage has its own implant, so every one needs fillers of its own.
+export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The register files come as abstracts only, with no layout to merge.
+GDS_ALLOW_EMPTY = fakeregfile_.*

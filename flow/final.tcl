@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set stage_dir [file dirname $::env(STAGE_OUTPUT)]
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The layout is written before extraction, which drops the router's patches.
+write_db $::env(STAGE_OUTPUT).odb
+write_def $::env(STAGE_OUTPUT).def
+write_verilog $::env(STAGE_OUTPUT).v
+
+# timing on extracted wires, one file for both corners since the kit has one set of rules
+# Extraction refuses a layout with shorts, and the figures then come from global routes and say so.
+set parasitics "extracted parasitics"
+if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+    puts "final: no extraction ($message)"
+    set parasitics "global-route estimates"
+    estimate_parasitics -global_routing
+} else {
+    write_spef $::env(STAGE_OUTPUT).spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(STAGE_OUTPUT).spef
+    }
+}
+report_checks -path_delay max -group_path_count 5 -corner ss -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 5 -corner ff
+report_check_types -max_slew -max_capacitance -violators
+report_clock_skew
+report_clock_latency
+
+# figures
+puts "final: timing on $parasitics"
+report_corners final
+set counts [dict create fill 0 cells 0 macros 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        dict incr counts macros
+    } elseif {[$master getName] in $::env(FILL_CELLS)} {
+        dict incr counts fill
+    } else {
+        dict incr counts cells
+    }
+}
+puts "final: [dict get $counts cells] cells, [dict get $counts macros] macros, [dict get $counts fill] fill cells"
