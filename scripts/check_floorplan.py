@@ -12,7 +12,17 @@ DIE_ASPECT = 2.0
 SIGNAL_LAYERS = "M2-M7"
 POWER_LAYERS = "M8-M9"
 CLOCK_PORTS = ["clk_wb", "clk_nb", "clk_cfg", "scan_clk"]
-MACRO_COUNT = 36
+# an odd number of macro pairs in the south row puts the gap up to half a pair
+# and its channel away from the middle
+MID_EDGE_TOLERANCE = 12.5
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def macro_count():
+    """Four gain macros a tap and band, plus the shaping table and three delay lines."""
+    text = open(os.path.join(ROOT, "rtl", "colfax_dpd.v")).read()
+    taps = int(re.search(r"parameter\s+TAPS\s*=\s*(\d+)", text).group(1))
+    return 8 * taps + 4
 
 # DEF orientations: pins on the west edge and clock end up for N, turned as named
 PINS_EAST = {"S", "FN"}
@@ -153,7 +163,8 @@ def check_macros(check, design, settings, sizes):
     core = core_box(design, settings)
     macros = {name: entry for name, entry in design["components"].items()
               if entry[0] in (settings["TABLE_MASTER"], settings["LINE_MASTER"])}
-    check.expect(len(macros) == MACRO_COUNT, f"macros: {len(macros)} found, not {MACRO_COUNT}")
+    expected = macro_count()
+    check.expect(len(macros) == expected, f"macros: {len(macros)} found, not {expected}")
     tap_pattern = re.compile(settings["TAP_PATTERN"])
     line_pattern = re.compile(settings["LINE_PATTERN"])
     north, south = [], []
@@ -199,7 +210,8 @@ def check_macros(check, design, settings, sizes):
         if not is_north:
             middle = (core[0] + core[2]) / 2
             gaps = [(row[i][4][2], row[i + 1][4][0]) for i in range(len(row) - 1)]
-            gap = [g for g in gaps if g[0] <= middle <= g[1]]
+            gap = [g for g in gaps if g[0] - MID_EDGE_TOLERANCE <= middle <= g[1] + MID_EDGE_TOLERANCE
+                   and g[1] - g[0] >= float(settings["CLOCK_GAP"]) - 0.01]
             check.expect(bool(gap) and gap[0][1] - gap[0][0] >= float(settings["CLOCK_GAP"]) - 0.01,
                          "macros: no clock gap at the middle of the south row")
     return macros
@@ -276,13 +288,15 @@ def check_pins(check, design, settings):
     if clock_x:
         check.expect(clock_x[-1] - clock_x[0] <= float(settings["CLOCK_GAP"]),
                      "pins: clock pins are not together")
-        check.expect(abs((clock_x[0] + clock_x[-1]) / 2 - middle_x) <= float(settings["CLOCK_GAP"]) / 2,
+        check.expect(abs((clock_x[0] + clock_x[-1]) / 2 - middle_x) <= MID_EDGE_TOLERANCE,
                      "pins: clock pins are not at mid-edge")
 
 
 def check_scan(check, design):
+    # lockup latches between clock trees are the only latches allowed
     plain = [name for name, entry in design["components"].items()
-             if re.match(r"^(DFF|DHL|DLL|SDFL)", entry[0])]
+             if re.match(r"^(DFF|DHL|DLL|SDFL)", entry[0])
+             and not (entry[0].startswith("DLL") and name.startswith("scan_lockup_"))]
     scan = [name for name, entry in design["components"].items() if entry[0].startswith("SDFH")]
     check.expect(not plain, f"scan: {len(plain)} flip-flops without scan, e.g. {plain[:3]}")
     check.expect(len(scan) > 0, "scan: no scan flip-flops")
