@@ -15,6 +15,9 @@ PNR_RUN = $(PNR_TOOL) -exit
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -exit
 
 SIM_RUN = $(SIM_TOOL) sim
+# a random two-state start of the block, SEED replaced by each run's seed
+SIM_RANDOM_START = --two-state=random:SEED --two-state-module $(DESIGN)
+export SIM_RUN SIM_RANDOM_START
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
 TOOL_VERSIONS = $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
