@@ -175,3 +175,36 @@ FORCE:
 scan-sim: $(BUILD)/place/5_place.odb
 	@PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" CELL_LIBS="$(SS_LIBS)" \
 	    scripts/scan_shift_sim.sh build/scan_work/sim $< $(BUILD)/place/scan_chains.rpt
+
+# own simulations: the bench in both simulators, clock switching, four-state reset
+.PHONY: bench clock-switch xcheck
+bench:
+	scripts/run_bench.sh
+
+clock-switch:
+	scripts/clock_switch_sim.sh build/checks/clock_switch
+
+xcheck:
+	scripts/reset_xcheck.sh build/checks/reset_xcheck
+
+# sign-off: the command's own checks, each group in its own folder
+SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
+SIGNOFF_JOBS = 8
+.PHONY: signoff-function signoff-early signoff own-checks
+
+signoff-function:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+signoff-early: $(BUILD)/place/5_place.odb
+	$(SIGNOFF_RUN) --early $(BUILD)/place/5_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# the targets that the sign-off command does not measure
+own-checks: final
+	$(MAKE) check-floorplan check-clocks check-slvt scan-sim clock-switch xcheck
+
+# The whole run's verdict line is kept beside its folder, which each run empties.
+signoff: final
+	-$(SIGNOFF_RUN) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
+	$(MAKE) own-checks
+	@grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || \
+	    { echo "sign-off: not signed off, see build/signoff/$(DESIGN).log"; exit 1; }
