@@ -29,7 +29,8 @@ foreach module {clock_gate clock_mux scan_clock_mux} {
     set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == $module"]
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results
 report_wns -max
