@@ -13,10 +13,10 @@ First review
 ==  ==========================================  ========  =========================================================  ==========================================
 #   Failing case                                Severity  Fix                                                        Covered by
 ==  ==========================================  ========  =========================================================  ==========================================
-1   Clearing transmit enable needed an update,  serious   Transmit enable is synchronized straight into the core     bench run ``txonoff``
+1   Clearing transmit enable needed an update,  serious   Transmit enable is synchronized straight into the core     bench run ``transmit``
     which was refused while transmitting, so              and accepted at any time. Updates and rate changes wait
     transmit could never be turned off                    for the core's transmit status to show off.
-2   A disabled tap's clock gate froze the       serious   The accumulate adder and partial-sum register stay on      bench run ``taps``
+2   A disabled tap's clock gate froze the       serious   The accumulate adder and partial-sum register stay on      bench run ``enables``
     partial sum of every later output                     the band clock, and a disabled tap adds zero.
 3   The latency table summed to 30 where the    moderate  The macro read takes two edges after its address           bench latency figures on all three outputs
     text said 31, and the gain read was                   register. The specification states one total.
@@ -32,7 +32,7 @@ First review
     shift hold was never repaired
 7   A register-port reset set the rate back to  moderate  A one-domain reset never changes the rate. The rate        bench run ``reset_cfg``
     wide under narrow traffic                             select reloads from the current rate.
-8   Scan exit could leave both clock enables    moderate  The controller's reset clears both enables, never sets     clock-switching simulation (not yet run)
+8   Scan exit could leave both clock enables    moderate  The controller's reset clears both enables, never sets     clock-switching simulation, run r04    
     set, giving a 40 ps pulse                             one. ``scan_mode`` changes only under both resets.
 9   Two CORDIC iterations need about 680 ps     serious   One iteration a stage, twelve magnitude stages.            placed timing, magnitude paths
     against about 490 ps available
@@ -64,10 +64,10 @@ Second review
 16  Zeroing ``east_supply`` when its valid was  moderate  The drive is never zeroed, and its valid stays high over   bench run ``gaps``
     low stepped the drive to zero while the               the band tails, short gaps and the ramp.
     band tails were still sent
-17  A disabled band's gated registers missed    serious   Gates are held open during a core reset, and a disabled    bench run ``taps`` (band enables)
+17  A disabled band's gated registers missed    serious   Gates are held open during a core reset, and a disabled    bench run ``enables``
     the reset, and their stale magnitude                  band's magnitude and valid are forced to zero in
     entered the envelope                                  ungated logic at the envelope.
-18  A waiting rate change could switch the      serious   The rate changes only inside an update, which the core     bench run ``txonoff``
+18  A waiting rate change could switch the      serious   The rate changes only inside an update, which the core     bench run ``transmit``
     clocks after transmission had restarted               carries out only while off and acknowledges after the
                                                           switch. Transmit enable has no effect until then.
 19  A core reset alone applied a waiting rate   moderate  A request pending when the core leaves reset is carried    bench run ``reset_core``
