@@ -57,3 +57,8 @@ reason = "the shadows are held from the update request until its acknowledge has
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 reason = "both reset pins are asynchronous and reach each domain only through its reset synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the shift data for half a cycle where a scan chain passes from one clock tree to another"
