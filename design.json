@@ -39,7 +39,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=narrow", "+test=transmit", "+test=enables", "+test=gaps", "+test=delays",
-                 "+test=reset_core", "+test=reset_cfg", "+test=reset_both", "+test=full_scale", "+test=registers"]
+                 "+test=reset_core", "+test=reset_cfg", "+test=reset_both", "+test=full_scale", "+test=registers",
+                 "+test=rates"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/colfax_model.sv",

@@ -8,7 +8,7 @@ typedef enum int {
   DO_WRITE, DO_WRITE_CUT, DO_EXPECT, DO_REGISTERS, DO_STATUS, DO_UPDATE, DO_WAIT_UPDATE,
   DO_DRAINED, DO_TICKS, DO_NS, DO_TRAFFIC, DO_PROBE, DO_WINDOW, DO_RESET_CORE, DO_RESET_CFG,
   DO_RESET_BOTH, DO_CONFIGURE, DO_LATE_ID, DO_RATE_IS, DO_STATUS_BIT, DO_FULL_SCALE,
-  DO_GARBAGE, DO_REGIONS, DO_RESUME
+  DO_GARBAGE, DO_REGIONS, DO_RESUME, DO_SWITCH, DO_RELOADED, DO_RESET_CORE_RATE
 } operation_t;
 
 class colfax_script;
@@ -107,6 +107,7 @@ class colfax_script;
   endfunction
 
   function void build_workload();
+    bit [31:0] delay;
     regions = '{3'd0, 3'd1, 3'd2};
     magnitude_words = 2;
     write_tables(4, 0);
@@ -119,10 +120,18 @@ class colfax_script;
     add(DO_WINDOW, 1500);
     traffic(90, 70);
     drain();
+    delay = random_delay();
     settings_update(random_word() | 32'h3, {16'(random_range(64, 4000)), 16'(random_range(64, 4000))},
-                    random_delay(), 1'b0);
+                    delay, 1'b0);
     transmit(1);
-    add(DO_TICKS, 1500);
+    add(DO_TICKS, 700);
+    // shadows written during traffic without an update change nothing at the outputs
+    write(ADDRESS_ENABLE, random_word() & 32'h0000_0F02);
+    write(ADDRESS_SLEW, {16'(random_range(1, 63)), 16'(random_range(1, 63))});
+    write(ADDRESS_DELAY, delay ^ 32'h0011_0B15);
+    write(ADDRESS_RATE, 32'h1);
+    add(DO_REGISTERS);
+    add(DO_TICKS, 800);
     drain();
     add(DO_REGISTERS);
   endfunction
@@ -380,6 +389,42 @@ class colfax_script;
     transmit(1);
     add(DO_TICKS, 300);
     drain();
+  endfunction
+
+  // rate switches with transmit enabled, and a core reset while a rate change waits
+  function void build_rates();
+    regions = '{3'd0, 3'd1, 3'd2};
+    magnitude_words = 2;
+    write_tables(4, 0);
+    write(ADDRESS_SLEW, {16'd700, 16'd400});
+    write(ADDRESS_DELAY, 32'h0003_0502);
+    write(ADDRESS_RATE, 32'h1);
+    transmit(1);
+    traffic(100, 100);
+    add(DO_TICKS, 100);
+    add(DO_SWITCH);
+    add(DO_RATE_IS, 1);
+    add(DO_TICKS, 300);
+    add(DO_REGISTERS);
+    // the request is pending when the core leaves its reset, so the rate stays narrow
+    write(ADDRESS_RATE, 32'h0);
+    write(ADDRESS_CONTROL, 32'h3);
+    add(DO_TICKS, 100);
+    add(DO_RESET_CORE, 8);
+    add(DO_WAIT_UPDATE);
+    add(DO_RATE_IS, 1);
+    add(DO_RELOADED);
+    add(DO_REGISTERS);
+    add(DO_TICKS, 200);
+    // RATE written during a core reset, reloaded after it
+    add(DO_RESET_CORE_RATE, 30);
+    add(DO_STATUS);
+    write(ADDRESS_RATE, 32'h0);
+    add(DO_SWITCH);
+    add(DO_RATE_IS, 0);
+    add(DO_TICKS, 300);
+    drain();
+    add(DO_REGISTERS);
   endfunction
 
   function void build_registers();
@@ -735,6 +780,11 @@ module colfax_dpd_tb;
     return step_narrow ? 10 : 15;
   endfunction
 
+  // a switch completes within eight clk_nb cycles, then the core sees the new rate
+  function automatic int switch_edges();
+    return step_narrow ? 8 + 4 : 12 + 4;
+  endfunction
+
   // register port
 
   longint cfg_cycles = 0;
@@ -764,6 +814,7 @@ module colfax_dpd_tb;
   bit shadow_rate;
   bit control_transmit = 0;
   bit update_busy = 0;
+  bit live_switch = 0;
   bit current_narrow = 0;
 
   function automatic settings_t shadow_settings();
@@ -793,7 +844,14 @@ module colfax_dpd_tb;
           branch(EVENT_ENABLE, now_edge + 1, now_edge + 6, data[0], shadow_settings());
         control_transmit = data[0];
         if (data[1] && !update_busy) begin
-          branch(EVENT_UPDATE, now_edge + 1, now_edge + 6 + cfg_edges(), 1'b1, shadow_settings());
+          int window;
+          window = 6 + cfg_edges();
+          // the core transmits only on the new clock, so the bench follows it from the request on
+          if (live_switch) begin
+            step_narrow = shadow_rate;
+            window = 6 + cfg_edges() + switch_edges();
+          end
+          branch(EVENT_UPDATE, now_edge + 1, now_edge + window, 1'b1, shadow_settings());
           update_busy = 1;
         end
       end
@@ -924,6 +982,30 @@ module colfax_dpd_tb;
     step_narrow = current_narrow;
   endtask
 
+  // an update that changes the rate while transmit is enabled and the core is off
+  task automatic switch_update();
+    bit [31:0] control;
+    bit [31:0] status;
+    bit narrow;
+    int polls;
+    narrow = shadow_rate;
+    if (narrow == current_narrow) fail("bench error: the update changes no rate");
+    live_switch = 1;
+    cfg_access(1'b1, ADDRESS_CONTROL, {30'h0, 1'b1, control_transmit}, control);
+    live_switch = 0;
+    // the new rate shows in STATUS by the first read of UPDATE as 0
+    polls = 0;
+    do begin
+      cfg_read_word(ADDRESS_CONTROL, control);
+      polls++;
+    end while (control[1] && polls < 400);
+    read_status(status);
+    if (control[1]) fail("update handshake did not complete");
+    else if (status[2] != narrow)
+      fail($sformatf("STATUS %h when UPDATE first reads 0, expected RATE_NARROW %b", status, narrow));
+    wait_update();
+  endtask
+
   task automatic wait_drained();
     bit [31:0] status;
     int polls;
@@ -988,6 +1070,40 @@ module colfax_dpd_tb;
     wait_ns(cycles * cfg_period);
     rst_cfg_n = 1;
     shadows_to_reset();
+  endtask
+
+  // a RATE write during a core reset stays until the reset has ended, then RATE reloads
+  task automatic reset_core_rate(int cycles);
+    bit [31:0] status;
+    bit [31:0] data;
+    bit other;
+    int polls;
+    other = !current_narrow;
+    fork
+      reset_core(cycles);
+      begin
+        polls = 0;
+        do begin
+          read_status(status);
+          polls++;
+        end while (!status[3] && polls < 20);
+        if (!status[3]) fail("STATUS.CORE_RESET did not rise");
+        cfg_access(1'b1, ADDRESS_RATE, {31'h0, other}, data);
+        expect_read(ADDRESS_RATE, {31'h0, other});
+        read_status(status);
+        if (!status[3]) fail("bench error: the core reset ended before RATE was read back");
+      end
+    join
+    polls = 0;
+    do begin
+      wait_ns(20.0);
+      read_status(status);
+      polls++;
+    end while (status[3] && polls < 20);
+    if (status[3]) fail("STATUS.CORE_RESET did not fall");
+    wait_ns(40.0);
+    shadow_rate = current_narrow;
+    check_registers();
   endtask
 
   // both pins together: the clocks stop, restart on clk_wb and the core stays in reset
@@ -1111,6 +1227,9 @@ module colfax_dpd_tb;
           $display("first access after the register-port reset: acknowledged after %0d extra cycles",
                    first_access_edges);
         end
+        DO_SWITCH: switch_update();
+        DO_RELOADED: shadow_rate = current_narrow;
+        DO_RESET_CORE_RATE: reset_core_rate(first);
         DO_RATE_IS: if (step_narrow != first[0]) fail($sformatf("rate is not %0d", first[0]));
         DO_STATUS_BIT: begin
           cfg_read_word(ADDRESS_STATUS, data);
@@ -1185,6 +1304,7 @@ module colfax_dpd_tb;
       "reset_both": script.build_reset_both();
       "full_scale": script.build_full_scale();
       "registers": script.build_registers();
+      "rates": script.build_rates();
       default: fail($sformatf("unknown test %s", test));
     endcase
     carry_out();
