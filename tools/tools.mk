@@ -18,7 +18,13 @@ SIM_RUN = $(SIM_TOOL) sim
 # a random two-state start of the block, SEED replaced by each run's seed
 SIM_RANDOM_START = --two-state=random:SEED --two-state-module $(DESIGN)
 export SIM_RUN SIM_RANDOM_START
+
+# equivalence: the RTL as a reference without the removed ports, then one job from the template
+# The reference writer is part of the synthesis program.
+EQUIV_REF_RUN = $(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(ALL_LIBS)) \
+                $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings reference.findings -o in/reference.v
 EQUIV_RUN = $(EQUIV_TOOL) --config
+EQUIV_JOB_TEMPLATE = tools/equiv_job.yaml
 
 TOOL_VERSIONS = $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
 
