@@ -100,11 +100,18 @@ export CTS_CLUSTER_SIZE = 40
 export CTS_MAX_SKEW = 30
 # Slew at the register pins at SS; about 40 ps at the typical corner, against the limit of 60.
 export CTS_MAX_SLEW = 60
+# The egress tree and the switch controller's own trees are delayed to the datapath tree's mean latency.
+export CTS_REFERENCE_ROOT = u_clock_switch.u_scan_datapath.u_mux
+export CTS_DELAYED_ROOTS = u_clock_switch.u_scan_egress.u_mux u_clock_switch.u_scan_wb.u_mux u_clock_switch.u_scan_nb.u_mux
+export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT)
+export CTS_DELAY_BUFFERS_MAX = 24
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 10
 
 # routing
 export ROUTE_LAYER_ADJUSTMENT = 0.25
+# No via may stand within this distance of a macro's pin column, in um.
+export MACRO_PIN_CUT_KEEPOUT = 0.06
 # Detailed routing starts only at or above this setup WNS at global route, in ps.
 export ROUTE_SETUP_FLOOR = -15
 export DETAILED_ROUTE_ITERATIONS = 64

@@ -10,6 +10,84 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
 set_propagated_clock [all_clocks]
 source $::env(CTS_AFTER_TCL)
+estimate_parasitics -placement
+
+# trees apart from the datapath tree
+# The egress tree and the switch controller's trees start at their own mux cells and come out shorter than the
+# datapath tree. The egress registers must keep to the datapath skew bound, and a scan chain passes from the
+# datapath tree into the controller through a lockup latch, which misses by 77 ps against a short tree.
+# Each root is delayed until its registers' mean latency is within half the skew bound of the datapath tree's.
+proc tree_sinks {root_name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $root_name]
+    if {$inst eq "NULL"} {
+        error "no clock tree root $root_name"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set root_net [lindex $nets 0]
+    set sinks {}
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set outputs {}
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+                    [sta::is_clock [get_pins "[$load getName]/[[$output getMTerm] getName]"]]} {
+                    lappend outputs [$output getNet]
+                }
+            }
+            set pin [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $outputs] > 0} {
+                lappend nets {*}$outputs
+            } elseif {[get_property $pin is_register_clock]} {
+                lappend sinks $pin
+            }
+        }
+    }
+    return [list $root_net $sinks]
+}
+
+proc mean_latency {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene ss [get_full_name $pin]}
+        if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2.0}]
+            incr count
+        }
+    }
+    return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+set reference [mean_latency [lindex [tree_sinks $::env(CTS_REFERENCE_ROOT)] 1]]
+foreach root $::env(CTS_DELAYED_ROOTS) {
+    lassign [tree_sinks $root] root_net sinks
+    set added 0
+    while {$reference - [mean_latency $sinks] > $::env(CTS_MAX_SKEW) / 2.0 && $added < $::env(CTS_DELAY_BUFFERS_MAX)} {
+        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [$root_net getName] \
+            -buffer_name clkdelay_$added -net_name clkdelay_$added
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "cts: %d delay buffers at %s, mean latency %.1f ps against %.1f ps" $added $root \
+        [mean_latency $sinks] $reference]
+}
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -6,13 +6,20 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 
+# macro pin access
 # Pins of the macros that are mirrored about x fall between the M4 tracks, so their rows get tracks of their own.
+# Where a vertical track crosses a pin, the router would drop a via on it whose landing breaks spacing to the
+# macro's own obstruction, so no cut is allowed over the pin column and the pins are entered along their layer.
+set tech [ord::get_db_tech]
+set keepout [expr {round($::env(MACRO_PIN_CUT_KEEPOUT) * [$block getDbUnitsPerMicron])}]
 set pin_offsets [dict create]
+set keepouts 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set transform [$inst getTransform]
+    set columns [dict create]
     foreach mterm [[$inst getMaster] getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} {
             continue
@@ -23,15 +30,23 @@ foreach inst [$block getInsts] {
                 if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
                     continue
                 }
-                lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
                 set rect [odb::Rect]
                 $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
                 $transform apply $rect
+                set name [$layer getName]
+                if {[dict exists $columns $name]} {
+                    lassign [dict get $columns $name] x0 x1
+                    dict set columns $name [list [expr {min($x0, [$rect xMin])}] [expr {max($x1, [$rect xMax])}]]
+                } else {
+                    dict set columns $name [list [$rect xMin] [$rect xMax]]
+                }
+
+                lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
                 set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
                 if {($y - $origin) % $step == 0} {
                     continue
                 }
-                set key [list [$layer getName] [expr {$y % $step}] $step]
+                set key [list $name [expr {$y % $step}] $step]
                 set bounds [$inst getBBox]
                 set span [list [$bounds yMin] [$bounds yMax]]
                 if {[dict exists $pin_offsets $key]} {
@@ -42,15 +57,25 @@ foreach inst [$block getInsts] {
             }
         }
     }
+    set bounds [$inst getBBox]
+    dict for {name column} $columns {
+        lassign $column x0 x1
+        set layer [$tech findLayer $name]
+        foreach cut [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+            odb::dbObstruction_create $block $cut [expr {$x0 - $keepout}] [$bounds yMin] [expr {$x1 + $keepout}] [$bounds yMax]
+            incr keepouts
+        }
+    }
 }
 dict for {key span} $pin_offsets {
     lassign $key layer_name phase step
     lassign $span low high
     set first [expr {$low + ($phase - $low) % $step}]
     set count [expr {($high - $first) / $step + 1}]
-    [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] addGridPatternY $first $count $step
+    [$block findTrackGrid [$tech findLayer $layer_name]] addGridPatternY $first $count $step
     puts "route: $count $layer_name tracks added from y $first for macro pins off the grid"
 }
+puts "route: $keepouts cut keepouts over macro pin columns"
 
 # global route
 # Without -allow_congestion the router stops on any overflow, so detailed routing never starts on a congested die.
