@@ -177,6 +177,22 @@ scan-sim: $(BUILD)/place/5_place.odb
 	@PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" CELL_LIBS="$(SS_LIBS)" \
 	    scripts/scan_shift_sim.sh build/scan_work/sim $< $(BUILD)/place/scan_chains.rpt
 
+# equivalence of the flow's last netlist with the RTL
+# The chains are held in shift-off, and scan_out, which the RTL ties low, is compared on neither side.
+EQUIV_NETLIST = $(BUILD)/final/$(DESIGN).v
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+EQUIV_HELD = $(SCAN_ENABLE_PORT)=0
+EQUIV_REMOVED_PORTS = scan_out
+EQUIV_THREADS = 3
+EQUIV_BUDGET = 600
+.PHONY: equiv
+equiv:
+	@EQUIV_REF_RUN='$(EQUIV_REF_RUN)' EQUIV_RUN='$(EQUIV_RUN)' EQUIV_JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
+	    TOP=$(DESIGN) LIBERTY='$(ALL_LIBS)' CLOCKS='$(EQUIV_CLOCKS)' HELD='$(EQUIV_HELD)' \
+	    REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' RTL_FILES='$(RTL_FILES)' THREADS=$(EQUIV_THREADS) BUDGET=$(EQUIV_BUDGET) \
+	    scripts/equiv_check.sh $(EQUIV_DIR) $(EQUIV_NETLIST) $(BUILD)/synth/stages
+
 # own simulations: the bench in both simulators, clock switching, four-state reset
 .PHONY: bench clock-switch xcheck
 bench:
@@ -201,7 +217,7 @@ signoff-early: $(BUILD)/place/5_place.odb
 
 # the targets that the sign-off command does not measure
 own-checks: final
-	$(MAKE) check-floorplan check-clocks check-slvt scan-sim clock-switch xcheck
+	$(MAKE) check-floorplan check-clocks check-slvt scan-sim clock-switch xcheck equiv
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 signoff: final
