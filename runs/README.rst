@@ -29,3 +29,4 @@ Records
    r03_five_taps
    r04_own_simulations
    r05_bench_and_mutants
+   r06_equivalence
