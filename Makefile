@@ -225,3 +225,31 @@ signoff: final
 	$(MAKE) own-checks
 	@grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || \
 	    { echo "sign-off: not signed off, see build/signoff/$(DESIGN).log"; exit 1; }
+
+# The final database's placement, supplies and routing, and its router
+# violations and slack against the open-items list.
+.PHONY: flow-gate
+flow-gate: $(BUILD)/final/$(DESIGN).odb
+	@env STAGE_INPUT=$< GATE_REPORT=$(BUILD)/final/gate.txt $(PNR_RUN) scripts/flow_gate.tcl \
+	    > $(BUILD)/final/gate.log 2>&1 || { tail -20 $(BUILD)/final/gate.log; exit 1; }
+	python3 scripts/flow_gate.py --gate $(BUILD)/final/gate.txt --route-log $(BUILD)/route/route.log \
+	    --final-log $(BUILD)/final/final.log --pending signoff/pending
+
+# continuous integration: the function checks and the early run beside the
+# rest of the flow; the early run reads the placed DEF, which is built first
+.PHONY: ci ci-function ci-flow
+CI_SIGNOFF_JOBS = 6
+
+ci:
+	$(MAKE) place
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(CI_SIGNOFF_JOBS)
+	$(SIGNOFF_RUN) --early $(BUILD)/place/5_place.def --out build/signoff/early -j $(CI_SIGNOFF_JOBS)
+
+ci-flow:
+	$(MAKE) final
+	$(MAKE) check-floorplan
+	$(MAKE) flow-gate
+	$(MAKE) equiv
