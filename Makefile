@@ -253,3 +253,56 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) flow-gate
 	$(MAKE) equiv
+
+# hand-off views of the final layout
+# Each timing model is written in a session with one corner loaded, from a copy of the constraints without
+# set_driving_cell, because the driving cell's delay would enter every arc of the model.
+VIEW_DIR = $(BUILD)/views
+VIEW_THREADS = 4
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = wide narrow shift
+VIEW_LIBS_ss = $(SS_LIBS)
+VIEW_LIBS_tt = $(subst _SS_,_TT_,$(SS_LIBS))
+VIEW_LIBS_ff = $(FF_LIBS)
+VIEW_MODEL_SDC = $(VIEW_DIR)/work/constraints/$(DESIGN)_wide.sdc
+VIEW_INPUTS = $(BUILD)/final/$(DESIGN).odb flow/views.tcl tools/tools.mk
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef .lef .pins $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+.PHONY: views check-views
+
+views: final $(VIEW_FILES)
+
+define run_view
+	@mkdir -p $(VIEW_DIR)/work
+	@env PNR_THREADS=$(VIEW_THREADS) STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb VIEW_SPEF=$(BUILD)/final/$(DESIGN).spef $(2) \
+	    /usr/bin/time -f 'views $(1): %e s' $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/work/$(1).log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/work/$(1).log; exit 1; }
+	@grep -E '^views $(1):' $(VIEW_DIR)/work/$(1).log
+endef
+
+$(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef): $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(notdir $@) $@
+
+$(VIEW_DIR)/$(DESIGN).pins: $(BUILD)/final/$(DESIGN).odb scripts/pin_order.py
+	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def -o $@
+
+$(VIEW_MODEL_SDC): $(SDC_FILES) $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp constraints/* $(@D)/
+	sed -i '/^[[:space:]]*set_driving_cell/d' $(@D)/*
+	@! grep -n set_driving_cell $(@D)/*
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(VIEW_MODEL_SDC)
+	$(call run_view,$*,VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIBERTY=$@)
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) $(SDC_FILES) constraints/$(DESIGN)_%.sdc
+	$(call run_view,$*,VIEW_LIBS='$(SS_LIBS)' VIEW_SDC=constraints/$(DESIGN)_$*.sdc VIEW_SDC_OUTPUT=$@)
+
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_INPUTS) $(SDC_FILES)
+	$(call run_view,abstract,VIEW_LIBS='$(SS_LIBS)' VIEW_SDC=constraints/$(DESIGN)_wide.sdc VIEW_LEF=$@)
+
+check-views: views
+	python3 scripts/check_views.py --design $(DESIGN) --interface doc/interface.rst --def $(BUILD)/final/$(DESIGN).def \
+	    --lef $(VIEW_DIR)/$(DESIGN).lef --pins $(VIEW_DIR)/$(DESIGN).pins \
+	    --liberty $(foreach c,$(VIEW_CORNERS),$(c)=$(VIEW_DIR)/$(DESIGN)_$(c).lib) \
+	    --work $(VIEW_DIR)/work/check --report $(VIEW_DIR)/check.txt
