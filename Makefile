@@ -303,6 +303,8 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_INPUTS) $(SDC_FILES)
 
 check-views: views
 	python3 scripts/check_views.py --design $(DESIGN) --interface doc/interface.rst --def $(BUILD)/final/$(DESIGN).def \
-	    --lef $(VIEW_DIR)/$(DESIGN).lef --pins $(VIEW_DIR)/$(DESIGN).pins \
+	    --lef $(VIEW_DIR)/$(DESIGN).lef --pins $(VIEW_DIR)/$(DESIGN).pins --gds $(VIEW_DIR)/$(DESIGN).gds \
+	    --netlist $(VIEW_DIR)/$(DESIGN).v --spef $(VIEW_DIR)/$(DESIGN).spef --libraries $(SS_LIBS) $(MACRO_LIBS) \
+	    --sdc $(foreach m,$(VIEW_MODES),$(m)=$(VIEW_DIR)/$(DESIGN)_$(m).sdc) \
 	    --liberty $(foreach c,$(VIEW_CORNERS),$(c)=$(VIEW_DIR)/$(DESIGN)_$(c).lib) \
 	    --work $(VIEW_DIR)/work/check --report $(VIEW_DIR)/check.txt

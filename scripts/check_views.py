@@ -59,6 +59,78 @@ def read_lef(path, design):
     return (float(size.group(1)), float(size.group(2))) if size else None, pins, layers
 
 
+def verilog_ports(path, design):
+    found = {}
+    inside = False
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith(f"module {design} "):
+                inside = True
+            elif inside and line.startswith("endmodule"):
+                break
+            elif inside:
+                match = re.match(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
+                if match:
+                    width = abs(int(match.group(2)) - int(match.group(3))) + 1 if match.group(2) else 1
+                    found[match.group(4)] = (match.group(1), width)
+    return found
+
+
+def spef_header(path):
+    design = None
+    ports = set()
+    section = None
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("*DESIGN "):
+                design = line.split('"')[1]
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET"):
+                break
+            elif section == "ports" and line.strip():
+                ports.add(line.split()[0])
+            elif section == "ports":
+                section = None
+    return design, len(ports)
+
+
+def gds_top(path):
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        return [cell.name for cell in tops], None
+    box = tops[0].dbbox()
+    return [tops[0].name], (box.left, box.bottom, box.right, box.top)
+
+
+SDC_SCRIPT = """\
+foreach lib {{{libraries}}} {{
+    read_liberty $lib
+}}
+read_verilog {netlist}
+link_design {design}
+puts "views_check: constraints"
+read_sdc {sdc}
+puts "views_check: clocks [lsort [lmap clock [all_clocks] {{get_name $clock}}]]"
+"""
+
+
+def read_back_sdc(sta, work, mode, sdc, libraries, netlist, design):
+    script = work / f"sdc_{mode}.tcl"
+    script.write_text(SDC_SCRIPT.format(libraries=" ".join(libraries), netlist=netlist, design=design, sdc=sdc))
+    result = subprocess.run([sta, "-no_init", "-exit", str(script)], capture_output=True, text=True)
+    (work / f"sdc_{mode}.log").write_text(result.stdout + result.stderr)
+    text = result.stdout + result.stderr
+    after = text.split("views_check: constraints", 1)[1] if "views_check: constraints" in text else ""
+    complaints = [line for line in after.splitlines() if re.match(r"^(Warning|Error)", line)]
+    clocks = re.search(r"^views_check: clocks (.*)$", text, re.M)
+    return result.returncode, complaints, clocks.group(1).split() if clocks else []
+
+
 def wrapper(design, ports):
     lines = [f"module views_check ("]
     lines.append(",\n".join(f"  {name}" for name in ports))
@@ -124,6 +196,11 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE",
                         help="from the slowest corner to the fastest")
     parser.add_argument("--pins", required=True, help="pin order file")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE=FILE")
+    parser.add_argument("--libraries", nargs="+", required=True, help="one corner's libraries, to read the SDCs back")
     parser.add_argument("--clock", default="clk_wb")
     parser.add_argument("--period", type=float, default=678.168)
     parser.add_argument("--outputs", default="east_*")
@@ -173,6 +250,35 @@ def main():
     if missing or len(listed) != len(bits):
         failures.append(f"pin order: {len(listed)} lines for {len(bits)} port bits, missing {' '.join(missing[:8]) or 'none'}")
     report.append(f"pin order: {len(listed)} pins")
+
+    # layout, netlist and wires
+    tops, box = gds_top(args.gds)
+    if tops != [args.design] or box is None:
+        failures.append(f"GDS: top cells {' '.join(tops)}, expected {args.design} alone")
+    elif abs(box[2] - box[0] - width) > 1e-3 or abs(box[3] - box[1] - height) > 1e-3:
+        failures.append(f"GDS: {args.design} spans {box[2] - box[0]:g} x {box[3] - box[1]:g} um, final die {width:g} x {height:g} um")
+    else:
+        report.append(f"GDS: top cell {args.design}, {box[2] - box[0]:g} x {box[3] - box[1]:g} um")
+    netlist_ports = verilog_ports(args.netlist, args.design)
+    wrong = [name for name, (direction, width_bits) in ports.items()
+             if netlist_ports.get(name) != (direction, width_bits)]
+    extra = sorted(set(netlist_ports) - set(ports))
+    if wrong or extra:
+        failures.append(f"netlist: ports differ from the interface: {' '.join(wrong + extra)}")
+    report.append(f"netlist: {len(netlist_ports)} ports of {len(ports)} in the interface")
+    spef_design, spef_ports = spef_header(args.spef)
+    if spef_design != args.design or spef_ports != len(bits):
+        failures.append(f"SPEF: design {spef_design}, {spef_ports} ports, expected {args.design} and {len(bits)}")
+    report.append(f"SPEF: design {spef_design}, {spef_ports} ports")
+
+    # constraints, read back against the final netlist
+    for entry in args.sdc:
+        mode, sdc = entry.split("=", 1)
+        status, complaints, clocks = read_back_sdc(args.sta, work, mode, sdc, args.libraries, args.netlist, args.design)
+        if status != 0 or complaints or not clocks:
+            failures.append(f"{mode} SDC: exit {status}, {len(complaints)} warnings or errors, clocks {' '.join(clocks) or 'none'}, "
+                            f"see {work}/sdc_{mode}.log")
+        report.append(f"{mode} SDC: read back with clocks {' '.join(clocks)}, {len(complaints)} warnings or errors")
 
     # timing models
     arrivals = {}
