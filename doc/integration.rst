@@ -1,0 +1,244 @@
+Colfax-DPD integration notes
+============================
+
+``colfax_dpd`` is delivered as one hardened ASAP7 block of 275.4 x 137.7 um
+with 44 register-file macros inside. Its signal pins are on M4 and M5 at the
+die edge, and its supplies are the M9 straps of its own grid. Every timing
+figure below was measured on the final layout with extracted wires.
+
+The port list, the register-port protocol and the register map are in the
+interface description, sections Ports, Register-port protocol and Register
+map. The arithmetic, latency, clocking and resets are in the specification.
+
+Views
+-----
+
+``make views`` builds the final layout if needed and writes the views into
+``build/colfax_dpd/views/``. ``make check-views`` checks them and writes its
+findings to ``check.txt`` in the same folder.
+
+===========================  ===============================================================
+File                         Contents
+===========================  ===============================================================
+``colfax_dpd.gds``           merged layout of the final database
+``colfax_dpd.lef``           abstract with size, pins and obstructions on M1 to M9
+``colfax_dpd_ss.lib``        timing model at SS (0.63 V, 100 C), wide mode
+``colfax_dpd_tt.lib``        timing model at TT (0.70 V, 25 C), wide mode
+``colfax_dpd_ff.lib``        timing model at FF (0.77 V, 0 C), wide mode
+``colfax_dpd.v``             final netlist
+``colfax_dpd.spef``          extracted wires, valid for every corner
+``colfax_dpd_wide.sdc``      wide-mode constraints as applied to the final layout
+``colfax_dpd_narrow.sdc``    narrow-mode constraints as applied to the final layout
+``colfax_dpd_shift.sdc``     shift-mode constraints as applied to the final layout
+``colfax_dpd.pins``          pin order, one line per pin (name, edge, layer, position in um)
+===========================  ===============================================================
+
+Each timing model is written in a session that loads one corner only. Its
+constraints are the wide-mode set without the input driving cell, because a
+driving cell on the clock pins would be counted into every arc. The models
+include the clock insertion delay of the block, so they must be used with
+propagated clocks at the top.
+
+The GDS holds no layout for the register files, which exist as abstracts
+only. Their layout must be merged at the top. The netlist contains the tap
+and filler cells, which have no timing view and are read as black boxes by a
+timer. The mode SDCs were written after the constraints were read on the
+final layout, so the port delays name the reference register that the
+constraints chose (see Port timing).
+
+Note that the models leave out path exceptions that are given with ``-to``
+or ``-through``, so they can be tighter than the block's own constraints.
+The area in the models is that of the cells and macros (23,946.1 um2), not
+that of the outline (37,922.6 um2).
+
+Outline and pins
+----------------
+
+The die is 275.4 x 137.7 um with its origin at the lower left corner. Pins
+are 0.024 um wide and reach 0.084 um in from the edge, on M4 on the west and
+east edges and on M5 on the north and south edges. Positions are pin centres along the edge, from the
+south end of a west or east edge and from the west end of a north or south
+edge. Bits are not placed in index order, so the pin-order file must be used
+for the exact sequence.
+
+=====  =====  ===================  ==========================================================
+Edge   Layer  Span (um)            Ports
+=====  =====  ===================  ==========================================================
+west   M4     43.308 to 53.676     ``west_b_data``, ``west_b_valid``
+west   M4     73.644 to 86.508     ``west_a_data``, ``west_a_valid``
+north  M5     12.876 to 29.100     ``cfg_wdata``, ``cfg_rdata``, ``cfg_write``, ``cfg_req``,
+                                   ``cfg_ack``, ``cfg_addr[7:0]``
+north  M5     132.780 to 136.716   ``cfg_addr[15:8]``
+east   M4     61.740 to 64.812     ``east_b_valid``, ``east_b_data``
+east   M4     64.908 to 69.804     ``east_supply``, ``east_supply_valid``
+east   M4     72.876 to 75.948     ``east_a_data``, ``east_a_valid``
+south  M5     2.220 to 2.700       ``scan_in[0]``, ``scan_in[1]`` to ``scan_in[3]``, ``scan_in[10]``,
+                                   ``scan_in[11]``
+south  M5     125.100 to 138.732   ``scan_en``, ``rst_cfg_n``, ``scan_out``, ``rst_core_n``,
+                                   ``scan_mode``
+south  M5     143.628 to 144.108   ``scan_in[4]`` to ``scan_in[9]``
+south  M5     144.204 to 144.492   ``clk_wb``, ``clk_nb``, ``clk_cfg``, ``scan_clk``, in this order
+=====  =====  ===================  ==========================================================
+
+Supplies and grid
+-----------------
+
+``VDD`` and ``VSS`` are pins made of the block's vertical M9 straps, 25 for
+each net, 1.6 um wide on a 10.8 um pitch. They run from y = 2.151 to
+135.549 um. ``VDD`` straps are centred at x = 10.26 + 10.8 k um and ``VSS``
+straps at x = 4.86 + 10.8 k um (k = 0 to 24). The top must connect to every
+strap.
+
+=====  ==========  ==========  ==========
+Layer  Direction   Width (um)  Pitch (um)
+=====  ==========  ==========  ==========
+M1     rows        0.018       0.27
+M2     rows        0.018       0.27
+M5     vertical    0.12        2.16
+M6     horizontal  0.288       4.32
+M7     vertical    0.544       10.8
+M8     horizontal  1.6         10.8
+M9     vertical    1.6         10.8
+=====  ==========  ==========  ==========
+
+The static drop budget is 2% per rail with 2.0 mW per macro. The block's
+drop has not yet been measured by sign-off.
+
+Routing layers
+--------------
+
+Signals inside the block use M2 to M7. M8 and M9 carry only the supply
+straps, which the abstract shows as obstructions on M8 and M9 and as pins on
+M9. M1 to M7 are obstructed wherever the block has shapes.
+
+Clocks
+------
+
+================  ============  ===============================================
+Clock pin         Period        Reaches
+================  ============  ===============================================
+``clk_wb``        678.168 ps    datapath and egress trees in wide mode
+``clk_nb``        1017.253 ps   datapath and egress trees in narrow mode
+``clk_cfg``       10 ns         register port and table write ports
+``scan_clk``      10 ns         every register while ``scan_mode`` is set
+================  ============  ===============================================
+
+Latency from the clock pin to the registers, at each corner and mode, is
+given below. Each register's figure is taken midway between its early and
+late arrival, so the on-chip variation derates cancel. Skew is the spread
+between the earliest and latest register of a group. The datapath and egress
+trees are one clock for timing and are listed together.
+
+======  ===========  ===========================  =====  ========  =========  ========  =========
+Mode    Clock        Registers                    Count  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+======  ===========  ===========================  =====  ========  =========  ========  =========
+wide    ``clk_wb``   datapath and egress, SS      12119  307.8     335.8      353.5     45.7
+wide    ``clk_wb``   datapath and egress, FF      12119  178.9     196.7      207.3     28.4
+narrow  ``clk_nb``   datapath and egress, SS      12119  310.8     338.8      356.5     45.7
+narrow  ``clk_nb``   datapath and egress, FF      12119  180.2     197.9      208.6     28.3
+both    ``clk_cfg``  register port, SS            258    200.3     208.2      209.9     9.6
+both    ``clk_cfg``  register port, FF            258    123.6     128.7      130.2     6.6
+both    ``clk_wb``   switch controller, SS        18     351.3     355.1      355.5     4.2
+both    ``clk_nb``   switch controller, SS        11     348.7     348.9      349.0     0.3
+======  ===========  ===========================  =====  ========  =========  ========  =========
+
+The insertion budget is 380 ps and the skew budget 60 ps per domain. The
+tree of ``scan_clk`` was not measured. The top's clock tree must allow for
+these latencies, which the timing models also carry.
+
+Port timing
+-----------
+
+Port delays are given against the clock as it arrives at the block's
+registers, at the register nearest the mean latency of the tree. A port's
+budget therefore counts from the clock edge at that register, not at the
+clock pin. The datapath ports use ``clk_wb`` in wide mode and ``clk_nb`` in
+narrow mode. In shift mode every clocked port is timed against ``scan_clk``
+with 4.5 ns in and out.
+
+================================================  =========  ====================  ====================
+Ports                                             Direction  Wide, max (min)       Narrow, max (min)
+================================================  =========  ====================  ====================
+``west_a_*``, ``west_b_*``                        input      271.3 ps (0)          406.9 ps (0)
+``east_*``                                        output     340 ps (0)            510 ps (0)
+``cfg_req``, ``cfg_write``, ``cfg_addr``,         input      4.5 ns (0)            4.5 ns (0)
+``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``                        output     4.5 ns (0)            4.5 ns (0)
+``scan_mode``, ``scan_en``, ``scan_in``           input      4.5 ns (0)            4.5 ns (0)
+``scan_out``                                      output     4.5 ns (0)            4.5 ns (0)
+``rst_core_n``, ``rst_cfg_n``                     input      678.168 ps max delay  678.168 ps max delay
+================================================  =========  ====================  ====================
+
+The block was closed with a ``BUFx4_ASAP7_75t_R`` driving every input, 5 fF
+on every output, 20 ps setup uncertainty in wide mode and 30 ps in narrow
+and shift mode, 8 ps hold uncertainty, and derates of 5% on cells and wires
+and 10% on the register files. The reset pins meet only synchronizers and
+have no hold check.
+
+The clock-to-output of the east ports, read from each model in OpenSTA with
+``clk_wb`` propagated, no input slew and 5 fF on every output, is given below.
+It includes the block's clock insertion.
+
+======  ==================  ==================
+Corner  Latest (ps)         Earliest (ps)
+======  ==================  ==================
+SS      526.84              464.15
+TT      370.76              336.64
+FF      283.43              262.32
+======  ==================  ==================
+
+Resets and modes
+----------------
+
+Both resets are asynchronous and active low, and each pin must be held low
+for at least 8 ``clk_cfg`` cycles (80 ns). ``rst_core_n`` resets the datapath
+and egress domains and ``rst_cfg_n`` the register port. After both pins have
+been low, the switch controller starts ``clk_wb`` and holds the core in reset
+for 32 of its cycles. The specification, section Resets, gives the effect of
+each pin alone.
+
+``scan_mode`` may change only while both reset pins are low, because it
+selects ``scan_clk`` on every tree. In functional operation ``scan_mode`` and
+``scan_en`` must be held at 0.
+
+======  ==========================================  ==============================================
+Mode    Pins held                                   Clocks
+======  ==========================================  ==============================================
+wide    ``scan_mode`` 0, ``scan_en`` 0              ``clk_wb`` on both trees, ``clk_cfg``
+narrow  ``scan_mode`` 0, ``scan_en`` 0              ``clk_nb`` on both trees, ``clk_cfg``
+shift   ``scan_mode`` 1, ``scan_en`` 1              ``scan_clk`` on every tree
+======  ==========================================  ==============================================
+
+The rate is changed only by an update through the register port, which
+switches the trees between ``clk_wb`` and ``clk_nb``. Timing models are
+delivered for wide mode only. Narrow and shift mode are covered by their
+SDCs with the netlist and SPEF.
+
+Register files
+--------------
+
+The register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``) have a
+typical timing view only. Every corner reads that view, with a derate of 10%
+on the macro cells in place of 5%. All figures that include a path through a
+register file, among them the gain and table reads and the models' arcs that
+pass a macro, are estimates.
+
+Status
+------
+
+The block is not signed off. The final flow report, on extracted wires with
+the flow's constraints, gives the following slack.
+
+======  =================  ================
+Corner  Setup WNS (ps)     Hold WNS (ps)
+======  =================  ================
+SS      17.9               14.6
+FF      192.5              3.5
+======  =================  ================
+
+The targets table of the README gives each figure measured so far and the
+run that gave it. Setup in narrow and shift mode has not yet been timed after
+the clock tree, and the static IR drop has not been measured by sign-off. The sign-off open-items list
+holds one item, the planned cell count in the locked limits (164,000,
+against the 82,000 required). The views have not been checked against flat
+timing of a top.
