@@ -131,6 +131,21 @@ def read_back_sdc(sta, work, mode, sdc, libraries, netlist, design):
     return result.returncode, complaints, clocks.group(1).split() if clocks else []
 
 
+def minimum_periods(path):
+    periods = {}
+    pin = None
+    with open(path) as lines:
+        for line in lines:
+            match = re.match(r'^\s*pin\("([^"]+)"\)', line)
+            if match:
+                pin = match.group(1)
+            elif "timing_type : minimum_period;" in line:
+                periods[pin] = None
+            elif pin in periods and periods[pin] is None and "values(" in line:
+                periods[pin] = float(re.search(r'values\("([^",]+)', line).group(1))
+    return periods
+
+
 def wrapper(design, ports):
     lines = [f"module views_check ("]
     lines.append(",\n".join(f"  {name}" for name in ports))
@@ -282,6 +297,7 @@ def main():
 
     # timing models
     arrivals = {}
+    periods = {}
     for entry in args.liberty:
         corner, liberty = entry.split("=", 1)
         status, lib_pins, found = run_sta(args.sta, work, corner, liberty, args.design, ports, args.clock,
@@ -298,13 +314,16 @@ def main():
             if side not in found:
                 failures.append(f"{corner}: no {side} clock-to-output from {args.clock} to {args.outputs}")
         arrivals[corner] = found
+        periods[corner] = minimum_periods(liberty)
+        if not periods[corner]:
+            failures.append(f"{corner} Liberty: no minimum_period on any clock pin")
         figures = ", ".join(f"{side} {found[side][0]:.2f} ps at {found[side][1]}" for side in ("max", "min")
                             if side in found)
         report.append(f"{corner} Liberty: {sum(1 for bit in bits if bit in lib_pins)} of {len(bits)} port bits, "
                       f"clock to output from {args.clock}: {figures}")
 
-    # Each corner's clock-to-output must be smaller than the one before it. A fast view written with the slow
-    # corner loaded too would carry the slow figure.
+    # Each corner's clock-to-output and minimum periods must be smaller than the one before it. A fast view
+    # written with the slow corner loaded too can carry slow figures.
     corners = [entry.split("=", 1)[0] for entry in args.liberty]
     for slower, faster in zip(corners, corners[1:]):
         for side in ("max", "min"):
@@ -312,6 +331,13 @@ def main():
                 if not arrivals[faster][side][0] < arrivals[slower][side][0]:
                     failures.append(f"{side} clock to output at {faster} ({arrivals[faster][side][0]:.2f} ps) "
                                     f"is not below {slower} ({arrivals[slower][side][0]:.2f} ps)")
+        for clock in sorted(set(periods[slower]) & set(periods[faster])):
+            if not periods[faster][clock] < periods[slower][clock]:
+                failures.append(f"{clock} minimum period at {faster} ({periods[faster][clock]:.2f} ps) "
+                                f"is not below {slower} ({periods[slower][clock]:.2f} ps)")
+    for corner in corners:
+        report.append(f"{corner} minimum period: " +
+                      ", ".join(f"{clock} {time:.2f} ps" for clock, time in sorted(periods[corner].items())))
 
     verdict = "FAIL" if failures else "PASS"
     lines = report + [f"FAIL {failure}" for failure in failures] + [f"check_views: {verdict}"]
