@@ -255,8 +255,8 @@ ci-flow:
 	$(MAKE) equiv
 
 # hand-off views of the final layout
-# Each timing model is written in a session with one corner loaded, from a copy of the constraints without
-# set_driving_cell, because the driving cell's delay would enter every arc of the model.
+# Each timing model is written in a session with one corner loaded, so that no other corner's figures reach it,
+# and from a copy of the constraints without set_driving_cell, so that the top's own drivers are the only ones counted.
 VIEW_DIR = $(BUILD)/views
 VIEW_THREADS = 4
 VIEW_CORNERS = ss tt ff

@@ -34,8 +34,8 @@ File                         Contents
 ===========================  ===============================================================
 
 Each timing model is written in a session that loads one corner only. Its
-constraints are the wide-mode set without the input driving cell, because a
-driving cell on the clock pins would be counted into every arc. The models
+constraints are the wide-mode set without the input driving cell, so that the
+arcs start at the pins and the top's own drivers are added to them. The models
 include the clock insertion delay of the block, so they must be used with
 propagated clocks at the top.
 
