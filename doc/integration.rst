@@ -56,10 +56,10 @@ Outline and pins
 
 The die is 275.4 x 137.7 um with its origin at the lower left corner. Pins
 are 0.024 um wide and reach 0.084 um in from the edge, on M4 on the west and
-east edges and on M5 on the north and south edges. Positions are pin centres along the edge, from the
-south end of a west or east edge and from the west end of a north or south
-edge. Bits are not placed in index order, so the pin-order file must be used
-for the exact sequence.
+east edges and on M5 on the north and south edges. Positions are pin centres
+along the edge, from the south end of a west or east edge and from the west
+end of a north or south edge. Bits are not placed in index order, so the
+pin-order file must be used for the exact sequence.
 
 =====  =====  ===================  ==========================================================
 Edge   Layer  Span (um)            Ports
