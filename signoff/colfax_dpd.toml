@@ -2,10 +2,13 @@ include = "signoff/colfax_dpd.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/colfax_dpd"
+
 [files]
-synth = "build/colfax_dpd/synth/colfax_dpd.v"
-def = "build/colfax_dpd/final/colfax_dpd.def"
-gds = "build/colfax_dpd/final/colfax_dpd.gds"
+synth = "$build/synth/colfax_dpd.v"
+def = "$build/final/colfax_dpd.def"
+gds = "$build/final/colfax_dpd.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
