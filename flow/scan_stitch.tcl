@@ -129,7 +129,48 @@ foreach tree [lmap entry [lsort -integer -decreasing -index 0 $tree_sizes] {lind
     incr sweep
 }
 
+# A synchronizer's first stage may feed its own second stage and nothing else,
+# so the second stage follows it in the order and takes its scan output too.
+proc stage_prefix {inst stage} {
+    if {[regexp "^(.*(^|\\.))${stage}(\\$|\\\[|$)" [$inst getName] -> prefix]} {
+        return $prefix
+    }
+    return ""
+}
+set second_stages [dict create]
+foreach entry $order {
+    set prefix [stage_prefix [lindex $entry 0] second_stage]
+    if {$prefix ne ""} {
+        dict set second_stages $prefix $entry
+    }
+}
+set paired {}
+foreach entry $order {
+    set prefix [stage_prefix [lindex $entry 0] second_stage]
+    if {$prefix ne ""} {
+        continue
+    }
+    lappend paired $entry
+    set prefix [stage_prefix [lindex $entry 0] first_stage]
+    if {$prefix ne "" && [dict exists $second_stages $prefix]} {
+        lappend paired [dict get $second_stages $prefix]
+        dict unset second_stages $prefix
+    }
+}
+set order [concat $paired [dict values $second_stages]]
+
 # balanced cuts
+# A cut between a first and a second stage is mended by moving the flop ahead
+# of the pair behind it, which keeps every length.
+set cut 0
+for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+    incr cut [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
+    if {[stage_prefix [lindex $order [expr {$cut - 1}] 0] first_stage] ne "" && $cut >= 2} {
+        set before [lindex $order [expr {$cut - 2}]]
+        set order [lreplace $order [expr {$cut - 2}] [expr {$cut - 2}]]
+        set order [linsert $order $cut $before]
+    }
+}
 set segments {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -173,6 +214,15 @@ dict for {chain segment} $chains {
     if {$backward < $forward} {
         set segment [lreverse $segment]
         incr reverse_count
+        # put each second stage back behind its first stage
+        for {set index 0} {$index < [llength $segment] - 1} {incr index} {
+            set prefix [stage_prefix [lindex $segment $index 0] second_stage]
+            if {$prefix ne "" && [stage_prefix [lindex $segment [expr {$index + 1}] 0] first_stage] eq $prefix} {
+                set segment [lreplace $segment $index [expr {$index + 1}] \
+                    [lindex $segment [expr {$index + 1}]] [lindex $segment $index]]
+                incr index
+            }
+        }
     }
 
     # A synchronizer's first stage must not drive scan_out, so the nearest other flop ends the chain,
