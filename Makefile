@@ -9,7 +9,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FLOW_SDC = constraints/$(DESIGN)_flow.sdc
 SDC_FILES = $(FLOW_SDC) $(wildcard constraints/$(DESIGN)_environment.tcl constraints/$(DESIGN)_*ports.tcl \
-            constraints/$(DESIGN)_crossings.tcl constraints/$(DESIGN)_wide.sdc)
+            constraints/$(DESIGN)_crossings.tcl constraints/$(DESIGN)_scan_bounds.tcl constraints/$(DESIGN)_wide.sdc)
 PNR_FILES = flow/load.tcl tools/tools.mk $(SDC_FILES)
 export PNR_THREADS = $(PLACE_THREADS)
 

@@ -29,3 +29,4 @@ set_output_delay {*}$datapath -min 0 [get_ports east_*]
 
 source [file join [file dirname [info script]] colfax_dpd_register_and_scan_ports.tcl]
 source [file join [file dirname [info script]] colfax_dpd_crossings.tcl]
+source [file join [file dirname [info script]] colfax_dpd_scan_bounds.tcl]

@@ -21,6 +21,9 @@ if {$::env(SCAN_STITCH_TCL) ne ""} {
     source $::env(SCAN_STITCH_TCL)
 }
 
+# Sign-off asks for a buffer at every port that switches; clock and constant ports are left out.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins TIEHIx1_ASAP7_75t_L/H] 0]
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins TIELOx1_ASAP7_75t_L/L] 0]

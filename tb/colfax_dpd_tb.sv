@@ -738,8 +738,10 @@ module colfax_dpd_tb;
         finish_run();
       end else candidates = kept;
     end
-    if (scan_out !== 12'h000) begin
-      fail($sformatf("scan_out %h while scan is off", scan_out));
+    // Once the chains are stitched, scan_out shows each chain's last flip-flop, so it is
+    // judged only for being known; the scan shift simulation checks its values.
+    if ($isunknown(scan_out)) begin
+      fail($sformatf("scan_out %h unknown while scan is off", scan_out));
       finish_run();
     end
 
