@@ -68,12 +68,6 @@ reason = "lockup latches hold the shift data for half a cycle where a scan chain
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in"]
-modes = ["wide", "narrow"]
-reason = "in the functional modes the scan inputs reach only scan-input pins, which the scan enable held at 0 does not select"
-
-[[crossing]]
-scheme = "other"
 from = ["*"]
 to = ["scan_out"]
 modes = ["wide", "narrow"]
