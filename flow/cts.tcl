@@ -75,19 +75,43 @@ proc mean_latency {pins} {
     return [expr {$count > 0 ? $total / $count : 0.0}]
 }
 
-set reference [mean_latency [lindex [tree_sinks $::env(CTS_REFERENCE_ROOT)] 1]]
-foreach root $::env(CTS_DELAYED_ROOTS) {
+proc root_pin {root_name} {
+    foreach iterm [[[ord::get_db_block] findInst $root_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_pins "$root_name/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+
+# Latency counts from the clock pin, or from the root cell's output when below_root is set.
+proc delay_tree {root reference below_root} {
     lassign [tree_sinks $root] root_net sinks
+    set start [expr {$below_root ? [mean_latency [list [root_pin $root]]] : 0.0}]
     set added 0
-    while {$reference - [mean_latency $sinks] > $::env(CTS_MAX_SKEW) / 2.0 && $added < $::env(CTS_DELAY_BUFFERS_MAX)} {
+    while {$reference - ([mean_latency $sinks] - $start) > $::env(CTS_MAX_SKEW) / 2.0 &&
+           $added < $::env(CTS_DELAY_BUFFERS_MAX)} {
         insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [$root_net getName] \
             -buffer_name clkdelay_$added -net_name clkdelay_$added
         estimate_parasitics -placement
         incr added
     }
     puts [format "cts: %d delay buffers at %s, mean latency %.1f ps against %.1f ps" $added $root \
-        [mean_latency $sinks] $reference]
+        [expr {[mean_latency $sinks] - $start}] $reference]
 }
+
+set reference_sinks [lindex [tree_sinks $::env(CTS_REFERENCE_ROOT)] 1]
+set reference [mean_latency $reference_sinks]
+foreach root $::env(CTS_DELAYED_ROOTS) {
+    delay_tree $root $reference 0
+}
+
+# clk_cfg tree
+# In shift every tree runs on scan_clk from its own scan mux, and the clk_cfg registers trade data with the datapath
+# tree both ways. The clk_cfg tree is delayed until its latency below the scan mux matches the datapath tree's,
+# since shift bypasses the clock switch ahead of the datapath mux, and a match of the whole latency would leave the
+# clk_cfg registers about 95 ps late there.
+set reference [expr {$reference - [mean_latency [list [root_pin $::env(CTS_REFERENCE_ROOT)]]]}]
+delay_tree [dict get $::env(CLOCK_DOMAINS) cfg] $reference 1
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -4,11 +4,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # Clock gates and clock mux cells stay as the RTL placed them.
+# The clk_cfg scan mux is left free like the other scan muxes, because the tree stage delays the clk_cfg tree at
+# its output and cannot buffer a dont-touch driver.
 set clock_cells {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {[string match ICG* $master] || [regexp {^u_(clock_switch\..*u_mux_|scan_)[^ ]*\.u_(or|inv|mux)$} $name]} {
+    if {[string match ICG* $master] || [regexp {^u_(clock_switch\..*u_mux_[^ ]*\.u_(or|inv|mux)|scan_[^ ]*\.u_inv)$} $name]} {
         lappend clock_cells $name
     }
 }
@@ -23,6 +25,28 @@ if {$::env(SCAN_STITCH_TCL) ne ""} {
 
 # Sign-off asks for a buffer at every port that switches; clock and constant ports are left out.
 buffer_ports -inputs -outputs
+
+# The clock pins get their buffer beside the pin, ahead of the switch and scan mux cells, and
+# keep it through repair; the clock trees start behind the mux cells.
+foreach port {clk_wb clk_nb clk_cfg scan_clk} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    set buffered [expr {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]}]
+    if {!$buffered} {
+        lassign [$bterm getFirstPinLocation] found x y
+        set dbu [[$block getTech] getDbUnitsPerMicron]
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net [$net getName] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
+        set_dont_touch $buffer
+    }
+}
 
 estimate_parasitics -placement
 repair_tie_fanout -separation 1.0 [lindex [get_lib_pins TIEHIx1_ASAP7_75t_L/H] 0]
