@@ -85,6 +85,8 @@ export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* \
                       $(foreach vt,$(filter-out $(PRIMARY_VT),$(VT_LIST)),SDFH*_ASAP7_75t_$(vt) ICG*_ASAP7_75t_$(vt))
 export PLACE_THREADS = 8
 export PLACE_DENSITY = 0.70
+# a strong buffer beside each clock pin, ahead of the mux cells
+export CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_$(PRIMARY_VT)
 export SCAN_ENABLE_PORT = scan_en
 export MACRO_POWER = 2.0e-3
 export SCAN_STITCH_TCL = flow/scan_stitch.tcl
