@@ -128,6 +128,10 @@ export SKEW_MAX = 60
 
 # repair rounds on the routed layout
 export ECO_ROUNDS = 2
+# Hold in shift and setup in narrow are timed beside the flow constraints once the rounds are done.
+export SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
+export NARROW_SDC = constraints/$(DESIGN)_narrow.sdc
+export SHIFT_HOLD_MARGIN = 5
 
 # final
 # Each threshold voltage has its own implant, so every one needs fillers of its own.
