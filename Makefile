@@ -135,7 +135,7 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	@grep -E '^gds:' $(@D)/gds.log
 	@IMAGE_DEF=$(@D)/$(DESIGN).def IMAGE_FILE=doc/images/$(DESIGN)_final.png \
 	    $(VIEW_RUN) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
-	@convert doc/images/$(DESIGN)_final.png -colors 16 doc/images/$(DESIGN)_final.png
+	@convert doc/images/$(DESIGN)_final.png -resize 1000x -colors 16 doc/images/$(DESIGN)_final.png
 	@ls -l $(@D)/$(DESIGN).gds doc/images/$(DESIGN)_final.png
 
 final: $(BUILD)/final/$(DESIGN).odb
