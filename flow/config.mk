@@ -61,7 +61,10 @@ export TAP_PATTERN = tap_([ab])[^0-9]*([0-9]+).*bank([0-9]+)
 export LINE_PATTERN = u_delay_(a|b|supply)\.
 
 # power grid
-# At half these pitches on M5 to M9 the drop at 2.0 mW per macro was 8.5%, against 2% allowed per rail.
+# At twice these pitches on M5 to M9 the drop at 2.0 mW per macro was 8.5%, against 2% allowed per rail.
+# With M8 and M9 at 10.8 um the sign-off drop was 2.05% at the delay-line macros in the west corner,
+# where the first VDD strap of M9 stood 9.5 um inside the edge; M8 and M9 carry no signals, so their
+# pitch is halved.
 export GRID_M5_WIDTH = 0.12
 export GRID_M5_PITCH = 2.16
 export GRID_M6_WIDTH = 0.288
@@ -69,9 +72,9 @@ export GRID_M6_PITCH = 4.32
 export GRID_M7_WIDTH = 0.544
 export GRID_M7_PITCH = 10.8
 export GRID_M8_WIDTH = 1.6
-export GRID_M8_PITCH = 10.8
+export GRID_M8_PITCH = 5.4
 export GRID_M9_WIDTH = 1.6
-export GRID_M9_PITCH = 10.8
+export GRID_M9_PITCH = 5.4
 # The kit's deck wants the V6 cuts 45 nm apart and the V8 cuts on the wire grid, wider than the defaults.
 export CUT_PITCH_M6_M7 = 0.078
 export CUT_PITCH_M8_M9 = 0.114
