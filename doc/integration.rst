@@ -83,10 +83,10 @@ south  M5     144.204 to 144.492   ``clk_wb``, ``clk_nb``, ``clk_cfg``, ``scan_c
 Supplies and grid
 -----------------
 
-``VDD`` and ``VSS`` are pins made of the block's vertical M9 straps, 25 for
-each net, 1.6 um wide on a 10.8 um pitch. They run from y = 2.151 to
-135.549 um. ``VDD`` straps are centred at x = 10.26 + 10.8 k um and ``VSS``
-straps at x = 4.86 + 10.8 k um (k = 0 to 24). The top must connect to every
+``VDD`` and ``VSS`` are pins made of the block's vertical M9 straps, 50 for
+each net, 1.6 um wide on a 5.4 um pitch. They run from y = 2.151 to
+135.549 um. ``VDD`` straps are centred at x = 6.21 + 5.4 k um and ``VSS``
+straps at x = 3.51 + 5.4 k um (k = 0 to 49). The top must connect to every
 strap.
 
 =====  ==========  ==========  ==========
@@ -97,12 +97,12 @@ M2     rows        0.018       0.27
 M5     vertical    0.12        2.16
 M6     horizontal  0.288       4.32
 M7     vertical    0.544       10.8
-M8     horizontal  1.6         10.8
-M9     vertical    1.6         10.8
+M8     horizontal  1.6         5.4
+M9     vertical    1.6         5.4
 =====  ==========  ==========  ==========
 
-The static drop budget is 2% per rail with 2.0 mW per macro. The block's
-drop has not yet been measured by sign-off.
+The static drop budget is 2% per rail with 2.0 mW per macro. The sign-off
+figure is in the README's table of targets.
 
 Routing layers
 --------------
@@ -127,19 +127,20 @@ Latency from the clock pin to the registers, at each corner and mode, is
 given below. Each register's figure is taken midway between its early and
 late arrival, so the on-chip variation derates cancel. Skew is the spread
 between the earliest and latest register of a group. The datapath and egress
-trees are one clock for timing and are listed together.
+trees are one clock for timing and are listed together. The figures are the
+project's clock report on the final layout of commit e5dbb64.
 
 ======  ===========  ===========================  =====  ========  =========  ========  =========
 Mode    Clock        Registers                    Count  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ======  ===========  ===========================  =====  ========  =========  ========  =========
-wide    ``clk_wb``   datapath and egress, SS      12119  307.8     335.8      353.5     45.7
-wide    ``clk_wb``   datapath and egress, FF      12119  178.9     196.7      207.3     28.4
-narrow  ``clk_nb``   datapath and egress, SS      12119  310.8     338.8      356.5     45.7
-narrow  ``clk_nb``   datapath and egress, FF      12119  180.2     197.9      208.6     28.3
-both    ``clk_cfg``  register port, SS            258    200.3     208.2      209.9     9.6
-both    ``clk_cfg``  register port, FF            258    123.6     128.7      130.2     6.6
-both    ``clk_wb``   switch controller, SS        18     351.3     355.1      355.5     4.2
-both    ``clk_nb``   switch controller, SS        11     348.7     348.9      349.0     0.3
+wide    ``clk_wb``   datapath and egress, SS      12119  297.1     327.5      341.3     44.2
+wide    ``clk_wb``   datapath and egress, FF      12119  179.9     200.8      211.4     31.5
+narrow  ``clk_nb``   datapath and egress, SS      12119  295.0     325.1      338.9     43.9
+narrow  ``clk_nb``   datapath and egress, FF      12119  177.1     197.8      208.5     31.5
+both    ``clk_cfg``  register port, SS            258    241.8     252.7      255.8     14.0
+both    ``clk_cfg``  register port, FF            258    152.5     156.9      158.7     6.2
+both    ``clk_wb``   switch controller, SS        18     334.6     345.9      346.7     12.1
+both    ``clk_nb``   switch controller, SS        11     334.7     334.8      334.9     0.2
 ======  ===========  ===========================  =====  ========  =========  ========  =========
 
 The insertion budget is 380 ps and the skew budget 60 ps per domain. The
