@@ -27,7 +27,7 @@ First review
     memory tail
 5   A one-sided reset of an update toggle       serious   A four-phase level handshake. Each side's reset reaches    bench runs ``reset_*``
     created or lost an update                             the other through a status synchronizer.
-6   Holding ``scan_en`` at 1 in the flow left   serious   The flow times one constraint set with ``scan_en`` free,   sign-off slack in mode ``shift``
+6   Holding ``scan_en`` at 1 in the flow left   serious   The flow times one constraint set with ``scan_en`` free,   sign-off slack, shift, r09
     every gated register without a clock, so              and only the sign-off modes hold it.
     shift hold was never repaired
 7   A register-port reset set the rate back to  moderate  A one-domain reset never changes the rate. The rate        bench run ``reset_cfg``
@@ -36,7 +36,7 @@ First review
     set, giving a 40 ps pulse                             one. ``scan_mode`` changes only under both resets.
 9   Two CORDIC iterations need about 680 ps     serious   One iteration a stage, twelve magnitude stages.            placed timing, magnitude paths
     against about 490 ps available
-10  The insertion delay of 380 ps had no        serious   One level of clock gates, LVT or SLVT clock cells, a       insertion-delay script (not yet run)
+10  The insertion delay of 380 ps had no        serious   One level of clock gates, LVT or SLVT clock cells, a       clock report, run r09
     budget, and a stock tree reached 480 ps               trunk to the middle, macros on the register tree.
 11  The south macro row covered the middle of   moderate  A gap in the south row at mid-edge for the clock pins      floorplan check, layout picture
     the south edge, leaving no room for the               and the switch and scan mux cells.

@@ -17,10 +17,16 @@ r03  d626c0c  floorplan, five taps (stopped)  --        --        --         -- 
 r03  517850c  placement, five taps            -13.0     -33.6     +14.7      --        --   82,655  11,603
 r07  5b18385  final, five taps (SS)           +17.9     0         +14.6      0         0    87,953  --
 r07  5b18385  final, five taps (FF)           +192.5    0         +3.5       0         0    87,953  --
+r08  5b18385  sign-off, first whole run       -5208.3   --        -374.5     0         0    80,357  11,975
+r09  e5dbb64  sign-off pass (SS)              +22.3     0         +28.2      0         0    80,234  11,951
+r09  e5dbb64  sign-off pass (FF)              +200.9    0         +1.6       0         0    80,234  11,951
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
 tree; r07 is on extracted parasitics of the final layout with the tree built.
+Rows r08 and r09 are the sign-off command's figures over all three modes; the
+r08 slack misses were on the scan ports and in mode shift (see its record). ``signoff.csv`` is
+written by the sign-off command's ``--record`` option from run r09.
 
 Records
 -------
@@ -36,4 +42,5 @@ Record                                 Subject
 ``r06_equivalence.rst``                the final netlist against the RTL
 ``r07_clock_tree_and_routing.rst``     clock trees, routing and the final layout
 ``r08_first_signoff.rst``              the first whole sign-off run and its misses
+``r09_signoff_pass.rst``               the run that passed, and the misses mended before it
 =====================================  ==================================================
