@@ -43,4 +43,5 @@ Record                                 Subject
 ``r07_clock_tree_and_routing.rst``     clock trees, routing and the final layout
 ``r08_first_signoff.rst``              the first whole sign-off run and its misses
 ``r09_signoff_pass.rst``               the run that passed, and the misses mended before it
+``r10_checks_on_bad_inputs.rst``       the project's own checks, each failing on a bad input
 =====================================  ==================================================
