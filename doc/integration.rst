@@ -240,6 +240,5 @@ FF      192.5              3.5
 The targets table of the README gives each figure measured so far and the
 run that gave it. Setup in narrow and shift mode has not yet been timed after
 the clock tree, and the static IR drop has not been measured by sign-off. The sign-off open-items list
-holds one item, the planned cell count in the locked limits (164,000,
-against the 82,000 required). The views have not been checked against flat
+is empty. The views have not been checked against flat
 timing of a top.

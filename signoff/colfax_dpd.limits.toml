@@ -118,3 +118,9 @@ figure = "latency_rate_difference"
 value = "bench_latency_wide_cycles - bench_latency_narrow_cycles"
 min = 0
 max = 0
+
+# outline at 62% starting utilization of the frozen netlist, 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 37540
+max = 38300

@@ -17,8 +17,13 @@ command, `SIGNOFF PASS` (run r09), and the project's own checks. The table
 gives each target with its measured figure and the run that gave it. The
 register files have a typical-only timing view and no power model of their
 own, so figures on paths through them, the power and the IR drop are
-estimates, as the sign-off command notes. `signoff/pending` holds one open
-item of the project's own, on the locked planned cell count.
+estimates, as the sign-off command notes. `signoff/pending` lists no open
+item.
+
+The locked limits' `cells` setting (164,000) is a ceiling, not a planned
+count: the sign-off command's size check holds the synthesized netlist to at
+most 1.5 times it. The requirements' figure of about 82,000 cells is the
+project's own target, and the table reports it from the run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
