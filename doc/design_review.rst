@@ -77,3 +77,39 @@ Second review
 
 Fixes 15 and 2 added two cycles to the latency, which is now
 ``32 + TAPS`` (37 at ``TAPS`` = 5), within the bound of 40.
+
+Third review
+------------
+
+The specification as built was read once more against the requirements, by
+hand, after the RTL freeze. Each case below was turned into a directed test
+or simulation and run on the frozen RTL before the fix. The fixes are RTL
+changes after the freeze.
+
+==  ==========================================  ========  =========================================================  ==========================================
+#   Failing case                                Severity  Fix                                                        Covered by
+==  ==========================================  ========  =========================================================  ==========================================
+20  Stopping transmit zeroed the limiter's      serious   A transmit flag travels with each slot to the limiter,     to be run
+    target at once, so the 16 slots still in              and only a slot whose flag is clear has a zero target.
+    the magnitude and envelope stages left
+    at full amplitude with a zero supply drive
+    and the lowest row of gains
+21  A reset-pin overlap shorter than one        serious   Both pins low is detected on ``clk_cfg`` and stretched to  to be run
+    ``clk_nb`` period reset only the wide half            8 cycles, and reaches both controller halves from there.
+    of the switch controller, which then
+    waited for ever, so the core stayed in
+    reset
+22  A ``RATE`` write just after reset was       moderate  ``RATE`` follows the current rate while either side is in  to be run
+    overwritten by the reload when the port               reset, a write then has no effect, and nothing reloads
+    saw the core leave reset                              afterwards.
+23  An update right after transmit off stepped  moderate  Off is reported 128 cycles after the level has reached    to be run
+    the drive to zero in the middle of a slow             zero, and with a clear flag the level falls by at least
+    ramp                                                  one a cycle.
+24  A core reset during a rate switch ended at  moderate  A started switch always completes. A core reset keeps the  to be run
+    a rate that depended on the cycle it fell             core's rate request, and only the controller's reset
+    in                                                    returns it to wide.
+25  Scan exit with both pins released within    moderate  The pins stay low 80 ns after scan exit, and the           to be run
+    one source-clock period could leave both              controller's reset is detected on ``clk_cfg``, not on
+    enables set                                           the source clocks.
+==  ==========================================  ========  =========================================================  ==========================================
+

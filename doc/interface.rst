@@ -78,7 +78,8 @@ Address      Name         Access  Reset             Fields
                                                     16+m tap m of band B
 ``0x0004``   ``SLEW``     RW      ``0xFFFF_FFFF``   15:0 rise step, 31:16 fall step
 ``0x0005``   ``DELAY``    RW      ``0x0000_0000``   4:0 band A, 12:8 band B, 20:16 supply
-``0x0006``   ``RATE``     RW      current rate      0 ``NARROW`` (1 selects ``clk_nb``)
+``0x0006``   ``RATE``     RW      current rate      0 ``NARROW`` (1 selects ``clk_nb``), follows the
+                                                    current rate while either side is in reset
 ===========  ===========  ======  ================  ===========================================
 
 At ``TAPS`` = 5 the ``ID`` reads ``0xCFD0_0105`` and ``ENABLE`` resets to
@@ -148,8 +149,19 @@ high half written with no low half since reset            the low half is zero
                                                           reset, without the rate select if it was already high
 ``rst_cfg_n`` alone during an update                      the request is withdrawn; an update that the core had
                                                           already started completes
-``rst_core_n`` alone while a rate change waits            the rate does not change; ``RATE`` reloads the current
-                                                          rate once no update is in flight
+``rst_core_n`` alone while a rate change waits            the rate does not change; ``RATE`` follows the current
+                                                          rate while the port sees the core in reset
+``RATE`` written while either side is in reset, up to     acknowledged with no effect; ``RATE`` reads the current
+two ``clk_cfg`` edges after the core leaves reset          rate, and a later write is kept
+``rst_core_n`` alone during a rate switch                 the switch completes at the requested rate; after its
+                                                          reset the core carries out the kept request without its
+                                                          rate select and acknowledges it
+both pins low for less than one ``clk_cfg`` period        the controller is reset as a whole or not at all; if not,
+                                                          each domain is reset alone
+``TX_ENABLE`` cleared while samples are in flight         slots accepted before the clear keep their supply level
+                                                          and gains; the level then falls to zero
+update requested while the level is still falling         the update waits for transmit off, reported 128 cycles
+                                                          after the level has reached zero
 a request in the first cycle after ``rst_cfg_n``          taken as soon as the port's reset synchronizer has
 rises                                                     released, two ``clk_cfg`` edges after the pin rises
 a west sample in the first cycle after ``rst_core_n``     ignored: the core is unconfigured until an update
@@ -160,9 +172,13 @@ Resets
 ------
 
 Each reset pin must be held low for at least 8 ``clk_cfg`` cycles (80 ns),
-alone or together. The register port releases its reset two ``clk_cfg``
-edges after ``rst_cfg_n`` rises. After ``rst_core_n`` rises alone, the core
-leaves reset three datapath clock edges later and reports ``CONFIGURED`` low
-until the next update. After both pins rise together, the switch controller
-starts ``clk_wb`` within eight ``clk_wb`` cycles and holds the core in reset
-for 32 cycles of it.
+alone or together, and ``clk_cfg`` must run while either is low. The register
+port releases its reset two ``clk_cfg`` edges after ``rst_cfg_n`` rises.
+After ``rst_core_n`` rises alone, the core leaves reset three datapath clock
+edges later and reports ``CONFIGURED`` low until the next update. After both
+pins rise, the switch controller's reset ends within 12 ``clk_cfg`` cycles
+later. The controller then starts ``clk_wb`` within eight ``clk_wb`` cycles and
+holds the core in reset for 32 cycles of it.
+
+``scan_mode`` may change only while both reset pins are low, and both must
+stay low for at least 80 ns after it falls.

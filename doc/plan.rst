@@ -78,9 +78,15 @@ Envelope and shaping table
 The envelope is the 17-bit sum ``e = mA + mB``. It indexes the 512-point
 shaping table with its upper nine bits, ``k = e[16:8]``. The table holds four
 16-bit points a 64-bit word: point ``k`` is in word ``k[8:2]``, bits
-``16*k[1:0]+15`` down to ``16*k[1:0]``. There is no interpolation. The point
-read is the limiter's target ``T``, except while the core is not transmitting,
-when the target is zero.
+``16*k[1:0]+15`` down to ``16*k[1:0]``. There is no interpolation.
+
+Each slot carries a transmit flag, set at the west registers when the slot is
+accepted while the core transmits. The flag travels with the slot's
+magnitudes and envelope to the limiter. For a slot whose flag is set, the
+point read is the limiter's target ``T``. For a slot whose flag is clear, the
+target is zero. When transmission stops, the slots already accepted therefore
+still reach the east edge with the supply level and gains of their own
+envelope.
 
 Slew limiter
 ~~~~~~~~~~~~
@@ -95,8 +101,11 @@ target ``T`` and the programmed rise and fall steps::
            T     otherwise
 
 No saturation is needed, because ``up`` is only taken below ``T`` and
-``down`` only above it. A step of zero holds the level in that direction. The
-level is cleared by a core reset and by an update.
+``down`` only above it. A step of zero holds the level in that direction,
+except that for a slot whose transmit flag is clear a fall step of zero
+counts as one. The level therefore always falls to zero after transmission
+stops, at least one step a cycle. The level is cleared by a core reset and by
+an update.
 
 Supply valid
 ~~~~~~~~~~~~
@@ -218,9 +227,13 @@ Transmit enable is one register bit synchronized straight into the core and
 accepted at any time. The core transmits while the synchronized enable is
 set, the core has been configured by an update since its last reset, and no
 rate switch is in progress. While it is not transmitting, west valids are
-ignored and the slew limiter's target is zero. When transmission stops the
-core drains: it reports transmit off 128 cycles later, which covers the
-longest sample in flight (``LATENCY`` + 31 cycles).
+ignored, and the slots accepted then carry a clear transmit flag. When
+transmission stops the core drains. It reports transmit off 128 cycles after
+the last cycle in which it transmitted or in which the limiter's level was
+not zero. The 128 cycles cover the longest sample in flight (``LATENCY`` + 31
+cycles), so by then the east drive is zero with its valid low, and an update
+that clears the level and flushes the lines changes nothing at the east
+edge.
 
 The band and tap enables, slew steps, alignment delays and rate select are
 written to shadow registers and moved into the core by an update. An update
@@ -238,10 +251,24 @@ requested while transmit is on waits until transmit is off.
 The rate changes only through an update, only while the core is off, and
 only after the core has seen the request low once since its last reset. A
 request that was already pending when the core left reset is carried out
-without its rate select. The register port reloads the rate select from the
-current rate after every core reset and every register-port reset, once no
-update is in flight. A reset of one domain alone therefore never changes the
-rate.
+without its rate select.
+
+A rate switch starts at the datapath clock edge at which the core acts on an
+update whose rate select differs from the current rate, and sets the core's
+rate request to the new rate. A core reset sampled at or before that edge
+prevents the switch. Once started, a switch always completes: a core reset
+does not change the rate request, so the clocks end at the requested rate in
+whichever cycle of the switch the reset falls. The update request is kept,
+and after its reset the core carries it out without its rate select and
+acknowledges it. Only the switch controller's own reset returns the rate
+request to wide, while the controller holds the core in reset.
+
+While either side is in reset, the rate select ``RATE`` follows the current
+rate, and a write to it is acknowledged and has no effect. The register port
+sees the core's reset through its status synchronizer, so this lasts until
+two ``clk_cfg`` edges after the core has left reset. There is no reload after
+the reset, so a write accepted after both sides are out of reset is kept. A
+reset of one domain alone never changes the rate.
 
 Clocks
 ------
@@ -304,8 +331,16 @@ Resets
 Two reset pins, both active low. ``rst_core_n`` resets the datapath and
 egress domains and ``rst_cfg_n`` the register port and the shadows. Each is
 synchronized into every domain that it resets by two flip-flops and used
-there as a synchronous reset. The switch controller is reset only while both
-pins are low.
+there as a synchronous reset.
+
+The switch controller's reset is one event for both of its halves. Both pins
+low is detected on the ``clk_cfg`` tree through a two-flip-flop synchronizer
+and stretched to 8 ``clk_cfg`` cycles after the pins are last seen low. The
+stretched reset reaches the ``clk_wb`` and ``clk_nb`` halves through their own
+reset synchronizers and lasts long enough for both to sample it, so either
+both halves are reset or neither is. An overlap of the two pins that no
+``clk_cfg`` edge samples is a reset of each domain alone. ``clk_cfg`` must run
+whenever either reset pin is low.
 
 ================  =============================================================================================
 Reset             Effect
@@ -317,8 +352,9 @@ Reset             Effect
                   core drains and stops. An update request in flight is withdrawn. The shadows return to their
                   reset values once the core's acknowledge has been seen low. The rate select reloads from the
                   current rate.
-both              As both rows. The switch controller clears both enables while both pins are low, then starts
+both              As both rows. The switch controller clears both enables during its reset, then starts
                   ``clk_wb`` and holds the core in reset for 32 ``clk_wb`` cycles after the clock starts.
+                  The core's rate request is wide from then on.
 ================  =============================================================================================
 
 A reset pin must stay low for at least 8 ``clk_cfg`` cycles (80 ns). That
@@ -329,8 +365,16 @@ switch controller and released only after the datapath and egress clocks have
 run for 32 cycles.
 
 Each side's reset reaches the other through a status synchronizer, so no
-reset creates or drops an update request. ``scan_mode`` may change only while
-both reset pins are low.
+reset creates or drops an update request.
+
+``scan_mode`` may change only while both reset pins are low, and both must
+stay low for at least 80 ns after it falls, so that the controller's reset is
+detected on ``clk_cfg`` whatever the chains left in the controller. Until
+that reset arrives, within four ``clk_cfg`` cycles of scan exit, the enables
+hold the values that the chains shifted in, and the datapath clock may carry
+short pulses. The core is in reset then, and is held in reset for 32
+``clk_wb`` cycles once the controller has restarted the clock, so no register
+keeps a state from that time.
 
 Crossings
 ---------
@@ -341,6 +385,8 @@ Crossing                                                          Scheme
 transmit enable, update request, register-port reset to core      two-flip-flop synchronizer
 acknowledge, transmit status, rate, core reset to ``clk_cfg``     two-flip-flop synchronizer
 rate request and each source's enable to the controller domains   two-flip-flop synchronizer
+controller reset from ``clk_cfg`` to the controller domains        reset synchronizer
+core hold to the core's rate request                              two-flip-flop synchronizer
 shadow settings into the core                                     qualified by the update request
 reset pins into each domain                                       reset synchronizer
 table macros, written on ``clk_cfg``, read on the datapath clock  inside the macro
