@@ -102,9 +102,9 @@ changes after the freeze.
 22  A ``RATE`` write just after reset was       moderate  ``RATE`` follows the current rate while either side is in  to be run
     overwritten by the reload when the port               reset, a write then has no effect, and nothing reloads
     saw the core leave reset                              afterwards.
-23  An update right after transmit off stepped  moderate  Off is reported 128 cycles after the level has reached    to be run
-    the drive to zero in the middle of a slow             zero, and with a clear flag the level falls by at least
-    ramp                                                  one a cycle.
+23  An update right after transmit off          moderate  Off is reported 128 cycles after the level has reached     to be run
+    stepped the drive to zero in the middle               zero, and with a clear flag the level falls by at least
+    of a slow ramp                                        one a cycle.
 24  A core reset during a rate switch ended at  moderate  A started switch always completes. A core reset keeps the  to be run
     a rate that depended on the cycle it fell             core's rate request, and only the controller's reset
     in                                                    returns it to wide.
