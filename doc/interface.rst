@@ -172,7 +172,8 @@ Resets
 ------
 
 Each reset pin must be held low for at least 8 ``clk_cfg`` cycles (80 ns),
-alone or together, and ``clk_cfg`` must run while either is low. The register
+alone or together. ``clk_cfg`` must run while either is low, and ``clk_wb``
+and ``clk_nb`` until 12 ``clk_cfg`` cycles after both have risen. The register
 port releases its reset two ``clk_cfg`` edges after ``rst_cfg_n`` rises.
 After ``rst_core_n`` rises alone, the core leaves reset three datapath clock
 edges later and reports ``CONFIGURED`` low until the next update. After both

@@ -340,7 +340,8 @@ stretched reset reaches the ``clk_wb`` and ``clk_nb`` halves through their own
 reset synchronizers and lasts long enough for both to sample it, so either
 both halves are reset or neither is. An overlap of the two pins that no
 ``clk_cfg`` edge samples is a reset of each domain alone. ``clk_cfg`` must run
-whenever either reset pin is low.
+whenever either reset pin is low, and ``clk_wb`` and ``clk_nb`` while the
+controller's reset lasts, so that both halves sample it.
 
 ================  =============================================================================================
 Reset             Effect
