@@ -264,9 +264,14 @@ VIEW_MODES = wide narrow shift
 VIEW_LIBS_ss = $(SS_LIBS)
 VIEW_LIBS_tt = $(subst _SS_,_TT_,$(SS_LIBS))
 VIEW_LIBS_ff = $(FF_LIBS)
-VIEW_MODEL_SDC = $(VIEW_DIR)/work/constraints/$(DESIGN)_wide.sdc
+# Shift is timed only at the corners that bound the chip's scan timing.
+VIEW_MODELS = $(foreach m,wide narrow,$(VIEW_CORNERS:%=$(m)_%)) shift_ss shift_ff
+VIEW_MODEL_SDCS = $(VIEW_MODES:%=$(VIEW_DIR)/work/constraints/$(DESIGN)_%.sdc)
 VIEW_INPUTS = $(BUILD)/final/$(DESIGN).odb flow/views.tcl tools/tools.mk
-VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef .lef .pins $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef .lef .pins $(VIEW_MODELS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+VIEW_TIMING_FILES = $(VIEW_MODELS:%=$(VIEW_DIR)/work/layout_%.txt)
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
 .PHONY: views check-views
 
 views: final $(VIEW_FILES)
@@ -286,14 +291,16 @@ $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef): $(BUILD)/final/$(DESIGN).odb
 $(VIEW_DIR)/$(DESIGN).pins: $(BUILD)/final/$(DESIGN).odb scripts/pin_order.py
 	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def -o $@
 
-$(VIEW_MODEL_SDC): $(SDC_FILES) $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	cp constraints/* $(@D)/
-	sed -i '/^[[:space:]]*set_driving_cell/d' $(@D)/*
-	@! grep -n set_driving_cell $(@D)/*
+$(VIEW_MODEL_SDCS) &: $(SDC_FILES) $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
+	@rm -rf $(VIEW_DIR)/work/constraints && mkdir -p $(VIEW_DIR)/work/constraints
+	cp constraints/* $(VIEW_DIR)/work/constraints/
+	sed -i '/^[[:space:]]*set_driving_cell/d' $(VIEW_DIR)/work/constraints/*
+	@! grep -n set_driving_cell $(VIEW_DIR)/work/constraints/*
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(VIEW_MODEL_SDC)
-	$(call run_view,$*,VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_LIBERTY=$@)
+# a model of one mode at one corner, named MODE_CORNER
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(VIEW_MODEL_SDCS)
+	$(call run_view,$*,VIEW_LIBS='$(VIEW_LIBS_$(call view_corner,$*))' \
+	    VIEW_SDC=$(VIEW_DIR)/work/constraints/$(DESIGN)_$(call view_mode,$*).sdc VIEW_LIBERTY=$@)
 
 $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) $(SDC_FILES) constraints/$(DESIGN)_%.sdc
 	$(call run_view,$*,VIEW_LIBS='$(SS_LIBS)' VIEW_SDC=constraints/$(DESIGN)_$*.sdc VIEW_SDC_OUTPUT=$@)
@@ -301,10 +308,17 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) $(SDC_FILES) constraints/$(DESIGN)_%
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_INPUTS) $(SDC_FILES)
 	$(call run_view,abstract,VIEW_LIBS='$(SS_LIBS)' VIEW_SDC=constraints/$(DESIGN)_wide.sdc VIEW_LEF=$@)
 
-check-views: views
+# the layout's own timing at each model's mode and corner, in a session of its own
+$(VIEW_DIR)/work/layout_%.txt: $(VIEW_INPUTS) $(VIEW_MODEL_SDCS)
+	$(call run_view,layout_$*,VIEW_LIBS='$(VIEW_LIBS_$(call view_corner,$*))' \
+	    VIEW_SDC=$(VIEW_DIR)/work/constraints/$(DESIGN)_$(call view_mode,$*).sdc VIEW_TIMING=$@)
+
+check-views: views $(VIEW_TIMING_FILES)
 	python3 scripts/check_views.py --design $(DESIGN) --interface doc/interface.rst --def $(BUILD)/final/$(DESIGN).def \
 	    --lef $(VIEW_DIR)/$(DESIGN).lef --pins $(VIEW_DIR)/$(DESIGN).pins --gds $(VIEW_DIR)/$(DESIGN).gds \
 	    --netlist $(VIEW_DIR)/$(DESIGN).v --spef $(VIEW_DIR)/$(DESIGN).spef --libraries $(SS_LIBS) $(MACRO_LIBS) \
 	    --sdc $(foreach m,$(VIEW_MODES),$(m)=$(VIEW_DIR)/$(DESIGN)_$(m).sdc) \
-	    --liberty $(foreach c,$(VIEW_CORNERS),$(c)=$(VIEW_DIR)/$(DESIGN)_$(c).lib) \
+	    --liberty $(foreach m,$(VIEW_MODELS),$(m)=$(VIEW_DIR)/$(DESIGN)_$(m).lib) \
+	    --layout-timing $(foreach m,$(VIEW_MODELS),$(m)=$(VIEW_DIR)/work/layout_$(m).txt) \
 	    --work $(VIEW_DIR)/work/check --report $(VIEW_DIR)/check.txt
+

@@ -131,19 +131,66 @@ def read_back_sdc(sta, work, mode, sdc, libraries, netlist, design):
     return result.returncode, complaints, clocks.group(1).split() if clocks else []
 
 
-def minimum_periods(path):
-    periods = {}
+# corner conditions of the cell libraries, volts and degrees
+CORNERS = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
+
+# the clock that each interface's ports must be timed against in a mode, by port name prefix
+MODE_CLOCKS = {
+    "wide": {"west_": "clk_wb", "east_": "clk_wb", "cfg_": "clk_cfg"},
+    "narrow": {"west_": "clk_nb", "east_": "clk_nb", "cfg_": "clk_cfg"},
+    "shift": {"west_": "scan_clk", "east_": "scan_clk", "cfg_": "scan_clk", "scan_in": "scan_clk",
+              "scan_out": "scan_clk"},
+}
+MAIN_CLOCKS = {"wide": "clk_wb", "narrow": "clk_nb", "shift": "scan_clk"}
+
+# A model's figure must lie within the larger of these of the layout's own.
+TOLERANCE_PS = 3.0
+TOLERANCE_SHARE = 0.02
+
+PORT_ARCS = ("setup_rising", "hold_rising", "rising_edge")
+INPUT_FIGURES = ("setup", "hold")
+OUTPUT_FIGURES = ("output_max", "output_min")
+
+
+def read_liberty(path):
+    """Library name and conditions, cell name, and each pin's direction, arcs and minimum period."""
+    model = {"library": None, "voltage": None, "temperature": None, "cell": None, "pins": {}, "periods": {}}
     pin = None
+    related = None
+    in_period = False
     with open(path) as lines:
         for line in lines:
-            match = re.match(r'^\s*pin\("([^"]+)"\)', line)
-            if match:
+            if match := re.match(r"^library\s*\(\s*\"?([^\")]+)\"?\s*\)", line):
+                model["library"] = match.group(1)
+            elif match := re.match(r"^\s*nom_(voltage|temperature)\s*:\s*([-0-9.]+)\s*;", line):
+                model[match.group(1)] = float(match.group(2))
+            elif match := re.match(r'^\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line):
+                model["cell"] = match.group(1)
+            elif re.match(r'^\s*bus\s*\(', line):
+                pin = None
+            elif match := re.match(r'^\s*pin\("([^"]+)"\)', line):
                 pin = match.group(1)
-            elif "timing_type : minimum_period;" in line:
-                periods[pin] = None
-            elif pin in periods and periods[pin] is None and "values(" in line:
-                periods[pin] = float(re.search(r'values\("([^",]+)', line).group(1))
-    return periods
+                model["pins"][pin] = {"direction": None, "arcs": set()}
+            elif pin and (match := re.match(r"^\s*direction\s*:\s*(\w+)\s*;", line)):
+                model["pins"][pin]["direction"] = match.group(1)
+            elif pin and re.match(r"^\s*timing\s*\(\s*\)", line):
+                related = None
+            elif pin and (match := re.match(r'^\s*related_pin\s*:\s*"([^"]+)"', line)):
+                related = match.group(1)
+            elif pin and (match := re.match(r"^\s*timing_type\s*:\s*(\w+)\s*;", line)):
+                model["pins"][pin]["arcs"].add((related, match.group(1)))
+                in_period = match.group(1) == "minimum_period"
+            elif pin and in_period and "values(" in line:
+                model["periods"][pin] = float(re.search(r'values\("([^",]+)', line).group(1))
+                in_period = False
+    return model
+
+
+def expected_clock(mode, bit):
+    for prefix, clock in MODE_CLOCKS[mode].items():
+        if bit.startswith(prefix):
+            return clock
+    return None
 
 
 def wrapper(design, ports):
@@ -159,7 +206,8 @@ def wrapper(design, ports):
     return "\n".join(lines) + "\n"
 
 
-# The clocks are propagated, so that the arcs keep the insertion delay inside the block.
+# Each port is given a zero delay against the clocks of its arcs, with no input slew, so that the figures read
+# back are the model's own arcs, in the terms of the layout's figures.
 STA_SCRIPT = """\
 read_liberty {liberty}
 foreach pin [get_lib_pins */{design}/*] {{
@@ -167,39 +215,214 @@ foreach pin [get_lib_pins */{design}/*] {{
 }}
 read_verilog {netlist}
 link_design views_check
-create_clock -name {clock} -period {period} [get_ports {clock}]
+{clocks}
 set_propagated_clock [all_clocks]
-set_output_delay 0 -clock {clock} [get_ports {outputs}]
 set_load {load} [all_outputs]
-foreach side {{max min}} {{
-    set path [find_timing_paths -path_delay $side -to [get_ports {outputs}]]
-    if {{[llength $path] == 0}} {{
-        puts "views_check: no $side path to {outputs}"
-        continue
+{delays}
+
+proc port_figure {{side kind port}} {{
+    set path [lindex [find_timing_paths -path_delay $side $kind [get_ports $port] -sort_by_slack] 0]
+    if {{[llength $path] == 0 || [get_property $path startpoint_clock] eq ""}} {{
+        return {{}}
     }}
-    set arrival [get_property [lindex [get_property $path points] end] arrival]
-    puts "views_check: arrival $side [format %.2f $arrival] [get_full_name [get_property $path endpoint]]"
+    set launch [get_property $path startpoint_clock]
+    if {{$kind eq "-to"}} {{
+        return [list output_$side [get_name $launch] [get_property [lindex [get_property $path points] end] arrival]]
+    }}
+    set path [lindex [find_timing_paths -path_delay $side -from [get_ports $port] -to $launch -sort_by_slack] 0]
+    if {{[llength $path] == 0}} {{
+        return {{}}
+    }}
+    set start [get_property [lindex [get_property $path points] 0] arrival]
+    set slack [get_property $path slack]
+    if {{$side eq "max"}} {{
+        return [list setup [get_name $launch] [expr {{[get_property $launch period] - $start - $slack}}]]
+    }}
+    return [list hold [get_name $launch] [expr {{$start - $slack}}]]
 }}
+
+foreach {{kind ports}} {{-from {{{inputs}}} -to {{{outputs}}}}} {{
+    foreach port $ports {{
+        foreach side {{max min}} {{
+            set figure [port_figure $side $kind $port]
+            if {{[llength $figure]}} {{
+                puts "views_check: figure [lindex $figure 0] $port [lindex $figure 1] [format %.2f [lindex $figure 2]]"
+            }}
+        }}
+    }}
+}}
+puts "views_check: done"
 """
 
 
-def run_sta(sta, work, corner, liberty, design, ports, clock, period, outputs, load):
+def read_model_back(sta, work, name, liberty, model, design, ports, load):
     netlist = work / "views_check.v"
     netlist.write_text(wrapper(design, ports))
-    script = work / f"views_check_{corner}.tcl"
-    script.write_text(STA_SCRIPT.format(liberty=liberty, design=design, netlist=netlist, clock=clock,
-                                        period=period, outputs=outputs, load=load))
+    clocks = sorted({related for pin in model["pins"].values() for related, kind in pin["arcs"]
+                     if related and kind in PORT_ARCS})
+    inputs, outputs, delays = [], [], []
+    for bit, pin in sorted(model["pins"].items()):
+        related = sorted({related for related, kind in pin["arcs"] if kind in PORT_ARCS})
+        if bit in clocks or not related:
+            continue
+        command = "set_input_delay" if pin["direction"] == "input" else "set_output_delay"
+        delays += [f"{command} 0 -clock {clock} -add_delay [get_ports {{{bit}}}]" for clock in related]
+        (inputs if pin["direction"] == "input" else outputs).append(bit)
+    script = work / f"model_{name}.tcl"
+    script.write_text(STA_SCRIPT.format(
+        liberty=liberty, design=design, netlist=netlist, load=load,
+        clocks="\n".join(f"create_clock -name {clock} -period 10000 [get_ports {clock}]" for clock in clocks),
+        delays="\n".join(delays), inputs=" ".join(f"{{{bit}}}" for bit in inputs),
+        outputs=" ".join(f"{{{bit}}}" for bit in outputs)))
     result = subprocess.run([sta, "-no_init", "-exit", str(script)], capture_output=True, text=True)
-    (work / f"views_check_{corner}.log").write_text(result.stdout + result.stderr)
-    pins = {}
-    arrivals = {}
+    (work / f"model_{name}.log").write_text(result.stdout + result.stderr)
+    pins, figures = {}, {}
+    done = False
     for line in result.stdout.splitlines():
         words = line.split()
-        if words[:2] == ["views_check:", "pin"]:
+        if words[:2] == ["views_check:", "pin"] and len(words) == 4:
             pins[words[2]] = words[3]
-        elif words[:2] == ["views_check:", "arrival"]:
-            arrivals[words[2]] = (float(words[3]), words[4])
-    return result.returncode, pins, arrivals
+        elif words[:2] == ["views_check:", "figure"] and len(words) == 6:
+            figures[(words[2], words[3])] = (words[4], float(words[5]))
+        elif words == ["views_check:", "done"]:
+            done = True
+    return result.returncode if done else max(result.returncode, 1), pins, figures
+
+
+def read_layout_timing(path):
+    periods, figures = {}, {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) == 3 and words[0] == "period":
+            periods[words[1]] = float(words[2])
+        elif len(words) == 4 and words[0] in INPUT_FIGURES + OUTPUT_FIGURES:
+            figures[(words[0], words[1])] = (words[2], float(words[3]))
+        else:
+            raise ValueError(f"{path}:{number}: unparsed line: {line}")
+    if not periods or not figures:
+        raise ValueError(f"{path}: no periods or no port figures")
+    return periods, figures
+
+
+def allowed(reference):
+    return max(TOLERANCE_PS, TOLERANCE_SHARE * abs(reference))
+
+
+def first(items, count=4):
+    items = sorted(items)
+    return " ".join(items[:count]) + (f" and {len(items) - count} more" if len(items) > count else "")
+
+
+def check_model(name, liberty, layout_file, args, ports, bits, work, failures, report):
+    """Checks one model against the interface, its mode's clocks and the layout's own timing; returns its figures."""
+    mode, corner = name.split("_", 1)
+    if mode not in MODE_CLOCKS or corner not in CORNERS:
+        failures.append(f"{name}: not a known mode and corner ({' '.join(MODE_CLOCKS)}; {' '.join(CORNERS)})")
+        return None
+    try:
+        model = read_liberty(liberty)
+    except OSError as error:
+        failures.append(f"{name} Liberty: can't be read: {error}")
+        return None
+    try:
+        layout_periods, layout_figures = read_layout_timing(layout_file)
+    except (OSError, ValueError) as error:
+        failures.append(f"{name} layout timing: {error}")
+        return None
+
+    # names and conditions
+    library = f"{args.design}_{name}"
+    if model["library"] != library or model["cell"] != args.design:
+        failures.append(f"{name} Liberty: library {model['library']} cell {model['cell']}, "
+                        f"expected library {library} cell {args.design}")
+    voltage, temperature = CORNERS[corner]
+    if model["voltage"] is None or model["temperature"] is None or \
+            abs(model["voltage"] - voltage) > 1e-3 or abs(model["temperature"] - temperature) > 1e-3:
+        failures.append(f"{name} Liberty: written at {model['voltage']} V {model['temperature']:g} C, "
+                        f"the {corner.upper()} libraries are at {voltage} V {temperature:g} C")
+
+    # ports and their arcs
+    status, lib_pins, model_figures = read_model_back(args.sta, work, name, liberty, model, args.design, ports,
+                                                      args.load)
+    if status != 0:
+        failures.append(f"{name}: sta exited with {status} or stopped early, see {work}/model_{name}.log")
+    absent = [bit for bit in bits if bit not in lib_pins]
+    if absent:
+        failures.append(f"{name} Liberty: {len(absent)} port bits missing, first {' '.join(absent[:8])}")
+    for bit, direction in bits.items():
+        if bit in lib_pins and lib_pins[bit] != direction:
+            failures.append(f"{name} Liberty: {bit} is {lib_pins[bit]}, the interface gives {direction}")
+    wrong_clock, no_arcs = {}, []
+    checked_arcs = 0
+    for bit, direction in bits.items():
+        clock = expected_clock(mode, bit)
+        if clock is None or bit not in model["pins"]:
+            continue
+        arcs = {(related, kind) for related, kind in model["pins"][bit]["arcs"] if kind in PORT_ARCS}
+        wanted = {"setup_rising", "hold_rising"} if direction == "input" else {"rising_edge"}
+        if not wanted <= {kind for related, kind in arcs if related == clock}:
+            no_arcs.append(bit)
+        for related, _ in arcs:
+            if related != clock:
+                wrong_clock.setdefault((related, clock), set()).add(bit)
+        checked_arcs += len(arcs)
+    for (related, clock), wrong in sorted(wrong_clock.items()):
+        failures.append(f"{name} Liberty: {len(wrong)} port bits have arcs from {related}, expected {clock} only: "
+                        f"{first(wrong)}")
+    if no_arcs:
+        failures.append(f"{name} Liberty: {len(no_arcs)} port bits lack their arcs from the {mode} clock: "
+                        f"{first(no_arcs)}")
+
+    # figures against the layout
+    compared, gaps, missing = 0, [], []
+    largest = (0.0, "")
+    for bit, direction in bits.items():
+        if expected_clock(mode, bit) is None:
+            continue
+        for kind in (INPUT_FIGURES if direction == "input" else OUTPUT_FIGURES):
+            reference = layout_figures.get((kind, bit))
+            found = model_figures.get((kind, bit))
+            if reference is None or found is None:
+                missing.append(f"{kind}:{bit}:{'model' if reference else 'layout'}")
+                continue
+            compared += 1
+            gap = abs(found[1] - reference[1])
+            if found[0] != reference[0] or gap > allowed(reference[1]):
+                gaps.append((gap if found[0] == reference[0] else float("inf"), kind, bit, found, reference))
+            elif gap >= largest[0]:
+                largest = (gap, f"{kind} {bit}")
+    if missing:
+        failures.append(f"{name}: {len(missing)} port figures missing, first {first(missing)}")
+    if gaps:
+        gaps.sort(key=lambda gap: (-gap[0], gap[2]))
+        examples = "; ".join(f"{kind} {bit} {found[1]:.2f} ps from {found[0]}, layout {reference[1]:.2f} ps from "
+                             f"{reference[0]}" for _, kind, bit, found, reference in gaps[:3])
+        failures.append(f"{name}: {len(gaps)} of {compared} port figures differ from the layout by more than "
+                        f"{TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%}: {examples}")
+
+    # minimum periods against the layout
+    main = MAIN_CLOCKS[mode]
+    if main not in model["periods"] or layout_periods.get(main, 0) <= 0:
+        failures.append(f"{name}: no minimum period of {main} in the model ({model['periods'].get(main)}) "
+                        f"or the layout ({layout_periods.get(main)})")
+    period_text = []
+    for clock in sorted(model["periods"]):
+        reference = layout_periods.get(clock)
+        if reference is None or reference <= 0:
+            continue
+        value = model["periods"][clock]
+        period_text.append(f"{clock} {value:.2f} ps (layout {reference:.2f})")
+        if abs(value - reference) > allowed(reference):
+            failures.append(f"{name}: minimum period of {clock} {value:.2f} ps, layout {reference:.2f} ps")
+
+    report.append(f"{name} Liberty: library {model['library']} at {model['voltage']} V {model['temperature']:g} C, "
+                  f"{sum(1 for bit in bits if bit in lib_pins)} of {len(bits)} port bits, {checked_arcs} arcs "
+                  f"checked for their clock, {compared - len(gaps)} of {compared} port figures within "
+                  f"{TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%} of the layout (largest gap {largest[0]:.2f} ps, "
+                  f"{largest[1] or 'none'}), minimum period {', '.join(period_text) or 'none'}")
+    outputs = [figure[1] for (kind, bit), figure in model_figures.items()
+               if kind == "output_max" and expected_clock(mode, bit) == MAIN_CLOCKS[mode]]
+    return {"output_max": max(outputs) if outputs else None, "period": model["periods"].get(main)}
 
 
 def main():
@@ -208,18 +431,17 @@ def main():
     parser.add_argument("--interface", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die size")
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE",
-                        help="from the slowest corner to the fastest")
+    parser.add_argument("--liberty", nargs="+", required=True, metavar="MODE_CORNER=FILE",
+                        help="timing models, such as wide_ss=colfax_dpd_wide_ss.lib")
+    parser.add_argument("--layout-timing", nargs="+", required=True, metavar="MODE_CORNER=FILE",
+                        help="the layout's own figures at each model's mode and corner")
     parser.add_argument("--pins", required=True, help="pin order file")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--sdc", nargs="+", required=True, metavar="MODE=FILE")
     parser.add_argument("--libraries", nargs="+", required=True, help="one corner's libraries, to read the SDCs back")
-    parser.add_argument("--clock", default="clk_wb")
-    parser.add_argument("--period", type=float, default=678.168)
-    parser.add_argument("--outputs", default="east_*")
-    parser.add_argument("--load", type=float, default=5)
+    parser.add_argument("--load", type=float, default=5, help="on every output, in fF, as in the constraints")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
@@ -295,49 +517,28 @@ def main():
                             f"see {work}/sdc_{mode}.log")
         report.append(f"{mode} SDC: read back with clocks {' '.join(clocks)}, {len(complaints)} warnings or errors")
 
-    # timing models
-    arrivals = {}
-    periods = {}
+    # timing models, each against the layout's own timing at its mode and corner
+    layouts = dict(entry.split("=", 1) for entry in args.layout_timing)
+    summaries = {}
     for entry in args.liberty:
-        corner, liberty = entry.split("=", 1)
-        status, lib_pins, found = run_sta(args.sta, work, corner, liberty, args.design, ports, args.clock,
-                                          args.period, args.outputs, args.load)
-        if status != 0:
-            failures.append(f"{corner}: sta exited with {status}, see {work}/views_check_{corner}.log")
-        absent = [bit for bit in bits if bit not in lib_pins]
-        if absent:
-            failures.append(f"{corner} Liberty: {len(absent)} port bits missing, first {' '.join(absent[:8])}")
-        for bit, direction in bits.items():
-            if bit in lib_pins and lib_pins[bit] != direction:
-                failures.append(f"{corner} Liberty: {bit} is {lib_pins[bit]}, the interface gives {direction}")
-        for side in ("max", "min"):
-            if side not in found:
-                failures.append(f"{corner}: no {side} clock-to-output from {args.clock} to {args.outputs}")
-        arrivals[corner] = found
-        periods[corner] = minimum_periods(liberty)
-        if not periods[corner]:
-            failures.append(f"{corner} Liberty: no minimum_period on any clock pin")
-        figures = ", ".join(f"{side} {found[side][0]:.2f} ps at {found[side][1]}" for side in ("max", "min")
-                            if side in found)
-        report.append(f"{corner} Liberty: {sum(1 for bit in bits if bit in lib_pins)} of {len(bits)} port bits, "
-                      f"clock to output from {args.clock}: {figures}")
+        name, liberty = entry.split("=", 1)
+        if name not in layouts:
+            failures.append(f"{name}: no layout timing given")
+            continue
+        summaries[name] = check_model(name, liberty, layouts[name], args, ports, bits, work, failures, report)
+    absent = sorted(set(layouts) - {entry.split("=", 1)[0] for entry in args.liberty})
+    if absent:
+        failures.append(f"layout timing without a model: {' '.join(absent)}")
 
-    # Each corner's clock-to-output and minimum periods must be smaller than the one before it. A fast view
-    # written with the slow corner loaded too can carry slow figures.
-    corners = [entry.split("=", 1)[0] for entry in args.liberty]
-    for slower, faster in zip(corners, corners[1:]):
-        for side in ("max", "min"):
-            if side in arrivals[slower] and side in arrivals[faster]:
-                if not arrivals[faster][side][0] < arrivals[slower][side][0]:
-                    failures.append(f"{side} clock to output at {faster} ({arrivals[faster][side][0]:.2f} ps) "
-                                    f"is not below {slower} ({arrivals[slower][side][0]:.2f} ps)")
-        for clock in sorted(set(periods[slower]) & set(periods[faster])):
-            if not periods[faster][clock] < periods[slower][clock]:
-                failures.append(f"{clock} minimum period at {faster} ({periods[faster][clock]:.2f} ps) "
-                                f"is not below {slower} ({periods[slower][clock]:.2f} ps)")
-    for corner in corners:
-        report.append(f"{corner} minimum period: " +
-                      ", ".join(f"{clock} {time:.2f} ps" for clock, time in sorted(periods[corner].items())))
+    # Within a mode each corner must be faster than the one before it. A fast view written with the slow corner
+    # loaded too can carry slow figures.
+    for mode in MODE_CLOCKS:
+        named = [f"{mode}_{corner}" for corner in CORNERS if summaries.get(f"{mode}_{corner}")]
+        for slower, faster in zip(named, named[1:]):
+            for figure in ("output_max", "period"):
+                slow, fast = summaries[slower][figure], summaries[faster][figure]
+                if slow is None or fast is None or not fast < slow:
+                    failures.append(f"{figure} of {faster} ({fast}) is not below {slower} ({slow})")
 
     verdict = "FAIL" if failures else "PASS"
     lines = report + [f"FAIL {failure}" for failure in failures] + [f"check_views: {verdict}"]
@@ -348,4 +549,8 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except (OSError, ValueError) as error:
+        print(f"check_views: FAIL {error}")
+        sys.exit(1)
