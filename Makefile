@@ -220,9 +220,11 @@ own-checks: final
 	$(MAKE) check-floorplan check-clocks check-slvt scan-sim clock-switch xcheck equiv
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
+# The hand-off views are made and checked on the layout that was signed off, so a release carries them.
 signoff: final
 	-$(SIGNOFF_RUN) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
 	$(MAKE) own-checks
+	$(MAKE) views check-views
 	@grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || \
 	    { echo "sign-off: not signed off, see build/signoff/$(DESIGN).log"; exit 1; }
 
