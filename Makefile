@@ -324,3 +324,26 @@ check-views: views $(VIEW_TIMING_FILES)
 	    --layout-timing $(foreach m,$(VIEW_MODELS),$(m)=$(VIEW_DIR)/work/layout_$(m).txt) \
 	    --work $(VIEW_DIR)/work/check --report $(VIEW_DIR)/check.txt
 
+# clock latency of every tree at each mode and corner, and the scan chains, as tables for the integration notes
+# The chains are traced once, in the shift session at SS, since they do not change with mode or corner.
+LATENCY_FILES = $(foreach m,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_DIR)/work/latency_$(m)_%.txt))
+LATENCY_TABLES = $(VIEW_DIR)/$(DESIGN)_clock_latency.rst $(VIEW_DIR)/$(DESIGN)_scan_chains.rst
+.PHONY: clock-latency
+
+clock-latency: $(LATENCY_TABLES)
+
+$(VIEW_DIR)/work/latency_%.txt: $(BUILD)/final/$(DESIGN).odb scripts/clock_latency.tcl tools/tools.mk $(SDC_FILES) $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
+	@mkdir -p $(@D)
+	@env PNR_THREADS=$(VIEW_THREADS) LAYOUT=$< SPEF=$(BUILD)/final/$(DESIGN).spef MODE=$(call view_mode,$*) \
+	    CORNER=$(call view_corner,$*) CORNER_LIBS='$(VIEW_LIBS_$(call view_corner,$*))' \
+	    SDC=constraints/$(DESIGN)_$(call view_mode,$*).sdc REPORT=$@ \
+	    $(if $(filter shift_ss,$*),SCAN_CHAINS=$(VIEW_DIR)/work/scan_chains.txt) \
+	    /usr/bin/time -f 'clock latency $*: %e s' $(PNR_RUN) scripts/clock_latency.tcl > $(@D)/latency_$*.log 2>&1 \
+	    || { tail -20 $(@D)/latency_$*.log; exit 1; }
+	@grep -E '^clock latency $*:' $(@D)/latency_$*.log
+
+$(LATENCY_TABLES) &: $(LATENCY_FILES) scripts/clock_tables.py $(BUILD)/place/scan_chains.rpt
+	python3 scripts/clock_tables.py --modes $(VIEW_MODES) \
+	    --latency $(foreach f,$(LATENCY_FILES),$(patsubst latency_%.txt,%,$(notdir $(f)))=$(f)) \
+	    --traced-chains $(VIEW_DIR)/work/scan_chains.txt --stitched-chains $(BUILD)/place/scan_chains.rpt \
+	    --latency-table $(VIEW_DIR)/$(DESIGN)_clock_latency.rst --chain-table $(VIEW_DIR)/$(DESIGN)_scan_chains.rst
