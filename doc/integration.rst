@@ -15,29 +15,53 @@ Views
 
 ``make views`` builds the final layout if needed and writes the views into
 ``build/colfax_dpd/views/``. ``make check-views`` checks them and writes its
-findings to ``check.txt`` in the same folder.
+findings to ``check.txt`` in the same folder. ``make clock-latency`` writes
+the tables of clock latency and scan chains beside them.
 
-===========================  ===============================================================
-File                         Contents
-===========================  ===============================================================
-``colfax_dpd.gds``           merged layout of the final database
-``colfax_dpd.lef``           abstract with size, pins and obstructions on M1 to M9
-``colfax_dpd_ss.lib``        timing model at SS (0.63 V, 100 C), wide mode
-``colfax_dpd_tt.lib``        timing model at TT (0.70 V, 25 C), wide mode
-``colfax_dpd_ff.lib``        timing model at FF (0.77 V, 0 C), wide mode
-``colfax_dpd.v``             final netlist
-``colfax_dpd.spef``          extracted wires, valid for every corner
-``colfax_dpd_wide.sdc``      wide-mode constraints as applied to the final layout
-``colfax_dpd_narrow.sdc``    narrow-mode constraints as applied to the final layout
-``colfax_dpd_shift.sdc``     shift-mode constraints as applied to the final layout
-``colfax_dpd.pins``          pin order, one line per pin (name, edge, layer, position in um)
-===========================  ===============================================================
+================================  ===============================================================
+File                              Contents
+================================  ===============================================================
+``colfax_dpd.gds``                merged layout of the final database
+``colfax_dpd.lef``                abstract with size, pins and obstructions on M1 to M9
+``colfax_dpd_MODE_CORNER.lib``    timing model of one mode at one corner (see below)
+``colfax_dpd.v``                  final netlist
+``colfax_dpd.spef``               extracted wires, valid for every corner
+``colfax_dpd_wide.sdc``           wide-mode constraints as applied to the final layout
+``colfax_dpd_narrow.sdc``         narrow-mode constraints as applied to the final layout
+``colfax_dpd_shift.sdc``          shift-mode constraints as applied to the final layout
+``colfax_dpd.pins``               pin order, one line per pin (name, edge, layer, position in um)
+``colfax_dpd_clock_latency.rst``  latency from each clock pin to the sinks of every tree, per mode and corner
+``colfax_dpd_scan_chains.rst``    length, ports, lockup latches and clock trees of each scan chain
+================================  ===============================================================
+
+There is one timing model for each mode that the chip runs and each corner
+at which it is timed. Shift mode is modelled at SS and FF only, which bound
+the chip's scan timing.
+
+======  =============================  =============================  =============================
+Mode    SS (0.63 V, 100 C)             TT (0.70 V, 25 C)              FF (0.77 V, 0 C)
+======  =============================  =============================  =============================
+wide    ``colfax_dpd_wide_ss.lib``     ``colfax_dpd_wide_tt.lib``     ``colfax_dpd_wide_ff.lib``
+narrow  ``colfax_dpd_narrow_ss.lib``   ``colfax_dpd_narrow_tt.lib``   ``colfax_dpd_narrow_ff.lib``
+shift   ``colfax_dpd_shift_ss.lib``    none                           ``colfax_dpd_shift_ff.lib``
+======  =============================  =============================  =============================
+
+The library in each file is named like the file (``colfax_dpd_narrow_tt``),
+and its cell is ``colfax_dpd`` in every file, so that the netlist of the top
+links to whichever model is loaded. In wide mode the west and east ports are
+timed against ``clk_wb``, in narrow mode against ``clk_nb``, and in both the
+register port against ``clk_cfg``. In shift mode every clocked port is timed
+against ``scan_clk``.
 
 Each timing model is written in a session that loads one corner only. Its
-constraints are the wide-mode set without the input driving cell, so that the
+constraints are its mode's set without the input driving cell, so that the
 arcs start at the pins and the top's own drivers are added to them. The models
 include the clock insertion delay of the block, so they must be used with
-propagated clocks at the top.
+propagated clocks at the top. Their setup and hold values include the block's
+derates, but their delay arcs do not, so the top must derate a model's delays
+as it derates a cell. ``make check-views`` compares each model, port by port,
+with the final layout's own timing at the same mode and corner, and a figure
+must agree within 3 ps or 2%, whichever is larger.
 
 The GDS holds no layout for the register files, which exist as abstracts
 only. Their layout must be merged at the top. The netlist contains the tap

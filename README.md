@@ -64,8 +64,9 @@ Verilator, OpenROAD and KLayout.
 | `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan check, the flow gate and the equivalence check |
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make place`, `make final` | the flow to placement, or to the final GDS; a stage is redone only when its inputs' content changes |
-| `make signoff` | the whole sign-off command on the final layout, then the project's own checks |
-| `make views`, `make check-views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, mode SDCs, pin order) and their checks |
+| `make signoff` | the whole sign-off command on the final layout, then the project's own checks and the hand-off views with their checks |
+| `make views`, `make check-views` | the hand-off views (GDS, LEF, a Liberty model of wide and narrow mode at SS, TT and FF and of shift mode at SS and FF, netlist, SPEF, mode SDCs, pin order) and their checks against the layout's own timing |
+| `make clock-latency` | tables of the clock latency of every tree per mode and corner, and of the scan chains, for the integration notes |
 | `make clock-switch`, `make xcheck`, `make scan-sim`, `make check-clocks`, `make check-slvt`, `make check-floorplan`, `make equiv` | the project's own checks of what the sign-off command does not measure |
 
 Only `SIGNOFF PASS` from `make signoff` signs the block off. A flat single
