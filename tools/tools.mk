@@ -14,7 +14,7 @@ PNR_RUN = $(PNR_TOOL) -exit
 # pictures from a DEF
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -exit
 
-SIM_RUN = $(SIM_TOOL) sim
+SIM_RUN = $(SIM_TOOL) sim --threads 1 --build-threads 1
 # a random two-state start of the block, SEED replaced by each run's seed
 SIM_RANDOM_START = --two-state=random:SEED --two-state-module $(DESIGN)
 export SIM_RUN SIM_RANDOM_START
