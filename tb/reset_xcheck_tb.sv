@@ -77,20 +77,71 @@ module reset_xcheck_tb;
     end
   end
 
+  // registers against their reset values
+  // An if on an unknown reset takes its else branch, which can leave a register
+  // at a plausible value, so the values are compared and not only tested for X.
+  localparam real RESET_SETTLE = 0.01;
+  localparam real PINS_RELEASED = 80.0;
+
+  integer reset_misses = 0;
+  integer reset_edges_checked = 0;
+  integer controller_registers_checked = 0;
+  integer cfg_registers_checked = 0;
+  integer core_registers_checked = 0;
+
+  function automatic void reset_miss(input string name, input string value, input logic [63:0] seen, input string when);
+    reset_misses = reset_misses + 1;
+    if (reset_misses < 13) $display("register %s is %0h at %0.3f ns %s, reset value %s", name, seen, $realtime, when, value);
+  endfunction
+
+`include "reset_registers.svh"
+
+  // both pins low: the register port and the switch controller
+  always @(negedge clk_cfg) begin
+    if ($realtime > 30.0 && $realtime < PINS_RELEASED) check_cfg_registers();
+    if ($realtime > 40.0 && $realtime < PINS_RELEASED) check_controller_registers();
+  end
+
+  // the core hold: from the third edge of the restarted clock, past the reset synchronizer
+  integer restart_edges = 0;
+  reg hold_ended = 1'b0;
+
+  always @(posedge dut.clk_datapath) begin
+    if ($realtime > PINS_RELEASED) restart_edges = restart_edges + 1;
+  end
+
+  always @(negedge dut.clk_datapath) begin
+    if (restart_edges >= 3 && dut.core_hold === 1'b1) check_core_registers();
+  end
+
   initial begin
     // both resets held for the minimum length of 8 clk_cfg cycles
-    #80.0;
+    #(PINS_RELEASED);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
 
     // clock start, core hold of 32 cycles and the synchronizers
-    #150.0;
+    fork
+      wait (restart_edges > 3 && dut.core_hold === 1'b0);
+      #400.0;
+    join_any
+    disable fork;
+    hold_ended = dut.core_hold === 1'b0;
+    if (!hold_ended) $display("core hold still set at %0.3f ns", $realtime);
+    #50.0;
     checking = 1'b1;
     #500.0;
     $display("FIGURE xcheck_samples %0d", samples);
     $display("FIGURE xcheck_unknown %0d", unknown);
-    if (unknown == 0 && samples > 500) $display("XCHECK PASS");
-    else $display("XCHECK FAIL");
+    $display("FIGURE xcheck_reset_registers %0d", RESET_REGISTERS);
+    $display("FIGURE xcheck_reset_edge_checks %0d", reset_edges_checked);
+    $display("FIGURE xcheck_in_reset_checks %0d controller, %0d cfg, %0d core", controller_registers_checked, cfg_registers_checked, core_registers_checked);
+    $display("FIGURE xcheck_register_misses %0d", reset_misses);
+    if (hold_ended && unknown == 0 && samples > 500 && reset_misses == 0 && reset_edges_checked > 0
+        && controller_registers_checked > 0 && cfg_registers_checked > 0 && core_registers_checked > 0)
+      $display("XCHECK PASS");
+    else
+      $display("XCHECK FAIL");
     $finish;
   end
 
