@@ -4,48 +4,103 @@ module clock_switch_tb;
 
   localparam real WIDE_PERIOD = 0.678168;
   localparam real NARROW_PERIOD = 1.017253;
+  localparam real CFG_PERIOD = 10.0;
   localparam real SCAN_PERIOD = 10.0;
   localparam real MIN_PULSE = WIDE_PERIOD / 2.0;
   localparam real SWITCH_LIMIT = 8.0 * NARROW_PERIOD;
+  localparam real MIN_RESET = 80.0;
+  localparam real EXIT_WINDOW = 4.0 * CFG_PERIOD;
+  localparam real STRETCH = 8.0 * CFG_PERIOD;
+  localparam real RESTART_LIMIT = 12.0 * CFG_PERIOD + 9.0 * WIDE_PERIOD;
+  localparam real GAP = 2.5 * NARROW_PERIOD;
+  localparam integer HOLD_CYCLES = 32;
+  localparam integer SCAN_EXITS = 12;
+  localparam integer OVERLAPS = 24;
+
+  localparam [15:0] ADDR_CONTROL = 16'h0001;
+  localparam [15:0] ADDR_STATUS = 16'h0002;
+  localparam [15:0] ADDR_RATE = 16'h0006;
 
   reg clk_wb = 1'b0;
   reg clk_nb = 1'b0;
+  reg clk_cfg = 1'b0;
   reg scan_clk = 1'b0;
   reg scan_mode = 1'b1;
   reg rst_core_n = 1'b0;
   reg rst_cfg_n = 1'b0;
-  reg rate_request = 1'b0;
+  reg cfg_req = 1'b0;
+  reg cfg_write = 1'b0;
+  reg [15:0] cfg_addr = 16'd0;
+  reg [31:0] cfg_wdata = 32'd0;
 
-  wire clk_datapath;
-  wire clk_egress;
-  wire rate_narrow;
-  wire core_hold;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  wire [31:0] east_a_data;
+  wire east_a_valid;
+  wire [31:0] east_b_data;
+  wire east_b_valid;
+  wire [11:0] east_supply;
+  wire east_supply_valid;
+  wire [11:0] scan_out;
+
+  colfax_dpd dut (
+    .west_a_data(32'd0),
+    .west_a_valid(1'b0),
+    .west_b_data(32'd0),
+    .west_b_valid(1'b0),
+    .east_a_data(east_a_data),
+    .east_a_valid(east_a_valid),
+    .east_b_data(east_b_data),
+    .east_b_valid(east_b_valid),
+    .east_supply(east_supply),
+    .east_supply_valid(east_supply_valid),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .clk_wb(clk_wb),
+    .clk_nb(clk_nb),
+    .clk_cfg(clk_cfg),
+    .scan_clk(scan_clk),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .scan_mode(scan_mode),
+    .scan_en(1'b0),
+    .scan_in(12'd0),
+    .scan_out(scan_out)
+  );
+
+  // controller signals under check
+  wire clk_datapath = dut.clk_datapath;
+  wire clk_egress = dut.clk_egress;
+  wire rate_narrow = dut.rate_narrow;
+  wire core_hold = dut.core_hold;
+  wire core_reset = dut.rst_core;
+  wire en_wb = dut.u_clock_switch.en_wb_q;
+  wire en_nb = dut.u_clock_switch.en_nb_q;
+
+`include "controller_registers.svh"
 
   integer errors = 0;
   integer switches = 0;
-  integer seed = 1;
   real nb_phase;
+  real cfg_phase;
   real worst_pulse = 1.0e9;
   real worst_switch = 0.0;
 
-  clock_switch dut (
-    .clk_wb(clk_wb),
-    .clk_nb(clk_nb),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .rst_core_n(rst_core_n),
-    .rst_cfg_n(rst_cfg_n),
-    .rate_request(rate_request),
-    .clk_datapath(clk_datapath),
-    .clk_egress(clk_egress),
-    .rate_narrow(rate_narrow),
-    .core_hold(core_hold)
-  );
+  task automatic fail(input string text);
+    errors = errors + 1;
+    if (errors < 60) $display("ERROR: %0.3f ns: %s", $realtime, text);
+  endtask
 
   // source clocks
   initial begin
+    integer seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     nb_phase = ($urandom(seed) % 1000) * NARROW_PERIOD / 1000.0;
+    cfg_phase = ($urandom % 1000) * CFG_PERIOD / 1000.0;
     forever #(WIDE_PERIOD / 2.0) clk_wb = ~clk_wb;
   end
 
@@ -55,43 +110,52 @@ module clock_switch_tb;
   end
 
   initial begin
+    #(cfg_phase);
+    forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+  end
+
+  initial begin
     forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
   end
 
-  // pulse widths on both outputs, outside scan mode
+  // pulse widths on both outputs
+  // Pulses are not judged in scan mode, nor before the controller's reset has
+  // arrived after scan exit, where the chains' enables may still be set.
+  real checks_from = 1.0e12;
   real datapath_edge = 0.0;
   real egress_edge = 0.0;
-  reg checking = 1'b0;
+  integer exit_pulses = 0;
 
   always @(clk_datapath) begin
-    if (checking && datapath_edge > 0.0) begin
+    if (scan_mode === 1'b0 && datapath_edge >= checks_from) begin
       if ($realtime - datapath_edge < worst_pulse) worst_pulse = $realtime - datapath_edge;
-      if ($realtime - datapath_edge < MIN_PULSE - 1.0e-6) begin
-        errors = errors + 1;
-        $display("ERROR: datapath clock pulse of %0.1f ps at %0.3f ns", ($realtime - datapath_edge) * 1000.0, $realtime);
-      end
+      if ($realtime - datapath_edge < MIN_PULSE - 1.0e-6)
+        fail($sformatf("datapath clock pulse of %0.1f ps", ($realtime - datapath_edge) * 1000.0));
+    end else if (scan_mode === 1'b0 && $realtime - datapath_edge < MIN_PULSE - 1.0e-6) begin
+      exit_pulses = exit_pulses + 1;
+      if (core_reset !== 1'b1) fail("short datapath pulse after scan exit while the core is out of reset");
     end
     datapath_edge = $realtime;
   end
 
   always @(clk_egress) begin
-    if (checking && egress_edge > 0.0 && $realtime - egress_edge < MIN_PULSE - 1.0e-6) begin
-      errors = errors + 1;
-      $display("ERROR: egress clock pulse of %0.1f ps at %0.3f ns", ($realtime - egress_edge) * 1000.0, $realtime);
-    end
+    if (scan_mode === 1'b0 && egress_edge >= checks_from && $realtime - egress_edge < MIN_PULSE - 1.0e-6)
+      fail($sformatf("egress clock pulse of %0.1f ps", ($realtime - egress_edge) * 1000.0));
     egress_edge = $realtime;
   end
 
   // both muxes switch together
   always @(clk_datapath or clk_egress) begin
     #0.001;
-    if (checking && clk_datapath !== clk_egress) begin
-      errors = errors + 1;
-      $display("ERROR: datapath and egress clocks differ at %0.3f ns", $realtime);
-    end
+    if (clk_datapath !== clk_egress) fail("datapath and egress clocks differ");
   end
 
-  // the output follows exactly one source once a switch is done
+  // never both enables once the controller's reset has arrived
+  always @(en_wb or en_nb) begin
+    if ($realtime >= checks_from && en_wb === 1'b1 && en_nb === 1'b1) fail("both enables set");
+  end
+
+  // the source of each datapath edge
   real wb_rise = -1.0;
   real nb_rise = -1.0;
 
@@ -106,95 +170,376 @@ module clock_switch_tb;
         @(posedge clk_datapath);
         edge_time = $realtime;
         #0.0005;
-        if (narrow && nb_rise != edge_time || !narrow && wb_rise != edge_time) begin
-          errors = errors + 1;
-          $display("ERROR: datapath clock edge at %0.3f ns is not from the %s source", $realtime, narrow ? "narrow" : "wide");
-        end
+        if (narrow && nb_rise != edge_time || !narrow && wb_rise != edge_time)
+          fail($sformatf("datapath clock edge at %0.3f ns is not from the %s source", edge_time, narrow ? "narrow" : "wide"));
       end
     end
   endtask
+
+  // stops of the datapath clock, and the core hold counted from the restart
+  real datapath_rise = 0.0;
+  real last_stop = -1.0;
+  real last_restart = -1.0;
+  real longest_interval = 0.0;
+  integer hold_edges = 0;
+
+  always @(posedge clk_datapath) begin
+    if (scan_mode === 1'b0) begin
+      if ($realtime - datapath_rise > longest_interval) longest_interval = $realtime - datapath_rise;
+      if ($realtime - datapath_rise > GAP) begin
+        last_stop = datapath_rise;
+        last_restart = $realtime;
+        hold_edges = 0;
+      end
+      if (core_hold === 1'b1) hold_edges = hold_edges + 1;
+    end
+    datapath_rise = $realtime;
+  end
+
+  // the pins as the clk_cfg tree samples them
+  integer both_low_edges = 0;
+  real both_low_seen = -1.0;
+
+  always @(posedge clk_cfg) begin
+    if (rst_core_n === 1'b0 && rst_cfg_n === 1'b0) begin
+      both_low_edges = both_low_edges + 1;
+      both_low_seen = $realtime;
+    end
+  end
+
+  integer overlap_wb_edges = 0;
+  integer overlap_nb_edges = 0;
+
+  always @(posedge clk_wb) if (rst_core_n === 1'b0 && rst_cfg_n === 1'b0) overlap_wb_edges = overlap_wb_edges + 1;
+  always @(posedge clk_nb) if (rst_core_n === 1'b0 && rst_cfg_n === 1'b0) overlap_nb_edges = overlap_nb_edges + 1;
+
+  task automatic wait_core_out(input real timeout);
+    fork
+      wait (core_reset === 1'b0 && core_hold === 1'b0);
+      #(timeout);
+    join_any
+    disable fork;
+  endtask
+
+  // register port
+  task automatic cfg_access(input write, input [15:0] address, input [31:0] data, output [31:0] rdata);
+    integer waited;
+    begin
+      @(negedge clk_cfg);
+      cfg_req = 1'b1;
+      cfg_write = write;
+      cfg_addr = address;
+      cfg_wdata = data;
+      waited = 0;
+      do begin
+        @(posedge clk_cfg);
+        #0.1;
+        waited = waited + 1;
+      end while (cfg_ack !== 1'b1 && waited < 20);
+      rdata = cfg_rdata;
+      if (cfg_ack !== 1'b1) fail($sformatf("no acknowledge for address %h", address));
+      @(negedge clk_cfg);
+      cfg_req = 1'b0;
+    end
+  endtask
+
+  task automatic read_status(output [31:0] status);
+    cfg_access(1'b0, ADDR_STATUS, 32'd0, status);
+  endtask
+
+  // a rate set through an update, tried again where a reload after reset takes the written value
+  task automatic set_rate(input narrow);
+    reg [31:0] word;
+    integer attempt;
+    integer polls;
+    begin
+      for (attempt = 0; attempt < 4 && rate_narrow !== narrow; attempt = attempt + 1) begin
+        polls = 0;
+        do begin
+          read_status(word);
+          polls = polls + 1;
+        end while ((word[3] || word[1]) && polls < 40);
+        repeat (4) @(posedge clk_cfg);
+        cfg_access(1'b1, ADDR_RATE, {31'd0, narrow}, word);
+        repeat (4) @(posedge clk_cfg);
+        cfg_access(1'b0, ADDR_RATE, 32'd0, word);
+        if (word[0] !== narrow) continue;
+        cfg_access(1'b1, ADDR_CONTROL, 32'h2, word);
+        polls = 0;
+        do begin
+          read_status(word);
+          polls = polls + 1;
+        end while (word[1] && polls < 40);
+      end
+      if (rate_narrow !== narrow || !(dut.u_clock_switch.en_wb_q ^ dut.u_clock_switch.en_nb_q))
+        fail($sformatf("the rate could not be set to %s", narrow ? "narrow" : "wide"));
+    end
+  endtask
+
+  // forced rate requests at random phase
+  reg requested_rate = 1'b0;
 
   task automatic switch_to(input narrow);
     real start;
     begin
       #(($urandom % 2000) * 0.001);
       start = $realtime;
-      rate_request = narrow;
+      requested_rate = narrow;
       while (rate_narrow !== narrow && $realtime - start < 4.0 * SWITCH_LIMIT) #0.01;
       // the new source must also be driving the output by then
       if (narrow) @(posedge clk_nb); else @(posedge clk_wb);
       #0.001;
       if ($realtime - start > worst_switch) worst_switch = $realtime - start;
-      if (rate_narrow !== narrow || $realtime - start > SWITCH_LIMIT) begin
-        errors = errors + 1;
-        $display("ERROR: switch to %s took %0.1f ps", narrow ? "narrow" : "wide", ($realtime - start) * 1000.0);
-      end
+      if (rate_narrow !== narrow || $realtime - start > SWITCH_LIMIT)
+        fail($sformatf("switch to %s took %0.1f ps", narrow ? "narrow" : "wide", ($realtime - start) * 1000.0));
       switches = switches + 1;
       expect_source(narrow);
     end
   endtask
 
-  integer round;
-  integer hold_cycles = 0;
+  // After the controller's reset the clock restarts wide, no earlier than the
+  // stretch after the pins were last seen low and within the stated limit after
+  // the pins leave both-low, and the core is held for 32 cycles of it.
+  integer restarts = 0;
+  integer fewest_hold = 1000;
+  integer most_hold = 0;
+  real earliest_restart = 1.0e9;
 
-  always @(posedge clk_datapath) begin
-    if (core_hold === 1'b1) hold_cycles = hold_cycles + 1;
-  end
+  task automatic check_restart(input real after, input real released, input string label);
+    begin
+      if (last_restart <= after && $realtime < released + RESTART_LIMIT + 2.0 * WIDE_PERIOD) begin
+        fork
+          wait (last_restart > after);
+          #(released + RESTART_LIMIT + 2.0 * WIDE_PERIOD - $realtime);
+        join_any
+        disable fork;
+      end
+      if (last_restart <= after) begin
+        fail($sformatf("%s: the datapath clock did not stop and restart after the controller's reset", label));
+      end else begin
+        restarts = restarts + 1;
+        if (last_restart - both_low_seen < earliest_restart) earliest_restart = last_restart - both_low_seen;
+        if (last_restart < both_low_seen + STRETCH - CFG_PERIOD)
+          fail($sformatf("%s: the datapath clock restarted at %0.3f ns, %0.3f ns after the pins were last seen low at %0.3f ns, inside the controller's stretched reset",
+                         label, last_restart, last_restart - both_low_seen, both_low_seen));
+        if (last_restart > released + RESTART_LIMIT)
+          fail($sformatf("%s: the datapath clock restarted %0.3f ns after both-low ended", label, last_restart - released));
+        if (rate_narrow !== 1'b0) fail($sformatf("%s: the clock restarted narrow", label));
+        fork
+          wait (core_hold === 1'b0);
+          #(3.0 * HOLD_CYCLES * WIDE_PERIOD);
+        join_any
+        disable fork;
+        if (core_hold !== 1'b0) begin
+          fail($sformatf("%s: core hold still set %0.1f ns after the restart", label, $realtime - last_restart));
+        end else begin
+          if (hold_edges < fewest_hold) fewest_hold = hold_edges;
+          if (hold_edges > most_hold) most_hold = hold_edges;
+          if (hold_edges < HOLD_CYCLES || hold_edges > HOLD_CYCLES + 2)
+            fail($sformatf("%s: core held in reset for %0d datapath cycles after the restart", label, hold_edges));
+        end
+        expect_source(1'b0);
+      end
+    end
+  endtask
+
+  // scan exit from a random controller state, pins released at the minimum time
+  integer scan_exits = 0;
+
+  task automatic scan_exit(input integer round);
+    real exit_time;
+    real released;
+    real stopped_edge;
+    begin
+      rst_core_n = 1'b0;
+      rst_cfg_n = 1'b0;
+      #(2.0 + ($urandom % 8000) * 0.001);
+      checks_from = 1.0e12;
+      scan_mode = 1'b1;
+      repeat (3 + $urandom % 3) @(posedge scan_clk);
+      #(($urandom % 9900) * 0.001);
+
+      scramble_registers();
+      if (round == 0) begin
+        force dut.u_clock_switch.en_wb_q = 1'b1;
+        force dut.u_clock_switch.en_nb_q = 1'b1;
+        #0;
+        release dut.u_clock_switch.en_wb_q;
+        release dut.u_clock_switch.en_nb_q;
+      end
+      scan_mode = 1'b0;
+      exit_time = $realtime;
+      checks_from = exit_time + EXIT_WINDOW;
+      scan_exits = scan_exits + 1;
+
+      // the controller's reset has arrived by the end of the window
+      #(EXIT_WINDOW);
+      if (en_wb !== 1'b0 || en_nb !== 1'b0)
+        fail($sformatf("scan exit %0d: en_wb=%b en_nb=%b four clk_cfg cycles after scan exit", round, en_wb, en_nb));
+      if (core_hold !== 1'b1) fail($sformatf("scan exit %0d: core hold not set after the controller's reset", round));
+      stopped_edge = datapath_rise;
+      #(MIN_RESET - EXIT_WINDOW);
+      if (datapath_rise != stopped_edge)
+        fail($sformatf("scan exit %0d: datapath clock ran at %0.3f ns while both pins were low", round, datapath_rise));
+
+      released = $realtime;
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+      check_restart(released, released, $sformatf("scan exit %0d", round));
+    end
+  endtask
+
+  // two reset pins that overlap briefly
+  integer overlaps_sampled = 0;
+  integer overlaps_unsampled = 0;
+  integer hangs = 0;
+
+  task automatic pin_overlap(input integer round, input narrow);
+    real overlap;
+    real first_low;
+    real second_low;
+    real start;
+    real released;
+    integer core_first;
+    integer sampled;
+    integer out;
+    reg [31:0] status;
+    reg expected;
+    string label;
+    begin
+      if (rate_narrow !== narrow) set_rate(narrow);
+      overlap = ($urandom % 1001) * 2.0 * NARROW_PERIOD / 1000.0;
+      first_low = MIN_RESET + ($urandom % 1000) * 0.01;
+      second_low = MIN_RESET + ($urandom % 1000) * 0.01;
+      core_first = $urandom % 2;
+
+      // every third overlap straddles a clk_cfg edge, the others fall at random phase
+      @(posedge clk_cfg);
+      if (round % 3 == 2 && overlap > 0.0)
+        #(10.0 * CFG_PERIOD + ($urandom % 999 + 1) * overlap / 1000.0 - first_low);
+      else
+        #(($urandom % 10000) * 0.001);
+
+      both_low_edges = 0;
+      overlap_wb_edges = 0;
+      overlap_nb_edges = 0;
+      longest_interval = 0.0;
+      start = $realtime;
+      if (core_first) rst_core_n = 1'b0; else rst_cfg_n = 1'b0;
+      #(first_low - overlap);
+      if (core_first) rst_cfg_n = 1'b0; else rst_core_n = 1'b0;
+      #(overlap);
+      if (core_first) rst_core_n = 1'b1; else rst_cfg_n = 1'b1;
+      released = $realtime;
+      #(second_low - overlap);
+      if (core_first) rst_cfg_n = 1'b1; else rst_core_n = 1'b1;
+
+      sampled = both_low_edges > 0;
+      if (sampled) overlaps_sampled = overlaps_sampled + 1;
+      else overlaps_unsampled = overlaps_unsampled + 1;
+      expected = sampled ? 1'b0 : narrow;
+      label = $sformatf("overlap %0d (%s, %s first, %0.3f ns, %0d clk_cfg, %0d clk_wb, %0d clk_nb edges)", round,
+                        narrow ? "narrow" : "wide", core_first ? "rst_core_n" : "rst_cfg_n", overlap,
+                        both_low_edges, overlap_wb_edges, overlap_nb_edges);
+
+      if (sampled) begin
+        check_restart(start, released, label);
+      end else if (longest_interval > 1.5 * (narrow ? NARROW_PERIOD : WIDE_PERIOD)) begin
+        fail($sformatf("%s: the datapath clock stopped for %0.3f ns although no clk_cfg edge saw both pins low",
+                       label, longest_interval));
+      end
+
+      // the core leaves reset
+      wait_core_out(4.0 * MIN_RESET);
+      #(3.0 * CFG_PERIOD);
+      out = core_reset === 1'b0 && core_hold === 1'b0;
+      if (out) begin
+        read_status(status);
+        if (status[3] !== 1'b0) fail($sformatf("%s: STATUS.CORE_RESET still set", label));
+        if (status[2] !== expected || rate_narrow !== expected)
+          fail($sformatf("%s: rate ended %s, expected %s", label, rate_narrow ? "narrow" : "wide", expected ? "narrow" : "wide"));
+        expect_source(rate_narrow);
+        $display("%s: core out of reset, %s", label, rate_narrow ? "narrow" : "wide");
+      end else begin
+        hangs = hangs + 1;
+        fail($sformatf("%s: core still in reset (core hold %b, en_wb %b, en_nb %b, rate request %b)",
+                       label, core_hold, en_wb, en_nb, dut.rate_request));
+        leave_with_one_pin(label);
+      end
+    end
+  endtask
+
+  // a core left in reset: does one pin alone free it
+  task automatic leave_with_one_pin(input string label);
+    begin
+      rst_core_n = 1'b0;
+      #(MIN_RESET);
+      rst_core_n = 1'b1;
+      wait_core_out(4.0 * MIN_RESET);
+      if (core_hold === 1'b0) begin
+        $display("%s: rst_core_n alone left it", label);
+      end else begin
+        rst_cfg_n = 1'b0;
+        #(MIN_RESET);
+        rst_cfg_n = 1'b1;
+        wait_core_out(4.0 * MIN_RESET);
+        if (core_hold === 1'b0) $display("%s: rst_cfg_n alone left it", label);
+        else $display("%s: neither pin alone left it", label);
+      end
+      if (core_hold !== 1'b0) begin
+        rst_core_n = 1'b0;
+        rst_cfg_n = 1'b0;
+        #(MIN_RESET + 20.0);
+        rst_core_n = 1'b1;
+        rst_cfg_n = 1'b1;
+        wait_core_out(4.0 * MIN_RESET);
+        #(3.0 * CFG_PERIOD);
+      end
+    end
+  endtask
+
+  integer round;
 
   initial begin
-    // start with both enables set, as the last scan pattern can leave them
-    #0.1;
-    force dut.en_wb_q = 1'b1;
-    force dut.en_nb_q = 1'b1;
-    #0.1;
-    release dut.en_wb_q;
-    release dut.en_nb_q;
+    integer seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed + 1000));
 
-    // both resets low while still in scan mode: the controller clears both enables
-    repeat (4) @(posedge scan_clk);
-    if (dut.en_wb_q !== 1'b0 || dut.en_nb_q !== 1'b0) begin
-      errors = errors + 1;
-      $display("ERROR: both-reset in scan mode left en_wb_q=%b en_nb_q=%b", dut.en_wb_q, dut.en_nb_q);
-    end
-
-    // leave scan mode under reset: no output pulse at all
-    checking = 1'b1;
-    scan_mode = 1'b0;
-    #20.0;
-    if (datapath_edge > $realtime - 19.0) begin
-      errors = errors + 1;
-      $display("ERROR: datapath clock toggled while both resets were low");
-    end
-
-    // release both resets: clk_wb starts and the core is held for 32 cycles
-    rst_core_n = 1'b1;
-    rst_cfg_n = 1'b1;
-    wait (core_hold === 1'b1 || $realtime > 100.0);
-    wait (core_hold === 1'b0 || $realtime > 200.0);
-    if (hold_cycles < 30 || hold_cycles > 40) begin
-      errors = errors + 1;
-      $display("ERROR: core held in reset for %0d datapath cycles after start", hold_cycles);
-    end
-    expect_source(1'b0);
+    // scan exits, the first with both enables set
+    for (round = 0; round < SCAN_EXITS; round = round + 1) scan_exit(round);
 
     // switches in each direction at random phase
+    force dut.rate_request = requested_rate;
     for (round = 0; round < 40; round = round + 1) begin
       switch_to(1'b1);
       repeat ($urandom % 20) @(posedge clk_datapath);
       switch_to(1'b0);
       repeat ($urandom % 20) @(posedge clk_datapath);
     end
+    release dut.rate_request;
 
+    // reset-pin overlaps from narrow and from wide
+    for (round = 0; round < OVERLAPS; round = round + 1) pin_overlap(round, round % 2 == 0);
+
+    $display("FIGURE scan_exits %0d", scan_exits);
+    $display("FIGURE scan_exit_short_pulses %0d", exit_pulses);
     $display("FIGURE switches %0d", switches);
+    $display("FIGURE overlaps %0d sampled, %0d unsampled, %0d hung", overlaps_sampled, overlaps_unsampled, hangs);
+    $display("FIGURE restarts %0d", restarts);
+    $display("FIGURE earliest_restart_ns %0.3f", earliest_restart);
+    $display("FIGURE hold_cycles %0d to %0d", fewest_hold, most_hold);
     $display("FIGURE shortest_pulse_ps %0.1f", worst_pulse * 1000.0);
     $display("FIGURE slowest_switch_ps %0.1f", worst_switch * 1000.0);
-    if (errors == 0) $display("CLOCK SWITCH PASS");
-    else $display("CLOCK SWITCH FAIL: %0d errors", errors);
+    if (errors == 0 && scan_exits == SCAN_EXITS && switches == 80 && overlaps_sampled + overlaps_unsampled == OVERLAPS
+        && overlaps_sampled > 0 && overlaps_unsampled > 0 && SCRAMBLED_REGISTERS > 0)
+      $display("CLOCK SWITCH PASS");
+    else
+      $display("CLOCK SWITCH FAIL: %0d errors", errors);
     $finish;
   end
 
   initial begin
-    #20000.0;
+    #200000.0;
     $display("CLOCK SWITCH FAIL: watchdog");
     $finish;
   end
