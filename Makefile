@@ -204,6 +204,11 @@ clock-switch:
 xcheck:
 	scripts/reset_xcheck.sh build/checks/reset_xcheck
 
+# the reset list that the four-state check holds the RTL to, rewritten after a reviewed RTL change
+.PHONY: reset-list
+reset-list:
+	python3 scripts/rtl_registers.py list . tb/reset_registers.txt
+
 # sign-off: the command's own checks, each group in its own folder
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS = 8

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # four-state reset simulation: no output of colfax_dpd is unknown after the reset sequence, and
-# every register with a reset branch holds its reset value wherever that reset is asserted
+# every register of tb/reset_registers.txt holds its reset value wherever that reset is asserted
 # usage: reset_xcheck.sh OUT_DIR [PATCH]   (SIM_RUN names the simulator's run command)
 set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -10,25 +10,28 @@ patch_file="${2:-}"
 
 rm -rf "$out"
 mkdir -p "$out"
-cp -r "$root/rtl" "$root/tb" "$root/macros" "$out/"
+cp -r "$root/rtl" "$root/tb" "$root/macros" "$root/design.json" "$out/"
 if [ -n "$patch_file" ]; then
   (cd "$out" && patch -s -p1 < "$root/$patch_file")
 fi
 
-# The register list is read from the committed RTL, so a planted fault cannot take its own
-# register off the list.
-if ! python3 "$root/scripts/rtl_registers.py" resets "$root" "$out/tb/reset_registers.svh"; then
+# The committed reset list decides what is checked, and the RTL's own reset branches are
+# compared with it, so a reset lost in the RTL keeps its check and is also named.
+list_status=0
+python3 "$root/scripts/rtl_registers.py" resets "$root/tb/reset_registers.txt" "$out" "$out/tb/reset_registers.svh" || list_status=$?
+if [ "$list_status" -ne 0 ] && [ "$list_status" -ne 3 ]; then
   echo "four-state reset simulation: FAIL"
   exit 1
 fi
 
 cd "$out"
-rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))")
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 status=0
 $SIM_RUN tb/kit_cells.v macros/*.v $rtl_files tb/reset_xcheck_tb.sv --top reset_xcheck_tb > xcheck.log 2>&1 || status=1
-grep -h "^unknown\|^register\|^core hold" xcheck.log | head -12 || true
+grep -h "^unknown\|^core hold" xcheck.log | head -6 || true
+grep -h "^register" xcheck.log | head -8 || true
 grep -h "^FIGURE\|^XCHECK" xcheck.log || true
-if [ "$status" -ne 0 ] || ! grep -q "^XCHECK PASS" xcheck.log; then
+if [ "$status" -ne 0 ] || [ "$list_status" -ne 0 ] || ! grep -q "^XCHECK PASS" xcheck.log; then
   echo "four-state reset simulation: FAIL"
   exit 1
 fi

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Registers of the RTL as testbench code, read from the files of design.json.
 
-usage: rtl_registers.py resets ROOT OUT.svh
+usage: rtl_registers.py list ROOT OUT.txt
+       rtl_registers.py resets LIST.txt ROOT OUT.svh
        rtl_registers.py scramble ROOT INSTANCE OUT.svh
 """
 import json
@@ -340,19 +341,63 @@ def reset_registers(root):
                     "name": name,
                     "clock": block["clock"],
                     "condition": block["condition"],
-                    "value": reset_value(module, value),
+                    "value": reset_value(module, value) or "-",
                     "text": value.strip(),
                     "domain": reset,
                 })
     return registers
 
 
-def write_resets(root, out):
+FIELDS = ("path", "domain", "clock", "condition", "text", "value")
+
+
+def write_list(root, out):
     registers = reset_registers(root)
+    lines = ["\t".join(register[field] for field in FIELDS) for register in registers]
+    open(out, "w").write("\n".join(lines) + "\n")
+    print("reset list: %d registers written to %s" % (len(registers), out))
+
+
+def read_list(path):
+    registers = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != len(FIELDS):
+            raise ReadError("%s:%d: %d fields, %d expected" % (path, number, len(fields), len(FIELDS)))
+        register = dict(zip(FIELDS, fields))
+        register["scope"] = register["path"].rpartition(".")[0]
+        registers.append(register)
+    if not registers:
+        raise ReadError("%s lists no register" % path)
+    return registers
+
+
+def compare_lists(reference, current):
+    """Differences between the committed list and the RTL's reset branches."""
+    listed = {register["path"]: register for register in reference}
+    found = {register["path"]: register for register in current}
+    differences = []
+    for path, register in listed.items():
+        if path not in found:
+            differences.append("reset lost: %s (%s under '%s')" % (path, register["text"], register["condition"]))
+        elif any(found[path][field] != register[field] for field in FIELDS):
+            differences.append("reset changed: %s, listed %s under '%s', RTL %s under '%s'"
+                               % (path, register["text"], register["condition"], found[path]["text"],
+                                  found[path]["condition"]))
+    for path, register in found.items():
+        if path not in listed:
+            differences.append("reset not listed: %s (%s under '%s')" % (path, register["text"], register["condition"]))
+    return differences
+
+
+def write_resets(list_path, root, out):
+    # the committed list decides what is checked, so a reset lost in the RTL keeps its check
+    registers = read_list(list_path)
+    differences = compare_lists(registers, reset_registers(root))
     lines = ["localparam int RESET_REGISTERS = %d;" % len(registers), ""]
     for number, register in enumerate(registers):
         target = "dut." + register["path"]
-        if register["value"] is None:
+        if register["value"] == "-":
             miss = "^(%s) === 1'bx" % target
         else:
             miss = "%s !== %s" % (target, register["value"])
@@ -363,7 +408,7 @@ def write_resets(root, out):
     # value must hold; a value taken from another register is checked only in the windows
     groups = {}
     for number, register in enumerate(registers):
-        if register["value"] is None:
+        if register["value"] == "-":
             continue
         groups.setdefault((register["scope"], register["clock"], register["condition"]), []).append(number)
     for (scope, clock, condition), numbers in groups.items():
@@ -397,6 +442,11 @@ def write_resets(root, out):
           % (len(registers), counts["controller"], counts["cfg"], counts["core"]))
     if not all(counts.values()):
         raise ReadError("a reset domain has no register")
+    for difference in differences:
+        print(difference)
+    if differences:
+        print("reset list: %d differences from the RTL; refresh %s after review" % (len(differences), list_path))
+        sys.exit(3)
 
 
 def write_scramble(root, instance, out):
@@ -423,8 +473,10 @@ def write_scramble(root, instance, out):
 
 def main():
     try:
-        if len(sys.argv) == 4 and sys.argv[1] == "resets":
-            write_resets(sys.argv[2], sys.argv[3])
+        if len(sys.argv) == 4 and sys.argv[1] == "list":
+            write_list(sys.argv[2], sys.argv[3])
+        elif len(sys.argv) == 5 and sys.argv[1] == "resets":
+            write_resets(sys.argv[2], sys.argv[3], sys.argv[4])
         elif len(sys.argv) == 5 and sys.argv[1] == "scramble":
             write_scramble(sys.argv[2], sys.argv[3], sys.argv[4])
         else:
