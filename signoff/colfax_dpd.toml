@@ -72,3 +72,20 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["wide", "narrow"]
 reason = "in the functional modes each scan output only shows its chain's last flip-flop, which no receiver samples; the chains are timed on scan_clk in mode shift"
+
+[[fault]]
+name = "core_never_reset_outputs"
+patch = "tests/faults/core_never_reset.patch"
+command = "make xcheck"
+says = "unknown east output"
+
+[[fault]]
+name = "core_never_reset_registers"
+patch = "tests/faults/core_never_reset.patch"
+command = "make xcheck"
+says = "while the core reset is due"
+
+[[fault]]
+patch = "tests/faults/slew_level_no_reset.patch"
+command = "make xcheck"
+says = "register u_slew_limiter.level is"
