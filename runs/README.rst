@@ -31,17 +31,18 @@ written by the sign-off command's ``--record`` option from run r09.
 Records
 -------
 
-=====================================  ==================================================
-Record                                 Subject
-=====================================  ==================================================
-``r01_trial_synthesis.rst``            cell counts at four and five taps, the choice of five
-``r02_first_placement.rst``            first placement and the effect of stitching
-``r03_five_taps.rst``                  the five-tap floorplan failure and its fix
-``r04_own_simulations.rst``            clock switching, four-state reset, scan shift
-``r05_bench_and_mutants.rst``          bench figures, coverage and the mutant survivors
-``r06_equivalence.rst``                the final netlist against the RTL
-``r07_clock_tree_and_routing.rst``     clock trees, routing and the final layout
-``r08_first_signoff.rst``              the first whole sign-off run and its misses
-``r09_signoff_pass.rst``               the run that passed, and the misses mended before it
-``r10_checks_on_bad_inputs.rst``       the project's own checks, each failing on a bad input
-=====================================  ==================================================
+========================================  ===============================================================
+Record                                    Subject
+========================================  ===============================================================
+``r01_trial_synthesis.rst``               cell counts at four and five taps, the choice of five
+``r02_first_placement.rst``               first placement and the effect of stitching
+``r03_five_taps.rst``                     the five-tap floorplan failure and its fix
+``r04_own_simulations.rst``               clock switching, four-state reset, scan shift
+``r05_bench_and_mutants.rst``             bench figures, coverage and the mutant survivors
+``r06_equivalence.rst``                   the final netlist against the RTL
+``r07_clock_tree_and_routing.rst``        clock trees, routing and the final layout
+``r08_first_signoff.rst``                 the first whole sign-off run and its misses
+``r09_signoff_pass.rst``                  the run that passed, and the misses mended before it
+``r10_checks_on_bad_inputs.rst``          the project's own checks, each failing on a bad input
+``r11_reset_overlaps_and_scan_exit.rst``  reset-pin overlaps, scan exit and lost resets on the frozen RTL
+========================================  ===============================================================
