@@ -200,6 +200,7 @@ module colfax_dpd #(
     wire        west_valid_a;
     wire [31:0] west_sample_b;
     wire        west_valid_b;
+    wire        west_transmit;
 
     west_port u_west_port (
         .clk          (clk_datapath),
@@ -212,7 +213,8 @@ module colfax_dpd #(
         .sample_a     (west_sample_a),
         .valid_a      (west_valid_a),
         .sample_b     (west_sample_b),
-        .valid_b      (west_valid_b)
+        .valid_b      (west_valid_b),
+        .transmit     (west_transmit)
     );
 
     wire [31:0] sample_a;
@@ -256,6 +258,7 @@ module colfax_dpd #(
         .valid_a       (valid_a),
         .magnitude_b   (magnitude_b),
         .valid_b       (valid_b),
+        .transmit_in   (west_transmit),
         .table_clk     (clk_cfg_tree),
         .table_write   (table_write_shape),
         .table_address (table_address),
@@ -270,8 +273,7 @@ module colfax_dpd #(
         .clk          (clk_datapath),
         .rst          (rst_core),
         .flush        (flush),
-        .tx_on        (tx_on),
-        .target_in    (target),
+        .target       (target),
         .valid_in     (envelope_valid),
         .rise_step    (rise_step),
         .fall_step    (fall_step),

@@ -1,4 +1,6 @@
-module envelope_path (
+module envelope_path #(
+    parameter MAGNITUDE_STAGES = 12
+) (
     input             clk,
     input             rst,
     input      [1:0]  band_enable,
@@ -6,6 +8,7 @@ module envelope_path (
     input             valid_a,
     input      [15:0] magnitude_b,
     input             valid_b,
+    input             transmit_in,
     input             table_clk,
     input             table_write,
     input      [6:0]  table_address,
@@ -29,6 +32,7 @@ module envelope_path (
     wire [63:0] point_word;
     reg  [1:0]  point_lane;
     reg         lane_valid;
+    reg         lane_transmit;
 
     table_ram u_shaping (
         .rclk  (clk),
@@ -44,20 +48,32 @@ module envelope_path (
         point_lane <= envelope[9:8];
     end
 
+    // a slot accepted while not transmitting aims the limiter at zero
     always @(posedge clk) begin
-        target <= point_word[16*point_lane +: 16];
+        target <= lane_transmit ? point_word[16*point_lane +: 16] : 16'd0;
     end
 
-    // valid alongside
+    // valid and transmit flag alongside
+    // The flag waits in the ungated clock domain for as long as the magnitudes
+    // take, because a disabled band's clock gate would stop it.
+    reg [MAGNITUDE_STAGES-1:0] transmit_delay;
+    reg                        envelope_transmit;
+
     always @(posedge clk) begin
         if (rst) begin
             envelope_valid <= 1'b0;
             lane_valid <= 1'b0;
             valid <= 1'b0;
+            transmit_delay <= {MAGNITUDE_STAGES{1'b0}};
+            envelope_transmit <= 1'b0;
+            lane_transmit <= 1'b0;
         end else begin
             envelope_valid <= (valid_a & band_enable[0]) | (valid_b & band_enable[1]);
             lane_valid <= envelope_valid;
             valid <= lane_valid;
+            transmit_delay <= {transmit_delay[MAGNITUDE_STAGES-2:0], transmit_in};
+            envelope_transmit <= transmit_delay[MAGNITUDE_STAGES-1];
+            lane_transmit <= envelope_transmit;
         end
     end
 

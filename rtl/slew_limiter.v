@@ -4,8 +4,7 @@ module slew_limiter #(
     input             clk,
     input             rst,
     input             flush,
-    input             tx_on,
-    input      [15:0] target_in,
+    input      [15:0] target,
     input             valid_in,
     input      [15:0] rise_step,
     input      [15:0] fall_step,
@@ -13,7 +12,6 @@ module slew_limiter #(
     output reg        supply_valid
 );
 
-    wire        [15:0] target = tx_on ? target_in : 16'd0;
     wire        [15:0] up = level + rise_step;
     wire        [15:0] down = level - fall_step;
 

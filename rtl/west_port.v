@@ -9,7 +9,8 @@ module west_port (
     output reg [31:0] sample_a,
     output reg        valid_a,
     output reg [31:0] sample_b,
-    output reg        valid_b
+    output reg        valid_b,
+    output reg        transmit
 );
 
     wire take_a = west_a_valid & tx_on & ~rst;
@@ -19,9 +20,11 @@ module west_port (
         if (rst) begin
             valid_a <= 1'b0;
             valid_b <= 1'b0;
+            transmit <= 1'b0;
         end else begin
             valid_a <= take_a;
             valid_b <= take_b;
+            transmit <= tx_on;
         end
     end
 
