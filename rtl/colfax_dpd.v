@@ -144,6 +144,7 @@ module colfax_dpd #(
     wire [4:0]        delay_a;
     wire [4:0]        delay_b;
     wire [4:0]        delay_s;
+    wire              level_zero;
 
     settings_sync #(
         .TAPS (TAPS)
@@ -174,7 +175,8 @@ module colfax_dpd #(
         .delay_b            (delay_b),
         .delay_s            (delay_s),
         .rate_request       (rate_request),
-        .rate_narrow        (rate_narrow)
+        .rate_narrow        (rate_narrow),
+        .level_zero         (level_zero)
     );
 
     // band clock gates, held open in reset
@@ -247,6 +249,7 @@ module colfax_dpd #(
     // envelope, shaping table and limiter
     wire [15:0] target;
     wire        envelope_valid;
+    wire        next_transmit;
     wire [15:0] level;
     wire        supply_valid;
 
@@ -264,21 +267,24 @@ module colfax_dpd #(
         .table_address (table_address),
         .table_data    (table_data),
         .target        (target),
-        .valid         (envelope_valid)
+        .valid         (envelope_valid),
+        .next_transmit (next_transmit)
     );
 
     slew_limiter #(
         .TAPS (TAPS)
     ) u_slew_limiter (
-        .clk          (clk_datapath),
-        .rst          (rst_core),
-        .flush        (flush),
-        .target       (target),
-        .valid_in     (envelope_valid),
-        .rise_step    (rise_step),
-        .fall_step    (fall_step),
-        .level        (level),
-        .supply_valid (supply_valid)
+        .clk           (clk_datapath),
+        .rst           (rst_core),
+        .flush         (flush),
+        .target        (target),
+        .valid_in      (envelope_valid),
+        .next_transmit (next_transmit),
+        .rise_step     (rise_step),
+        .fall_step     (fall_step),
+        .level         (level),
+        .supply_valid  (supply_valid),
+        .level_zero    (level_zero)
     );
 
     // alignment delay lines

@@ -14,7 +14,8 @@ module envelope_path #(
     input      [6:0]  table_address,
     input      [63:0] table_data,
     output reg [15:0] target,
-    output reg        valid
+    output reg        valid,
+    output            next_transmit
 );
 
     // envelope
@@ -76,5 +77,7 @@ module envelope_path #(
             lane_transmit <= envelope_transmit;
         end
     end
+
+    assign next_transmit = lane_transmit;
 
 endmodule

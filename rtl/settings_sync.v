@@ -27,10 +27,15 @@ module settings_sync #(
     output [4:0]          delay_b,
     output [4:0]          delay_s,
     output                rate_request,
-    input                 rate_narrow
+    input                 rate_narrow,
+    input                 level_zero
 );
 
+// The limiter's zero flag shows the level two cycles late, so a nonzero
+// level reloads the count two short. Off then comes 128 cycles after the
+// last cycle with a nonzero level, as it does after the last transmit cycle.
 localparam [7:0] DRAIN_CYCLES = 8'd128;
+localparam [7:0] LEVEL_DRAIN = DRAIN_CYCLES - 8'd2;
 
 // crossings into the core
 wire enable_seen;
@@ -123,6 +128,8 @@ always @(posedge clk) begin
         tx_active_q <= tx_on_next | (drain_count != 8'd0);
         if (tx_on_next)
             drain_count <= DRAIN_CYCLES;
+        else if (~level_zero & (drain_count <= LEVEL_DRAIN))
+            drain_count <= LEVEL_DRAIN;
         else if (drain_count != 8'd0)
             drain_count <= drain_count - 8'd1;
     end
