@@ -1,6 +1,7 @@
 module clock_switch (
     input  clk_wb,
     input  clk_nb,
+    input  clk_cfg,
     input  scan_clk,
     input  scan_mode,
     input  rst_core_n,
@@ -17,6 +18,7 @@ module clock_switch (
 // keeps such a request from sending the clock straight back.
 localparam [2:0] OWN_LAST = 3'd7;
 localparam [4:0] HOLD_LAST = 5'd31;
+localparam [2:0] STRETCH_LAST = 3'd7;
 
 // controller clocks
 wire clk_wb_control;
@@ -36,20 +38,44 @@ scan_clock_mux u_scan_nb (
     .clk_out(clk_nb_control)
 );
 
-// reset only while both pins are low
-wire either_pin_high = rst_core_n | rst_cfg_n;
+// controller reset, one event for both halves
+// Both pins low is seen on clk_cfg, which runs whenever a pin is low, and
+// held for eight of its cycles after it was last seen. Each half then
+// samples the same long pulse, so a short overlap of the pins can no longer
+// reset one half alone.
+wire both_pins_low;
+reg  [2:0] stretch_count;
+reg  controller_reset_q;
+
+reset_sync u_reset_pins (
+    .clk(clk_cfg),
+    .rst_n_in(rst_core_n | rst_cfg_n),
+    .rst(both_pins_low)
+);
+
+always @(posedge clk_cfg) begin
+    if (both_pins_low) begin
+        stretch_count <= STRETCH_LAST;
+        controller_reset_q <= 1'b1;
+    end else if (stretch_count != 3'd0) begin
+        stretch_count <= stretch_count - 3'd1;
+    end else begin
+        controller_reset_q <= 1'b0;
+    end
+end
+
 wire rst_wb;
 wire rst_nb;
 
 reset_sync u_reset_wb (
     .clk(clk_wb_control),
-    .rst_n_in(either_pin_high),
+    .rst_n_in(~controller_reset_q),
     .rst(rst_wb)
 );
 
 reset_sync u_reset_nb (
     .clk(clk_nb_control),
-    .rst_n_in(either_pin_high),
+    .rst_n_in(~controller_reset_q),
     .rst(rst_nb)
 );
 

@@ -40,6 +40,7 @@ module colfax_dpd #(
     clock_switch u_clock_switch (
         .clk_wb        (clk_wb),
         .clk_nb        (clk_nb),
+        .clk_cfg       (clk_cfg_tree),
         .scan_clk      (scan_clk),
         .scan_mode     (scan_mode),
         .rst_core_n    (rst_core_n),

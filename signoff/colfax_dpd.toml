@@ -52,6 +52,11 @@ from = ["u_settings_sync.rate_request_q", "u_clock_switch.en_wb_q", "u_clock_swi
 reason = "the rate request and each source's enable reach the controller domains through two-flip-flop synchronizers, the narrow enable is also the rate status, and the core hold enters the core reset synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.controller_reset_q"]
+reason = "both reset pins low is seen on clk_cfg and held there for eight cycles, and this one pulse enters the clk_wb and clk_nb halves of the switch controller through their own two-flip-flop reset synchronizers"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_register_port.band_enable_q", "u_register_port.tap_enable_q", "u_register_port.rise_q", "u_register_port.fall_q", "u_register_port.delay_a_q", "u_register_port.delay_b_q", "u_register_port.delay_s_q", "u_register_port.rate_q"]
 reason = "the shadows are held from the update request until its acknowledge has fallen, and the core loads them only on the start that follows the synchronized request"
