@@ -177,7 +177,8 @@ module colfax_dpd #(
         .delay_s            (delay_s),
         .rate_request       (rate_request),
         .rate_narrow        (rate_narrow),
-        .level_zero         (level_zero)
+        .level_zero         (level_zero),
+        .core_hold          (core_hold)
     );
 
     // band clock gates, held open in reset

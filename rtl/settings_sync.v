@@ -28,7 +28,8 @@ module settings_sync #(
     output [4:0]          delay_s,
     output                rate_request,
     input                 rate_narrow,
-    input                 level_zero
+    input                 level_zero,
+    input                 core_hold
 );
 
 // The limiter's zero flag shows the level two cycles late, so a nonzero
@@ -42,6 +43,7 @@ wire enable_seen;
 wire request_seen;
 wire cfg_reset_seen;
 wire rate_seen;
+wire hold_seen;
 
 bit_sync u_sync_enable (
     .clk(clk),
@@ -67,6 +69,12 @@ bit_sync u_sync_rate (
     .q(rate_seen)
 );
 
+bit_sync u_sync_hold (
+    .clk(clk),
+    .d(core_hold),
+    .q(hold_seen)
+);
+
 // update handshake
 reg       update_ack_q;
 reg       switching;
@@ -79,7 +87,7 @@ reg       tx_active_q;
 reg [7:0] drain_count;
 
 wire pending = request_seen & ~cfg_reset_seen & ~update_ack_q & ~switching;
-wire start = pending & ~tx_active_q;
+wire start = pending & ~tx_active_q & ~rst;
 wire rate_change = request_was_low & (rate_shadow != rate_seen);
 wire rate_reached = rate_seen == rate_request_q;
 
@@ -93,7 +101,6 @@ always @(posedge clk) begin
         switching <= 1'b0;
         configured_q <= 1'b0;
         request_was_low <= ~request_seen;
-        rate_request_q <= rate_seen;
         flush_q <= 1'b0;
     end else begin
         flush_q <= start;
@@ -102,7 +109,6 @@ always @(posedge clk) begin
         if (start) begin
             configured_q <= 1'b1;
             if (rate_change) begin
-                rate_request_q <= rate_shadow;
                 switching <= 1'b1;
             end else begin
                 update_ack_q <= 1'b1;
@@ -115,6 +121,17 @@ always @(posedge clk) begin
         if (update_ack_q & ~request_seen)
             update_ack_q <= 1'b0;
     end
+end
+
+// rate request
+// A core reset leaves the request alone, so a started switch always ends at
+// the requested rate. Only the switch controller's own reset, seen here as
+// its core hold, returns it to wide.
+always @(posedge clk) begin
+    if (hold_seen)
+        rate_request_q <= 1'b0;
+    else if (start & rate_change)
+        rate_request_q <= rate_shadow;
 end
 
 // transmit and drain
