@@ -129,6 +129,7 @@ module colfax_dpd #(
         .tx_active          (tx_active),
         .configured         (configured),
         .core_in_reset      (rst_core),
+        .core_hold          (core_hold),
         .rate_narrow        (rate_narrow),
         .table_write_shape  (table_write_shape),
         .table_write_gain   (table_write_gain),

@@ -24,6 +24,7 @@ module register_port #(
     input                 tx_active,
     input                 configured,
     input                 core_in_reset,
+    input                 core_hold,
     input                 rate_narrow,
     output                table_write_shape,
     output [8*TAPS-1:0]   table_write_gain,
@@ -48,7 +49,8 @@ localparam integer GAIN_TABLES = 8 * TAPS;
 wire ack_seen;
 wire tx_active_seen;
 wire configured_seen;
-wire core_reset_seen;
+wire core_reset_synced;
+wire core_hold_seen;
 wire rate_seen;
 
 bit_sync u_sync_ack (
@@ -72,7 +74,13 @@ bit_sync u_sync_configured (
 bit_sync u_sync_core_reset (
     .clk(clk),
     .d(core_in_reset),
-    .q(core_reset_seen)
+    .q(core_reset_synced)
+);
+
+bit_sync u_sync_core_hold (
+    .clk(clk),
+    .d(core_hold),
+    .q(core_hold_seen)
 );
 
 bit_sync u_sync_rate (
@@ -80,6 +88,11 @@ bit_sync u_sync_rate (
     .d(rate_narrow),
     .q(rate_seen)
 );
+
+// The datapath clock is stopped while the switch controller is in reset, so
+// the core's own reset synchronizer can show a stale value then. The core
+// hold covers that time.
+wire core_reset_seen = core_reset_synced | core_hold_seen;
 
 // request decode
 reg cfg_ack_q;
@@ -165,9 +178,6 @@ reg [4:0]        delay_a_q;
 reg [4:0]        delay_b_q;
 reg [4:0]        delay_s_q;
 reg              rate_q;
-reg              rate_reload;
-
-wire reload_now = rate_reload & ~rst & ~core_reset_seen & ~busy & ~restore;
 
 always @(posedge clk) begin
     if (restore & quiet) begin
@@ -178,9 +188,6 @@ always @(posedge clk) begin
         delay_a_q <= 5'd0;
         delay_b_q <= 5'd0;
         delay_s_q <= 5'd0;
-        rate_q <= rate_seen;
-    end else if (reload_now) begin
-        rate_q <= rate_seen;
     end else if (shadow_write) begin
         case (cfg_addr)
             ADDR_ENABLE: begin
@@ -196,21 +203,20 @@ always @(posedge clk) begin
                 delay_b_q <= cfg_wdata[12:8];
                 delay_s_q <= cfg_wdata[20:16];
             end
-            ADDR_RATE: begin
-                rate_q <= cfg_wdata[0];
-            end
             default: begin
             end
         endcase
     end
 end
 
-// rate reload after either reset
+// rate select
+// It follows the current rate through a port reset and its restore, and
+// while the core is seen in reset, so a write in that time has no effect.
 always @(posedge clk) begin
-    if (rst | core_reset_seen)
-        rate_reload <= 1'b1;
-    else if (reload_now)
-        rate_reload <= 1'b0;
+    if ((restore & quiet) | core_reset_seen)
+        rate_q <= rate_seen;
+    else if (shadow_write & (cfg_addr == ADDR_RATE))
+        rate_q <= cfg_wdata[0];
 end
 
 // register read

@@ -49,7 +49,7 @@ reason = "acknowledge, transmit status, configured and core reset return to clk_
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_settings_sync.rate_request_q", "u_clock_switch.en_wb_q", "u_clock_switch.en_nb_q", "u_clock_switch.core_hold_q"]
-reason = "the rate request and each source's enable reach the controller domains through two-flip-flop synchronizers, the narrow enable is also the rate status, the core hold enters the core reset synchronizers, and it also reaches the core's rate request through a two-flip-flop synchronizer"
+reason = "the rate request and each source's enable reach the controller domains through two-flip-flop synchronizers, the narrow enable is also the rate status, the core hold enters the core reset synchronizers, and it also reaches the core's rate request and the register port's core-reset status through two-flip-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
