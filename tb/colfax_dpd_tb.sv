@@ -178,7 +178,8 @@ class colfax_script;
     add(DO_WAIT_UPDATE);
     add(DO_DRAINED);
     add(DO_STATUS);
-    // the level held by a zero fall step, cleared by an update with a rate switch
+    // with a zero fall step the level falls by one a cycle after the stop, and the update
+    // with a rate switch waits for it to reach zero
     transmit(1);
     add(DO_TICKS, 400);
     drain();
@@ -379,7 +380,7 @@ class colfax_script;
     traffic(100, 100);
     add(DO_TICKS, 400);
     drain();
-    // the largest rise step with a zero fall step holds the level after the drain
+    // the largest rise step with a zero fall step, which falls by one a cycle after the stop
     settings_update(enable_mask(), 32'h0000_FFFF, 32'h0, 1'b0);
     transmit(1);
     add(DO_TICKS, 300);
@@ -416,7 +417,7 @@ class colfax_script;
     add(DO_RELOADED);
     add(DO_REGISTERS);
     add(DO_TICKS, 200);
-    // RATE written during a core reset, reloaded after it
+    // RATE written during a core reset has no effect
     add(DO_RESET_CORE_RATE, 30);
     add(DO_STATUS);
     write(ADDRESS_RATE, 32'h0);
@@ -1016,7 +1017,7 @@ module colfax_dpd_tb;
       wait_ns(60.0);
       read_status(status);
       polls++;
-    end while (status[0] && polls < 100);
+    end while (status[0] && polls < 400);
     if (status[0]) fail("transmit did not drain");
     wait_ns(40.0);
   endtask
@@ -1040,6 +1041,8 @@ module colfax_dpd_tb;
     longint at;
     busy = update_busy;
     rst_core_n = 0;
+    // RATE follows the current rate while the core is in reset
+    shadow_rate = current_narrow;
     at = dp_edges;
     branch(EVENT_RESET, at + 1, at + 5, 1'b0, shadow_settings());
     if (busy) branch_either(EVENT_REQUEST, at + 5, shadow_settings());
@@ -1074,7 +1077,7 @@ module colfax_dpd_tb;
     shadows_to_reset();
   endtask
 
-  // a RATE write during a core reset stays until the reset has ended, then RATE reloads
+  // a RATE write while the port sees the core in reset has no effect
   task automatic reset_core_rate(int cycles);
     bit [31:0] status;
     bit [31:0] data;
@@ -1091,7 +1094,8 @@ module colfax_dpd_tb;
         end while (!status[3] && polls < 20);
         if (!status[3]) fail("STATUS.CORE_RESET did not rise");
         cfg_access(1'b1, ADDRESS_RATE, {31'h0, other}, data);
-        expect_read(ADDRESS_RATE, {31'h0, other});
+        shadow_rate = current_narrow;
+        expect_read(ADDRESS_RATE, {31'h0, current_narrow});
         read_status(status);
         if (!status[3]) fail("bench error: the core reset ended before RATE was read back");
       end

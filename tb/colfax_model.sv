@@ -8,9 +8,6 @@ package colfax_model;
   localparam int LIMITER_EDGE = 16;
   localparam int DRAIN_CYCLES = 128;
 
-  // cycles between the target gate and the west gate, both driven by one transmit state
-  localparam int TARGET_LAG = 0;
-
   typedef struct packed {
     bit [31:0] enable;
     bit [31:0] slew;
@@ -193,7 +190,8 @@ package colfax_model;
     bit [15:0] level;
     bit supply_valid;
 
-    // west registers by capture edge
+    // west registers by capture edge; the transmit flag of the slot captured at edge e is
+    // the transmit state after edge e - 1
     bit [31:0] capture_sample[2][32];
     bit [15:0] capture_magnitude[2][32];
     bit capture_valid[2][32];
@@ -392,9 +390,9 @@ package colfax_model;
       bit west_valid[2];
       int slot;
       bit [16:0] envelope;
-      bit [15:0] target, next_level;
+      bit [15:0] target, next_level, fall;
       bit next_supply_valid;
-      bit target_on;
+      bit flag;
       int write_index;
 
       now++;
@@ -437,9 +435,11 @@ package colfax_model;
         source = int'((now - LIMITER_EDGE) & 31);
         envelope = (band_on(0) ? {1'b0, capture_magnitude[0][source]} : 17'd0) +
                    (band_on(1) ? {1'b0, capture_magnitude[1][source]} : 17'd0);
-        target_on = transmit_history[int'((now - 1 - TARGET_LAG) & 31)];
-        target = target_on ? tables.point(envelope) : 16'd0;
-        next_level = slew_step(level, target, settings.slew[15:0], settings.slew[31:16]);
+        flag = transmit_history[int'((now - 1 - LIMITER_EDGE) & 31)];
+        target = flag ? tables.point(envelope) : 16'd0;
+        fall = settings.slew[31:16];
+        if (!flag && fall == 0) fall = 16'd1;
+        next_level = slew_step(level, target, settings.slew[15:0], fall);
         any_valid = 0;
         for (int j = 0; j < TAPS; j++) begin
           int older;
@@ -484,7 +484,8 @@ package colfax_model;
       if (!update_pending) rate_armed = 1;
 
       transmitting = enable_sync && configured;
-      drain = transmitting ? 0 : (drain < DRAIN_CYCLES ? drain + 1 : DRAIN_CYCLES);
+      if (transmitting || level != 0) drain = 0;
+      else if (drain < DRAIN_CYCLES) drain++;
       transmit_history[slot] = transmitting;
 
       east_outputs();
