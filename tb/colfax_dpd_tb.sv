@@ -8,7 +8,8 @@ typedef enum int {
   DO_WRITE, DO_WRITE_CUT, DO_EXPECT, DO_REGISTERS, DO_STATUS, DO_UPDATE, DO_WAIT_UPDATE,
   DO_DRAINED, DO_TICKS, DO_NS, DO_TRAFFIC, DO_PROBE, DO_WINDOW, DO_RESET_CORE, DO_RESET_CFG,
   DO_RESET_BOTH, DO_CONFIGURE, DO_LATE_ID, DO_RATE_IS, DO_STATUS_BIT, DO_FULL_SCALE,
-  DO_GARBAGE, DO_REGIONS, DO_RESUME, DO_SWITCH, DO_RELOADED, DO_RESET_CORE_RATE
+  DO_GARBAGE, DO_REGIONS, DO_RESUME, DO_SWITCH, DO_RELOADED, DO_RESET_CORE_RATE, DO_TONE,
+  DO_RAMP_WATCH
 } operation_t;
 
 class colfax_script;
@@ -83,6 +84,24 @@ class colfax_script;
       write(16'h1000 + 2 * w, {random_point(), random_point()});
       write(16'h1000 + 2 * w + 1, {random_point(), random_point()});
     end
+    write_gains(style);
+    add(DO_REGIONS, words * 512 - 1 < magnitude_words * 1024 - 1 ? words * 512 - 1 :
+                    magnitude_words * 1024 - 1);
+  endfunction
+
+  // a tone on band A meets one shaping point; an idle slot (envelope below 256) meets idle_point
+  function void write_flat_tables(bit [15:0] point, bit [15:0] idle_point);
+    regions = '{3'd0, point[15:13]};
+    magnitude_words = 2;
+    write(16'h1000, {point, idle_point});
+    write(16'h1001, {point, point});
+    write(16'h1002, {point, point});
+    write(16'h1003, {point, point});
+    write_gains(1);
+    add(DO_REGIONS, 1023);
+  endfunction
+
+  function void write_gains(int style);
     for (int b = 0; b < 2; b++)
       for (int m = 0; m < TAPS; m++)
         foreach (regions[r]) begin
@@ -92,8 +111,6 @@ class colfax_script;
           for (int md = 0; md < magnitude_words; md++)
             write(bank + 2 * {regions[r][0], 6'(md)} + 1, {random_gain(style), random_gain(style)});
         end
-    add(DO_REGIONS, words * 512 - 1 < magnitude_words * 1024 - 1 ? words * 512 - 1 :
-                    magnitude_words * 1024 - 1);
   endfunction
 
   function void drain();
@@ -428,6 +445,55 @@ class colfax_script;
     add(DO_REGISTERS);
   endfunction
 
+  // transmit stopped in a steady tone: the slots still in the magnitude and envelope stages
+  // leave with the supply level and gains of their own envelope
+  function void build_stop_in_flight();
+    write_flat_tables(16'hA000, 16'h0000);
+    settings_update(enable_mask(), 32'hFFFF_FFFF, 32'h0, 1'b0);
+    add(DO_TONE, 1000);
+    traffic(100, 0);
+    for (int stop = 0; stop < 3; stop++) begin
+      transmit(1);
+      add(DO_TICKS, random_range(80, 160));
+      drain();
+    end
+    add(DO_TONE, 0);
+    traffic(0, 0);
+  endfunction
+
+  // an update requested with the stop waits for the slow ramp to end; the drive is watched
+  // for steps in every cycle
+  function void build_update_after_ramp();
+    // idle slots meet a zero point, so the ramp starts before the stop
+    write_flat_tables(16'hC000, 16'h0000);
+    settings_update(enable_mask(), {16'h0010, 16'hFFFF}, 32'h0, 1'b0);
+    add(DO_TONE, 1000);
+    traffic(100, 0);
+    transmit(1);
+    add(DO_TICKS, 200);
+    add(DO_RAMP_WATCH, 1);
+    traffic(0, 0);
+    add(DO_TICKS, 20);
+    write(ADDRESS_CONTROL, 32'h2);
+    add(DO_WAIT_UPDATE);
+    add(DO_STATUS);
+    add(DO_RAMP_WATCH, 0);
+    // a zero fall step counts as one once the flag is clear
+    write_flat_tables(16'h0800, 16'h0000);
+    settings_update(enable_mask(), {16'h0000, 16'hFFFF}, 32'h0, 1'b0);
+    traffic(100, 0);
+    transmit(1);
+    add(DO_TICKS, 200);
+    add(DO_RAMP_WATCH, 1);
+    traffic(0, 0);
+    add(DO_TICKS, 20);
+    write(ADDRESS_CONTROL, 32'h2);
+    add(DO_WAIT_UPDATE);
+    add(DO_STATUS);
+    add(DO_RAMP_WATCH, 0);
+    add(DO_TONE, 0);
+  endfunction
+
   function void build_registers();
     regions = '{3'd0, 3'd1};
     magnitude_words = 2;
@@ -672,6 +738,8 @@ module colfax_dpd_tb;
 
   int traffic_percent[2] = '{0, 0};
   int magnitude_limit[2] = '{2047, 2047};
+  int tone_amplitude = 0;
+  int tone_phase = 0;
   bit full_scale = 0;
   bit garbage_when_idle = 1;
   longint single_shot = -1;
@@ -683,8 +751,28 @@ module colfax_dpd_tb;
   longint probe_tick = -1;
   longint probe_seen[3] = '{-1, -1, -1};
 
+  // eight phases of a steady tone, one magnitude within the CORDIC's ripple
+  function automatic bit [31:0] tone_sample();
+    int diagonal;
+    bit [15:0] i_part, q_part;
+    diagonal = (tone_amplitude * 7071 + 5000) / 10000;
+    case (tone_phase)
+      0: begin i_part = 16'(tone_amplitude); q_part = 16'd0; end
+      1: begin i_part = 16'(diagonal); q_part = 16'(diagonal); end
+      2: begin i_part = 16'd0; q_part = 16'(tone_amplitude); end
+      3: begin i_part = 16'(-diagonal); q_part = 16'(diagonal); end
+      4: begin i_part = 16'(-tone_amplitude); q_part = 16'd0; end
+      5: begin i_part = 16'(-diagonal); q_part = 16'(-diagonal); end
+      6: begin i_part = 16'd0; q_part = 16'(-tone_amplitude); end
+      default: begin i_part = 16'(diagonal); q_part = 16'(-diagonal); end
+    endcase
+    tone_phase = (tone_phase + 1) % 8;
+    return {i_part, q_part};
+  endfunction
+
   function automatic bit [31:0] random_sample(int band);
     bit [31:0] sample;
+    if (band == 0 && tone_amplitude > 0) return tone_sample();
     if (full_scale) begin
       case (script.random_range(0, 7))
         0: sample = {16'h7FFF, 16'h0000};
@@ -725,11 +813,29 @@ module colfax_dpd_tb;
     west_b_data <= sample[1];
   endfunction
 
+  // ramp watch: the drive falls by at most its step a cycle, and is valid while not zero
+  bit ramp_watch = 0;
+  int ramp_fall = 1;
+  bit [11:0] previous_supply = 0;
+
+  function automatic void watch_ramp();
+    if (ramp_watch && !finished) begin
+      if (east_supply < previous_supply && previous_supply - east_supply > ramp_fall)
+        fail($sformatf("ramp: drive fell from %h to %h at model edge %0d, by at most %0d expected",
+                       previous_supply, east_supply, candidates[0].now, ramp_fall));
+      if (east_supply != 0 && east_supply_valid !== 1'b1)
+        fail($sformatf("ramp: drive %h with its valid low at model edge %0d", east_supply,
+                       candidates[0].now));
+    end
+    previous_supply = east_supply;
+  endfunction
+
   function automatic void tick();
     colfax_core kept[$];
     ticks++;
     foreach (candidates[i])
       candidates[i].step(west_a_data, west_a_valid, west_b_data, west_b_valid);
+    watch_ramp();
 
     if (compare_on && !finished) begin
       foreach (candidates[i]) if (agrees(candidates[i])) kept.push_back(candidates[i]);
@@ -1244,6 +1350,14 @@ module colfax_dpd_tb;
         DO_FULL_SCALE: full_scale = first[0];
         DO_GARBAGE: garbage_when_idle = first[0];
         DO_REGIONS: magnitude_limit = '{int'(first), int'(first)};
+        DO_TONE: begin
+          tone_amplitude = int'(first);
+          tone_phase = 0;
+        end
+        DO_RAMP_WATCH: begin
+          ramp_watch = first[0];
+          ramp_fall = int'(shadow_slew[31:20]) + 1;
+        end
         default: ;
       endcase
     end
@@ -1275,14 +1389,30 @@ module colfax_dpd_tb;
     finish_run();
   end
 
+  // sequences named in +test, separated by commas, run in order after one bring-up; the first
+  // name alone seeds the random stream, so a run keeps its stimulus when sequences are appended
+  string tests[$];
+
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int n = 0; n <= test.len(); n++)
+      if (n == test.len() || test[n] == ",") begin
+        tests.push_back(test.substr(start, n - 1));
+        start = n + 1;
+      end
+  endfunction
+
   initial begin
     int failures;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", wide_period));
+    split_tests();
     script = new();
     script.random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0F0F);
-    for (int n = 0; n < test.len(); n++) script.random_state = script.random_state * 33 + test[n];
+    for (int n = 0; n < tests[0].len(); n++)
+      script.random_state = script.random_state * 33 + tests[0][n];
     if (script.random_state == 0) script.random_state = 1;
     wide_phase = 0.05 + 0.001 * script.random_range(0, 300);
     narrow_phase = 0.05 + 0.001 * script.random_range(0, 500);
@@ -1298,21 +1428,24 @@ module colfax_dpd_tb;
     shadows_to_reset();
     bring_up();
 
-    case (test)
-      "workload": script.build_workload();
-      "narrow": script.build_narrow();
-      "transmit": script.build_transmit();
-      "enables": script.build_enables();
-      "gaps": script.build_gaps();
-      "delays": script.build_delays();
-      "reset_core": script.build_reset_core();
-      "reset_cfg": script.build_reset_cfg();
-      "reset_both": script.build_reset_both();
-      "full_scale": script.build_full_scale();
-      "registers": script.build_registers();
-      "rates": script.build_rates();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[n])
+      case (tests[n])
+        "workload": script.build_workload();
+        "narrow": script.build_narrow();
+        "transmit": script.build_transmit();
+        "enables": script.build_enables();
+        "gaps": script.build_gaps();
+        "delays": script.build_delays();
+        "reset_core": script.build_reset_core();
+        "reset_cfg": script.build_reset_cfg();
+        "reset_both": script.build_reset_both();
+        "full_scale": script.build_full_scale();
+        "registers": script.build_registers();
+        "rates": script.build_rates();
+        "stop_in_flight": script.build_stop_in_flight();
+        "update_after_ramp": script.build_update_after_ramp();
+        default: fail($sformatf("unknown test %s", tests[n]));
+      endcase
     carry_out();
     wait_ticks(60);
     $display("run %s: %0d model edges, %0d clk_cfg cycles, %0d candidates at the end", test,
