@@ -9,7 +9,7 @@ typedef enum int {
   DO_DRAINED, DO_TICKS, DO_NS, DO_TRAFFIC, DO_PROBE, DO_WINDOW, DO_RESET_CORE, DO_RESET_CFG,
   DO_RESET_BOTH, DO_CONFIGURE, DO_LATE_ID, DO_RATE_IS, DO_STATUS_BIT, DO_FULL_SCALE,
   DO_GARBAGE, DO_REGIONS, DO_RESUME, DO_SWITCH, DO_RELOADED, DO_RESET_CORE_RATE, DO_TONE,
-  DO_RAMP_WATCH
+  DO_RAMP_WATCH, DO_OVERLAP, DO_RATE_AT_RELEASE, DO_SWITCH_INTERRUPTED
 } operation_t;
 
 class colfax_script;
@@ -374,6 +374,30 @@ class colfax_script;
     drain();
   endfunction
 
+  // short overlaps of the two reset pins at narrow rate, in ps: just after a clk_nb edge, at
+  // random phases, and around a clk_cfg edge; traffic stops before each drain
+  function void build_pin_overlap();
+    int placement[5] = '{0, 0, 1, 1, 2};
+    int overlap[5];
+    overlap[0] = 800;
+    overlap[1] = 300;
+    overlap[2] = random_range(0, 2034);
+    overlap[3] = random_range(0, 2034);
+    overlap[4] = random_range(200, 2034);
+    write_flat_tables(16'h2000, 16'h0000);
+    for (int n = 0; n < 5; n++) begin
+      settings_update(enable_mask(), 32'hFFFF_FFFF, 32'h0, 1'b1);
+      add(DO_OVERLAP, placement[n], overlap[n]);
+      add(DO_UPDATE);
+      transmit(1);
+      traffic(100, 100);
+      add(DO_TICKS, 150);
+      traffic(0, 0);
+      add(DO_TICKS, 40);
+      drain();
+    end
+  endfunction
+
   function void build_full_scale();
     int used[3] = '{0, 52, 63};
     regions = '{3'd0};
@@ -494,6 +518,31 @@ class colfax_script;
     add(DO_TONE, 0);
   endfunction
 
+  // RATE written once in each clk_cfg cycle after both pins rise, through the core hold
+  function void build_rate_at_release();
+    write_flat_tables(16'h4000, 16'h0000);
+    add(DO_RATE_AT_RELEASE);
+    transmit(1);
+    traffic(100, 100);
+    add(DO_TICKS, 200);
+    traffic(0, 0);
+    add(DO_TICKS, 40);
+    drain();
+  endfunction
+
+  // a core reset in each cycle of a switch to narrow
+  function void build_switch_interrupted();
+    write_flat_tables(16'h6000, 16'h0000);
+    settings_update(enable_mask(), {16'd900, 16'd1200}, 32'h0, 1'b0);
+    add(DO_SWITCH_INTERRUPTED, -3, 14);
+    transmit(1);
+    traffic(100, 100);
+    add(DO_TICKS, 200);
+    traffic(0, 0);
+    add(DO_TICKS, 40);
+    drain();
+  endfunction
+
   function void build_registers();
     regions = '{3'd0, 3'd1};
     magnitude_words = 2;
@@ -588,6 +637,25 @@ module colfax_dpd_tb;
     #(scan_phase);
     forever #(scan_period / 2) scan_clk = ~scan_clk;
   end
+
+  // last rising edges, for pin changes placed between clock edges
+  realtime wide_rise = 0.0;
+  realtime wide_rise_period = 0.0;
+  realtime cfg_rise = 0.0;
+
+  always @(posedge clk_wb) begin
+    if (wide_rise > 0.0) wide_rise_period = $realtime - wide_rise;
+    wide_rise = $realtime;
+  end
+
+  always @(posedge clk_cfg) cfg_rise = $realtime;
+
+  function automatic realtime next_wide_rise(realtime after);
+    realtime rise;
+    rise = wide_rise;
+    while (rise <= after) rise += wide_rise_period;
+    return rise;
+  endfunction
 
   // design
 
@@ -897,6 +965,7 @@ module colfax_dpd_tb;
   // register port
 
   longint cfg_cycles = 0;
+  realtime access_taken = 0.0;
   bit previous_ack = 0;
   int first_access_edges = -1;
 
@@ -925,6 +994,8 @@ module colfax_dpd_tb;
   bit update_busy = 0;
   bit live_switch = 0;
   bit current_narrow = 0;
+  // set while a directed sequence judges the outputs itself; the models are settled after it
+  bit models_held = 0;
 
   function automatic settings_t shadow_settings();
     settings_t value;
@@ -949,10 +1020,11 @@ module colfax_dpd_tb;
     if (tables.write(address, data)) return;
     case (address)
       ADDRESS_CONTROL: begin
-        if (data[0] != control_transmit)
+        if (data[0] != control_transmit && !models_held)
           branch(EVENT_ENABLE, now_edge + 1, now_edge + 6, data[0], shadow_settings());
         control_transmit = data[0];
-        if (data[1] && !update_busy) begin
+        if (data[1] && !update_busy && models_held) update_busy = 1;
+        else if (data[1] && !update_busy) begin
           int window;
           window = 6 + cfg_edges();
           // the core transmits only on the new clock, so the bench follows it from the request on
@@ -1022,7 +1094,10 @@ module colfax_dpd_tb;
           @(posedge clk_cfg);
           if (write && waited == 0 && late == 0) write_sampled(address, data);
           @(negedge clk_cfg);
-          if (cfg_ack === 1'b1) break;
+          if (cfg_ack === 1'b1) begin
+            access_taken = $realtime - cfg_period / 2;
+            break;
+          end
           waited++;
           if (waited > late) begin
             fail($sformatf("no acknowledge for %s of %h", write ? "write" : "read", address));
@@ -1031,7 +1106,7 @@ module colfax_dpd_tb;
         end
         if (late > 0) begin
           first_access_edges = waited;
-          if (write) fail("bench error: late writes are not followed");
+          if (write && !models_held) fail("bench error: late writes are not followed");
         end
         access_result[accesses_done] = cfg_rdata;
       end
@@ -1237,6 +1312,228 @@ module colfax_dpd_tb;
     branch(EVENT_RELEASE, dp_edges + 1, dp_edges + 1, 1'b0, shadow_settings());
   endtask
 
+  // rst_core_n rises a short time after rst_cfg_n falls, each pin low for 80 ns; placement 0
+  // starts the overlap just after a clk_nb edge, 1 at a random phase, 2 around a clk_cfg edge
+  task automatic reset_overlap(int placement, int overlap_ps);
+    real overlap;
+    realtime cfg_fall;
+    bit controller;
+    longint at;
+    overlap = overlap_ps / 1000.0;
+    rst_core_n = 0;
+    at = dp_edges;
+    branch(EVENT_RESET, at + 1, at + 5, 1'b0, shadow_settings());
+    wait_ns(8 * cfg_period - overlap);
+    // no pin edge within 50 ps of a clk_cfg edge, where the outcome would be a race
+    case (placement)
+      0: begin
+        do begin
+          @(posedge clk_nb);
+          #(0.1);
+        end while (cfg_rise + cfg_period - $realtime < overlap + 0.3 ||
+                   $realtime - cfg_rise < 0.3);
+      end
+      1: begin
+        wait_ns(0.001 * script.random_range(0, 9999));
+        while ($realtime - cfg_rise < 0.05 ||
+               (cfg_rise + cfg_period - $realtime - overlap < 0.05 &&
+                cfg_rise + cfg_period - $realtime - overlap > -0.05))
+          wait_ns(0.1);
+      end
+      default: begin
+        @(posedge clk_cfg);
+        wait_ns(cfg_period - overlap / 2);
+      end
+    endcase
+    cfg_fall = $realtime;
+    rst_cfg_n = 0;
+    wait_ns(overlap);
+    rst_core_n = 1;
+    controller = cfg_rise > cfg_fall;
+    if (controller)
+      $display("pin overlap of %0.3f ns at %0t: a clk_cfg edge inside, the controller resets",
+               overlap, cfg_fall);
+    else $display("pin overlap of %0.3f ns at %0t: no clk_cfg edge inside", overlap, cfg_fall);
+    if (controller) begin
+      compare_on = 0;
+      current_narrow = 0;
+      step_narrow = 0;
+      start_models();
+      branch(EVENT_RELEASE, dp_edges + 1, dp_edges + 1, 1'b0, shadow_settings());
+    end else begin
+      branch(EVENT_RELEASE, dp_edges + 2, dp_edges + 6, 1'b0, shadow_settings());
+    end
+    control_transmit = 0;
+    update_busy = 0;
+    tables.staging = 0;
+    wait_ns(8 * cfg_period - overlap);
+    rst_cfg_n = 1;
+    shadows_to_reset();
+    wait_ns(300.0);
+    if (controller) begin
+      merge();
+      compare_on = 1;
+    end
+    check_status();
+    check_registers();
+  endtask
+
+  // one model, configured and idle, for the end of a sequence that held the models
+  function automatic void settle_models(settings_t loaded, bit narrow);
+    colfax_core model;
+    model = new(tables);
+    model.now = candidates[0].now;
+    model.settle(loaded, narrow);
+    candidates.delete();
+    candidates.push_back(model);
+    current_narrow = narrow;
+    step_narrow = narrow;
+    models_held = 0;
+    compare_on = 1;
+  endfunction
+
+  // wait for the update handshake to complete, polling CONTROL
+  task automatic update_done(string what);
+    bit [31:0] control;
+    int polls;
+    polls = 0;
+    do begin
+      wait_ns(40.0);
+      cfg_read_word(ADDRESS_CONTROL, control);
+      polls++;
+    end while (control[1] && polls < 60);
+    if (control[1]) fail($sformatf("%s: the update was not acknowledged", what));
+    update_busy = 0;
+    wait_ns(60.0);
+  endtask
+
+  // RATE written at one clk_cfg edge after both pins rise and read back at once. STATUS is read
+  // two edges before the write (once the port takes requests) and two after the read-back, and
+  // CORE_RESET falls only once, so the two reads bound what the port saw at the write.
+  task automatic rate_at_release();
+    int clear;
+    bit narrow;
+    clear = 0;
+    narrow = 0;
+    models_held = 1;
+    for (int write_edge = 3; write_edge < 40 && clear < 2 && !finished; write_edge++) begin
+      bit [31:0] earlier, following, rate, later, status, data;
+      realtime released;
+      int polls;
+      string what;
+      what = $sformatf("RATE written at clk_cfg edge %0d after both pins rose", write_edge);
+      @(negedge clk_cfg);
+      wait_ns(1.0);
+      reset_both(8);
+      released = $realtime;
+      // a request queued just after a falling edge is taken at the second rising edge after it
+      earlier = 32'hFFFF_FFFF;
+      if (write_edge >= 5) begin
+        wait_ns(cfg_period * (write_edge - 4) - 0.5);
+        cfg_access(1'b0, ADDRESS_STATUS, 32'h0, earlier, 3);
+        cfg_access(1'b1, ADDRESS_RATE, 32'h1, data);
+      end else begin
+        wait_ns(cfg_period * (write_edge - 2) - 0.5);
+        cfg_access(1'b1, ADDRESS_RATE, 32'h1, data, 3);
+      end
+      if (int'((access_taken - released) / cfg_period + 0.5) != write_edge)
+        fail($sformatf("bench error: %s, taken %0t after the pins rose", what,
+                       access_taken - released));
+      cfg_read_word(ADDRESS_RATE, rate);
+      read_status(following);
+      $display("%s: STATUS %h before, RATE %h, STATUS %h after", what, earlier, rate, following);
+      if (earlier[3] === 1'b0 && rate !== 32'h1)
+        fail($sformatf("%s, after the port saw the core out of reset: RATE %h, expected 1", what,
+                       rate));
+      if (following[3] === 1'b1 && rate !== 32'h0)
+        fail($sformatf("%s, while the port saw the core in reset: RATE %h, expected 0", what, rate));
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[3] && polls < 40);
+      if (status[3]) fail($sformatf("%s: STATUS.CORE_RESET did not fall", what));
+      cfg_read_word(ADDRESS_RATE, later);
+      if (later !== rate)
+        fail($sformatf("%s: RATE %h, then %h once the core had left reset", what, rate, later));
+      cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+      update_done(what);
+      read_status(status);
+      if (status[2] !== later[0] || status[4] !== 1'b1 || status[3] !== 1'b0)
+        fail($sformatf("%s: STATUS %h after the update, expected RATE_NARROW %b and CONFIGURED",
+                       what, status, later[0]));
+      narrow = status[2];
+      if (earlier[3] === 1'b0) clear++;
+    end
+    shadow_rate = narrow;
+    settle_models(shadow_settings(), narrow);
+  endtask
+
+  // a core reset in wide cycle k of an update that switches to narrow, counted from the first
+  // clk_wb edge after the clk_cfg edge that takes the update. The request and the reset both
+  // cross into the core through two flip-flops, so the start may lie at k = -1 or 0 and either
+  // rate is accepted there. A late reset can meet the acknowledge and leave the core
+  // unconfigured, so CONFIGURED is judged up to k = 4.
+  task automatic switch_interrupted(int first, int last);
+    int last_wide;
+    int first_narrow;
+    last_wide = first - 1;
+    first_narrow = last + 1;
+    models_held = 1;
+    compare_on = 0;
+    for (int k = first; k <= last && !finished; k++) begin
+      bit [31:0] status, rate, data;
+      bit narrow;
+      string what;
+      what = $sformatf("core reset in wide cycle %0d of a switch to narrow", k);
+      cfg_access(1'b1, ADDRESS_RATE, 32'h1, data);
+      fork
+        cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+        begin
+          realtime taken;
+          realtime fall;
+          @(negedge clk_cfg);
+          taken = $realtime + cfg_period / 2;
+          fall = next_wide_rise(taken) + (k + 0.5) * wide_rise_period;
+          #(fall - $realtime);
+          rst_core_n = 0;
+          wait_ns(8 * cfg_period);
+          rst_core_n = 1;
+        end
+      join
+      update_done(what);
+      read_status(status);
+      cfg_read_word(ADDRESS_RATE, rate);
+      narrow = status[2];
+      $display("%s: STATUS %h, RATE %h", what, status, rate);
+      if (status[3] !== 1'b0 || status[1:0] !== 2'b00 || (k <= 4 && status[4] !== 1'b1))
+        fail($sformatf("%s: STATUS %h, expected out of reset, idle%s", what, status,
+                       k <= 4 ? " and configured" : ""));
+      if (rate[0] !== narrow) fail($sformatf("%s: RATE %h with RATE_NARROW %b", what, rate, narrow));
+      if (narrow) begin
+        if (first_narrow > last) first_narrow = k;
+        if (k <= -2) fail($sformatf("%s, before the core could take the update: rate narrow", what));
+      end else begin
+        last_wide = k;
+        if (k >= 1) fail($sformatf("%s, after the switch started: rate wide, expected narrow", what));
+      end
+      // configured and wide again for the next cycle
+      cfg_access(1'b1, ADDRESS_RATE, 32'h0, data);
+      cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+      update_done(what);
+      read_status(status);
+      if (status[4:2] !== 3'b100) fail($sformatf("%s: STATUS %h after the update back to wide", what,
+                                                 status));
+    end
+    $display("switch interrupted: wide up to cycle %0d, narrow from cycle %0d", last_wide,
+             first_narrow);
+    if (last_wide > first_narrow)
+      fail($sformatf("switch interrupted: wide at cycle %0d after narrow at cycle %0d", last_wide,
+                     first_narrow));
+    shadow_rate = 0;
+    settle_models(shadow_settings(), 1'b0);
+  endtask
+
   function automatic void finish_run();
     if (finished) return;
     finished = 1;
@@ -1358,6 +1655,9 @@ module colfax_dpd_tb;
           ramp_watch = first[0];
           ramp_fall = int'(shadow_slew[31:20]) + 1;
         end
+        DO_OVERLAP: reset_overlap(int'(first), int'(second));
+        DO_RATE_AT_RELEASE: rate_at_release();
+        DO_SWITCH_INTERRUPTED: switch_interrupted(int'(first), int'(second));
         default: ;
       endcase
     end
@@ -1439,11 +1739,14 @@ module colfax_dpd_tb;
         "reset_core": script.build_reset_core();
         "reset_cfg": script.build_reset_cfg();
         "reset_both": script.build_reset_both();
+        "pin_overlap": script.build_pin_overlap();
         "full_scale": script.build_full_scale();
         "registers": script.build_registers();
         "rates": script.build_rates();
         "stop_in_flight": script.build_stop_in_flight();
         "update_after_ramp": script.build_update_after_ramp();
+        "rate_at_release": script.build_rate_at_release();
+        "switch_interrupted": script.build_switch_interrupted();
         default: fail($sformatf("unknown test %s", tests[n]));
       endcase
     carry_out();

@@ -546,6 +546,19 @@ package colfax_model;
     function bit reported_off();
       return drain >= DRAIN_CYCLES;
     endfunction
+
+    // configured, off and idle for longer than the drain, with the settings of its last update
+    function void settle(settings_t loaded, bit narrow);
+      clear_state();
+      settings = loaded;
+      settings.narrow = narrow;
+      configured = 1;
+      enable_sync = 0;
+      in_reset = 0;
+      rate_armed = 1;
+      update_pending = 0;
+      event_count = 0;
+    endfunction
   endclass
 
   // checks of the arithmetic on values worked out by hand
