@@ -38,9 +38,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=narrow", "+test=transmit", "+test=enables", "+test=gaps", "+test=delays",
-                 "+test=reset_core", "+test=reset_cfg", "+test=reset_both", "+test=full_scale", "+test=registers",
-                 "+test=rates"]
+    "plusargs": ["+test=workload", "+test=narrow", "+test=transmit,stop_in_flight,update_after_ramp", "+test=enables",
+                 "+test=gaps", "+test=delays", "+test=reset_core", "+test=reset_cfg", "+test=reset_both,pin_overlap",
+                 "+test=full_scale", "+test=registers", "+test=rates,rate_at_release,switch_interrupted"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/colfax_model.sv",
