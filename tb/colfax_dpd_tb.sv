@@ -89,9 +89,11 @@ class colfax_script;
                     magnitude_words * 1024 - 1);
   endfunction
 
-  // a tone on band A meets one shaping point; an idle slot (envelope below 256) meets idle_point
+  // a tone on band A meets one shaping point; an idle slot (envelope below 256) meets idle_point.
+  // The gains cover the point's region and the one below it, which a falling level passes
+  // while the band tails are still valid.
   function void write_flat_tables(bit [15:0] point, bit [15:0] idle_point);
-    regions = '{3'd0, point[15:13]};
+    regions = '{3'd0, point[15:13] - 3'd1, point[15:13]};
     magnitude_words = 2;
     write(16'h1000, {point, idle_point});
     write(16'h1001, {point, point});
@@ -533,7 +535,7 @@ class colfax_script;
   // a core reset in each cycle of a switch to narrow
   function void build_switch_interrupted();
     write_flat_tables(16'h6000, 16'h0000);
-    settings_update(enable_mask(), {16'd900, 16'd1200}, 32'h0, 1'b0);
+    settings_update(enable_mask(), 32'hFFFF_FFFF, 32'h0, 1'b0);
     add(DO_SWITCH_INTERRUPTED, -3, 14);
     transmit(1);
     traffic(100, 100);
