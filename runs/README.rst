@@ -45,4 +45,5 @@ Record                                    Subject
 ``r09_signoff_pass.rst``                  the run that passed, and the misses mended before it
 ``r10_checks_on_bad_inputs.rst``          the project's own checks, each failing on a bad input
 ``r11_reset_overlaps_and_scan_exit.rst``  reset-pin overlaps, scan exit and lost resets on the frozen RTL
+``r12_third_review_bench.rst``            bench sequences for the third review, run on the frozen RTL
 ========================================  ===============================================================
