@@ -164,6 +164,10 @@ update requested while the level is still falling         the update waits for t
                                                           after the level has reached zero
 a request in the first cycle after ``rst_cfg_n``          taken as soon as the port's reset synchronizer has
 rises                                                     released, two ``clk_cfg`` edges after the pin rises
+a shadow register or ``UPDATE`` written before the port   acknowledged with no effect, as while ``UPDATE_BUSY`` is
+has restored its shadows after its reset                  set; the restore takes the first edge after the release,
+                                                          or waits until a withdrawn update's acknowledge has
+                                                          been low for three cycles
 a west sample in the first cycle after ``rst_core_n``     ignored: the core is unconfigured until an update
 rises
 ========================================================  =====================================================
