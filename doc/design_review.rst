@@ -89,27 +89,27 @@ changes after the freeze.
 ==  ==========================================  ========  =========================================================  ==========================================
 #   Failing case                                Severity  Fix                                                        Covered by
 ==  ==========================================  ========  =========================================================  ==========================================
-20  Stopping transmit zeroed the limiter's      serious   A transmit flag travels with each slot to the limiter,     to be run
-    target at once, so the 16 slots still in              and only a slot whose flag is clear has a zero target.
-    the magnitude and envelope stages left
+20  Stopping transmit zeroed the limiter's      serious   A transmit flag travels with each slot to the limiter,     bench run ``transmit``, sequence
+    target at once, so the 16 slots still in              and only a slot whose flag is clear has a zero target.     ``stop_in_flight``; failed on the
+    the magnitude and envelope stages left                                                                           frozen RTL (r12)
     at full amplitude with a zero supply drive
     and the lowest row of gains
-21  A reset-pin overlap shorter than one        serious   Both pins low is detected on ``clk_cfg`` and stretched to  to be run
-    ``clk_nb`` period reset only the wide half            8 cycles, and reaches both controller halves from there.
-    of the switch controller, which then
-    waited for ever, so the core stayed in
+21  A reset-pin overlap shorter than one        serious   Both pins low is detected on ``clk_cfg`` and stretched to  clock-switching simulation, pin
+    ``clk_nb`` period reset only the wide half            8 cycles, and reaches both controller halves from there.   overlaps; bench run ``reset_both``,
+    of the switch controller, which then                                                                             sequence ``pin_overlap``; both failed
+    waited for ever, so the core stayed in                                                                           on the frozen RTL (r11, r12)
     reset
-22  A ``RATE`` write just after reset was       moderate  ``RATE`` follows the current rate while either side is in  to be run
-    overwritten by the reload when the port               reset, a write then has no effect, and nothing reloads
-    saw the core leave reset                              afterwards.
-23  An update right after transmit off          moderate  Off is reported 128 cycles after the level has reached     to be run
-    stepped the drive to zero in the middle               zero, and with a clear flag the level falls by at least
-    of a slow ramp                                        one a cycle.
-24  A core reset during a rate switch ended at  moderate  A started switch always completes. A core reset keeps the  to be run
-    a rate that depended on the cycle it fell             core's rate request, and only the controller's reset
-    in                                                    returns it to wide.
-25  Scan exit with both pins released within    moderate  The pins stay low 80 ns after scan exit, and the           to be run
-    one source-clock period could leave both              controller's reset is detected on ``clk_cfg``, not on
-    enables set                                           the source clocks.
+22  A ``RATE`` write just after reset was       moderate  ``RATE`` follows the current rate while either side is in  bench run ``rates``, sequence
+    overwritten by the reload when the port               reset, a write then has no effect, and nothing reloads     ``rate_at_release``; failed on the
+    saw the core leave reset                              afterwards.                                                frozen RTL (r12)
+23  An update right after transmit off          moderate  Off is reported 128 cycles after the level has reached     bench run ``transmit``, sequence
+    stepped the drive to zero in the middle               zero, and with a clear flag the level falls by at least    ``update_after_ramp``; failed on the
+    of a slow ramp                                        one a cycle.                                               frozen RTL (r12)
+24  A core reset during a rate switch ended at  moderate  A started switch always completes. A core reset keeps the  bench run ``rates``, sequence
+    a rate that depended on the cycle it fell             core's rate request, and only the controller's reset       ``switch_interrupted``; passed on the
+    in                                                    returns it to wide.                                        frozen RTL, see r12
+25  Scan exit with both pins released within    moderate  The pins stay low 80 ns after scan exit, and the           clock-switching simulation, scan
+    one source-clock period could leave both              controller's reset is detected on ``clk_cfg``, not on      exits; failed on the frozen RTL at
+    enables set                                           the source clocks.                                         the stretch check (r11)
 ==  ==========================================  ========  =========================================================  ==========================================
 
