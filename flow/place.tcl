@@ -113,6 +113,21 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / 1e6}]
 puts [format "place: %d cells, cell area %.1f um2, macros %.1f um2, utilization %.2f%%" \
     $cells $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+set wire_length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    if {[llength $boxes] < 2} {
+        continue
+    }
+    set xs [lmap box $boxes {expr {[$box xMin] + [$box xMax]}}]
+    set ys [lmap box $boxes {expr {[$box yMin] + [$box yMax]}}]
+    set wire_length [expr {$wire_length + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+puts [format "place: half-perimeter wire length %.0f um" [expr {$wire_length / 2.0 / [$block getDbUnitsPerMicron]}]]
 puts [format "place: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
