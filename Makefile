@@ -42,7 +42,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 # 2 floorplan
 FLOORPLAN_VARS = PNR_DONT_USE TECH_LEF SC_LEFS MACRO_LEFS ALL_LIBS SITE CORE_UTILIZATION DIE_ASPECT CORE_MARGIN HALO_PIN_SIDE \
                  HALO_LOGIC_SIDE HALO_BACK_SIDE PIN_CHANNEL_MIN CLOCK_GAP TAP_DISTANCE TAP_CELL PIN_LAYER_HORIZONTAL \
-                 PIN_LAYER_VERTICAL TABLE_MASTER LINE_MASTER TAP_PATTERN LINE_PATTERN PNR_THREADS
+                 PIN_LAYER_VERTICAL PIN_PITCH TABLE_MASTER LINE_MASTER TAP_PATTERN LINE_PATTERN PNR_THREADS
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
 	$(call stamp,$< flow/floorplan.tcl $(PNR_FILES),$(FLOORPLAN_VARS))
 
@@ -296,7 +296,7 @@ $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef): $(BUILD)/final/$(DESIGN).odb
 	cp $(BUILD)/final/$(notdir $@) $@
 
 $(VIEW_DIR)/$(DESIGN).pins: $(BUILD)/final/$(DESIGN).odb scripts/pin_order.py
-	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def -o $@
+	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def -o $@ --groups $(VIEW_DIR)/$(DESIGN).pin_groups
 
 $(VIEW_MODEL_SDCS) &: $(SDC_FILES) $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
 	@rm -rf $(VIEW_DIR)/work/constraints && mkdir -p $(VIEW_DIR)/work/constraints

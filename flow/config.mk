@@ -51,6 +51,8 @@ export TAP_DISTANCE = 25
 export TAP_CELL = TAPCELL_ASAP7_75t_$(PRIMARY_VT)
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
+# Pins stand three tracks apart on M4 and M5, so that the top can reach each one with two wires between.
+export PIN_PITCH = 0.144
 export SIGNAL_LAYERS = M2-M7
 export POWER_LAYERS = M8-M9
 

@@ -144,7 +144,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -halo_width_x $::env(HALO_PIN_SIDE) \
     -halo_width_y $::env(HALO_LOGIC_SIDE)
 
-# pins by interface
+# pins by interface, each one group in index order at a fixed pitch
 set macro_height 0
 foreach inst $macros {
     set macro_height [expr {max($macro_height, double([[$inst getMaster] getHeight]) / $dbu)}]
@@ -152,34 +152,103 @@ foreach inst $macros {
 set band_low [expr {$core_y0 + $macro_height + $::env(HALO_LOGIC_SIDE)}]
 set band_high [expr {$core_y1 - $macro_height - $::env(HALO_LOGIC_SIDE)}]
 set band_middle [expr {($band_low + $band_high) / 2.0}]
-set supply_span 4.0
-proc span {low high} {
-    return [format "%.3f-%.3f" $low $high]
-}
-proc ports {patterns} {
+set pitch $::env(PIN_PITCH)
+set tech [ord::get_db_tech]
+
+proc bus {args} {
     set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_name $port]
+    foreach pattern $args {
+        set bits {}
+        foreach port [get_ports -regexp $pattern] {
+            set name [get_name $port]
+            set index -1
+            regexp {\[([0-9]+)\]$} $name -> index
+            lappend bits [list $index $name]
+        }
+        if {[llength $bits] == 0} {
+            error "no ports match $pattern"
+        }
+        foreach bit [lsort -integer -index 0 $bits] {
+            lappend names [lindex $bit 1]
         }
     }
     return $names
 }
-set_io_pin_constraint -pin_names [ports {west_a_*}] -region left:[span $band_middle $band_high]
-set_io_pin_constraint -pin_names [ports {west_b_*}] -region left:[span $band_low $band_middle]
-set_io_pin_constraint -pin_names [ports {east_a_*}] \
-    -region right:[span [expr {$band_middle + $supply_span}] $band_high]
-set_io_pin_constraint -pin_names [ports {east_supply*}] \
-    -region right:[span [expr {$band_middle - $supply_span}] [expr {$band_middle + $supply_span}]]
-set_io_pin_constraint -pin_names [ports {east_b_*}] \
-    -region right:[span $band_low [expr {$band_middle - $supply_span}]]
-set_io_pin_constraint -pin_names [ports {cfg_*}] -region top:*
-set clock_ports [ports {clk_wb clk_nb clk_cfg scan_clk}]
-set_io_pin_constraint -pin_names $clock_ports -region bottom:[span [expr {$middle - $gap}] [expr {$middle + $gap}]]
-set_io_pin_constraint -pin_names $clock_ports -group -order
-set_io_pin_constraint -pin_names [ports {rst_* scan_mode scan_en scan_in* scan_out*}] \
-    -region bottom:[span $core_x0 [expr {$middle - $gap}]]
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+
+proc first_position {names centre} {
+    return [expr {$centre - ([llength $names] - 1) * $::pitch / 2.0}]
+}
+
+# A group starts on the track nearest its first position, so that every pin is on a track.
+set placed_pins [dict create]
+proc place_group {edge names first low high} {
+    set horizontal [expr {$edge in {west east}}]
+    set layer_name [expr {$horizontal ? $::env(PIN_LAYER_HORIZONTAL) : $::env(PIN_LAYER_VERTICAL)}]
+    set grid [$::block findTrackGrid [$::tech findLayer $layer_name]]
+    lassign [expr {$horizontal ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] origin count step
+    set step_um [expr {double($step) / $::dbu}]
+    set origin_um [expr {double($origin) / $::dbu}]
+    if {abs(round($::pitch / $step_um) * $step_um - $::pitch) > 1e-6} {
+        error "pin pitch $::pitch um is not a multiple of the $layer_name track step $step_um um"
+    }
+    set first [expr {$origin_um + round(($first - $origin_um) / $step_um) * $step_um}]
+    set last [expr {$first + ([llength $names] - 1) * $::pitch}]
+    if {$first < $low || $last > $high} {
+        error [format "%s group %s to %s at %.3f-%.3f um leaves %.3f-%.3f um" $edge [lindex $names 0] \
+            [lindex $names end] $first $last $low $high]
+    }
+    set position $first
+    foreach name $names {
+        set location [dict get [dict create \
+            west [list 0 $position] east [list $::die_width $position] \
+            south [list $position 0] north [list $position $::die_height]] $edge]
+        place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+        dict set ::placed_pins $name $edge
+        set position [expr {$position + $::pitch}]
+    }
+    puts [format "floorplan: %s pins %s to %s, %.3f to %.3f um, %d pins" $edge [lindex $names 0] [lindex $names end] \
+        $first $last [llength $names]]
+    return [list $first $last]
+}
+
+# west and east, band A north of the centre line and band B south, with the supply drive between
+set bits {\[[0-9]+\]}
+set north_half [expr {($band_middle + $band_high) / 2.0}]
+set south_half [expr {($band_low + $band_middle) / 2.0}]
+foreach {edge direction} {west west east east} {
+    set names [bus ${direction}_a_data$bits ${direction}_a_valid]
+    place_group $edge $names [first_position $names $north_half] $band_middle $band_high
+    set names [bus ${direction}_b_data$bits ${direction}_b_valid]
+    place_group $edge $names [first_position $names $south_half] $band_low $band_middle
+}
+set names [bus east_supply$bits east_supply_valid]
+place_group east $names [first_position $names $band_middle] $band_low $band_high
+
+# north, the register port over the shaping table and band A's delay line
+# The port's logic stands in the west logic band, below this pair.
+set west_pair [concat {*}[lindex $north_pairs 0]]
+set pair_middle [expr {([[[lindex $west_pair 0] getBBox] xMin] + [[[lindex $west_pair end] getBBox] xMax]) / 2.0 / $dbu}]
+set names [bus cfg_req cfg_write cfg_addr$bits cfg_wdata$bits cfg_ack cfg_rdata$bits]
+place_group north $names [first_position $names $pair_middle] $core_x0 $core_x1
+
+# south, in the clock gap; two free places part each group from the next
+set names [bus clk_wb clk_nb clk_cfg scan_clk]
+lassign [place_group south $names [first_position $names $middle] [expr {$middle - $gap}] [expr {$middle + $gap}]] \
+    clock_first clock_last
+set names [bus rst_core_n rst_cfg_n]
+place_group south $names [expr {$clock_first - ([llength $names] + 2) * $pitch}] [expr {$middle - $gap}] $clock_first
+set names [bus scan_in$bits scan_out$bits scan_en scan_mode]
+place_group south $names [expr {$clock_last + 3 * $pitch}] $clock_last [expr {$middle + $gap}]
+
+set unplaced {}
+foreach port [get_ports *] {
+    if {![dict exists $placed_pins [get_name $port]]} {
+        lappend unplaced [get_name $port]
+    }
+}
+if {[llength $unplaced] > 0} {
+    error "ports in no pin group: $unplaced"
+}
 
 write_db $::env(STAGE_OUTPUT).odb
 write_def $::env(STAGE_OUTPUT).def

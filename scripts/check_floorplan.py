@@ -11,7 +11,6 @@ UTILIZATION_TOLERANCE = 0.5
 DIE_ASPECT = 2.0
 SIGNAL_LAYERS = "M2-M7"
 POWER_LAYERS = "M8-M9"
-CLOCK_PORTS = ["clk_wb", "clk_nb", "clk_cfg", "scan_clk"]
 # an odd number of macro pairs in the south row puts the gap up to half a pair
 # and its channel away from the middle
 MID_EDGE_TOLERANCE = 12.5
@@ -70,7 +69,12 @@ def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    design = {"units": units, "die": die, "rows": [], "components": {}, "pins": {}, "special": {}}
+    design = {"units": units, "die": die, "rows": [], "components": {}, "pins": {}, "special": {}, "tracks": {},
+              "pin_centres": {}}
+
+    for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        design["tracks"].setdefault((axis, layer), []).append((int(start), int(count), int(step)))
 
     for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) (\S+) DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
         x, y, orient, count_x, count_y, step_x, step_y = match.groups()
@@ -93,10 +97,15 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)", entry)
         if not match:
             continue
-        placed = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        placed = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", entry)
         layers = set(re.findall(r"LAYER\s+(\S+)", entry))
         design["pins"][match.group(1)] = (
             (float(placed.group(1)) / units, float(placed.group(2)) / units) if placed else None, layers)
+        shape = re.search(r"LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if placed and shape:
+            x1, y1, x2, y2 = (int(v) for v in shape.groups())
+            design["pin_centres"][match.group(1)] = (
+                int(placed.group(1)) + (x1 + x2) // 2, int(placed.group(2)) + (y1 + y2) // 2, placed.group(3))
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
@@ -129,7 +138,8 @@ def check_settings(check, settings):
                  f"settings: SIGNAL_LAYERS is {settings.get('SIGNAL_LAYERS')}, not {SIGNAL_LAYERS}")
     check.expect(settings.get("POWER_LAYERS") == POWER_LAYERS,
                  f"settings: POWER_LAYERS is {settings.get('POWER_LAYERS')}, not {POWER_LAYERS}")
-    for name in ["HALO_PIN_SIDE", "HALO_LOGIC_SIDE", "PIN_CHANNEL_MIN", "CLOCK_GAP", "CORE_MARGIN"]:
+    for name in ["HALO_PIN_SIDE", "HALO_LOGIC_SIDE", "PIN_CHANNEL_MIN", "CLOCK_GAP", "CORE_MARGIN", "PIN_PITCH",
+                 "PIN_LAYER_HORIZONTAL", "PIN_LAYER_VERTICAL"]:
         check.expect(name in settings, f"settings: {name} is missing")
 
 
@@ -244,52 +254,125 @@ def check_keepouts(check, design, settings, sizes, macros):
     check.expect(not bad_cells, f"keep-outs: {len(bad_cells)} cells in a macro keep-out, e.g. {bad_cells[:3]}")
 
 
-def check_pins(check, design, settings):
+# Interfaces in their order along the edge, from its south or west end, each bus in index order.
+INTERFACES = [
+    ("west band A", "west", ["west_a_data[]", "west_a_valid"]),
+    ("west band B", "west", ["west_b_data[]", "west_b_valid"]),
+    ("east band A", "east", ["east_a_data[]", "east_a_valid"]),
+    ("east supply", "east", ["east_supply[]", "east_supply_valid"]),
+    ("east band B", "east", ["east_b_data[]", "east_b_valid"]),
+    ("register port", "north", ["cfg_req", "cfg_write", "cfg_addr[]", "cfg_wdata[]", "cfg_ack", "cfg_rdata[]"]),
+    ("clocks", "south", ["clk_wb", "clk_nb", "clk_cfg", "scan_clk"]),
+    ("resets", "south", ["rst_core_n", "rst_cfg_n"]),
+    ("scan", "south", ["scan_in[]", "scan_out[]", "scan_en", "scan_mode"]),
+]
+
+
+def interface_order(members, names):
+    order = []
+    for member in members:
+        if member.endswith("[]"):
+            bits = [(int(m.group(1)), name) for name in names
+                    for m in [re.fullmatch(re.escape(member[:-2]) + r"\[(\d+)\]", name)] if m]
+            order.extend(name for _, name in sorted(bits))
+            if not bits:
+                order.append(member)
+        else:
+            order.append(member)
+    return order
+
+
+def check_pins(check, design, settings, macros, sizes):
     die = design["die"]
-    core = core_box(design, settings)
-    middle_x = (die[0] + die[2]) / 2
+    units = design["units"]
+    pitch = float(settings["PIN_PITCH"])
     pins = design["pins"]
+    centres = design["pin_centres"]
+    signals = [name for name in pins if not re.match(r"^(VDD|VSS)(\.|$)", name)]
 
     def edge(position):
         x, y = position
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         return min(distances, key=distances.get)
 
-    groups = {
-        "west_a": ("west", r"^west_a_"), "west_b": ("west", r"^west_b_"),
-        "east_a": ("east", r"^east_a_"), "east_b": ("east", r"^east_b_"),
-        "east_supply": ("east", r"^east_supply"), "cfg": ("north", r"^cfg_"),
-        "clock": ("south", r"^(clk_wb|clk_nb|clk_cfg|scan_clk)$"),
-        "reset_scan": ("south", r"^(rst_|scan_(mode|en|in|out))"),
-    }
-    placed = {}
-    for group, (side, pattern) in groups.items():
-        names = [name for name in pins if re.match(pattern, name)]
-        check.expect(bool(names), f"pins: no ports of {group}")
-        for name in names:
-            position, layer = pins[name]
-            if position is None:
-                check.expect(False, f"pins: {name} is not placed")
-                continue
-            check.expect(edge(position) == side, f"pins: {name} is on the {edge(position)} edge, not {side}")
-            placed.setdefault(group, []).append(position)
+    def along(name):
+        x, y, _ = centres[name]
+        return (y if edge(pins[name][0]) in ("west", "east") else x) / units
 
-    def ys(group):
-        return [p[1] for p in placed.get(group, [])] or [float("nan")]
+    # logic band between the macro rows, the north row's west pair and the clock gap
+    boxes = [(macro_box(entry, sizes), name) for name, entry in macros.items() if entry[1] is not None]
+    middle_y = (die[1] + die[3]) / 2
+    north = sorted(box for box, _ in boxes if box[1] > middle_y)
+    south = sorted(box for box, _ in boxes if box[1] <= middle_y)
+    if not north or not south:
+        check.expect(False, "pins: no macro rows to place the pins against")
+        return
+    halo = float(settings["HALO_LOGIC_SIDE"])
+    band_low = max(box[3] for box in south) + halo
+    band_high = min(box[1] for box in north) - halo
+    band_middle = (band_low + band_high) / 2
+    west_pair = (north[0][0], north[1][2])
+    gaps = [(south[i][2], south[i + 1][0]) for i in range(len(south) - 1)]
+    gap = max(gaps, key=lambda g: g[1] - g[0])
 
-    band_middle = (core[1] + core[3]) / 2
-    check.expect(min(ys("west_a")) >= max(ys("west_b")), "pins: west_a is not north of west_b")
-    check.expect(min(ys("west_a")) >= band_middle - 0.01, "pins: west_a reaches the southern half")
-    check.expect(max(ys("west_b")) <= band_middle + 0.01, "pins: west_b reaches the northern half")
-    check.expect(min(ys("east_a")) >= max(ys("east_supply")), "pins: east_a is not north of east_supply")
-    check.expect(min(ys("east_supply")) >= max(ys("east_b")), "pins: east_supply is not north of east_b")
-    clock_x = sorted(p[0] for p in placed.get("clock", []))
-    check.expect(len(clock_x) == len(CLOCK_PORTS), "pins: clock pins missing")
-    if clock_x:
-        check.expect(clock_x[-1] - clock_x[0] <= float(settings["CLOCK_GAP"]),
-                     "pins: clock pins are not together")
-        check.expect(abs((clock_x[0] + clock_x[-1]) / 2 - middle_x) <= MID_EDGE_TOLERANCE,
-                     "pins: clock pins are not at mid-edge")
+    spans = {}
+    for label, side, members in INTERFACES:
+        order = interface_order(members, pins)
+        missing = [name for name in order if name not in pins or pins[name][0] is None or name not in centres]
+        check.expect(not missing, f"pins: {label} has no placed pin for {' '.join(missing[:4])}")
+        if missing:
+            continue
+        layer = settings["PIN_LAYER_HORIZONTAL" if side in ("west", "east") else "PIN_LAYER_VERTICAL"]
+        axis = "Y" if side in ("west", "east") else "X"
+        for name in order:
+            check.expect(edge(pins[name][0]) == side, f"pins: {name} is on the {edge(pins[name][0])} edge, not {side}")
+            check.expect(pins[name][1] == {layer}, f"pins: {name} is on {' '.join(sorted(pins[name][1]))}, not {layer}")
+            check.expect(centres[name][2] == "N", f"pins: {name} has orientation {centres[name][2]}")
+            position = centres[name][1 if axis == "Y" else 0]
+            tracks = design["tracks"].get((axis, layer), [])
+            check.expect(any((position - start) % step == 0 and 0 <= (position - start) // step < count
+                             for start, count, step in tracks),
+                         f"pins: {name} at {position / units:.3f} um is off the {layer} tracks")
+
+        placed = sorted(order, key=along)
+        check.expect(placed == order, f"pins: {label} is not in index order, "
+                     + next((f"{a} stands before {b}" for a, b in zip(placed, order) if a != b), ""))
+        positions = [along(name) for name in placed]
+        steps = [b - a for a, b in zip(positions, positions[1:])]
+        odd = [(name, step) for name, step in zip(placed[1:], steps) if abs(step - pitch) > 0.0005]
+        check.expect(not odd, f"pins: {label} is not at the {pitch:g} um pitch, "
+                     + ", ".join(f"{step:.3f} um before {name}" for name, step in odd[:3]))
+        first, last = positions[0], positions[-1]
+        strangers = [name for name in signals if name not in order and pins[name][0] is not None
+                     and name in centres and edge(pins[name][0]) == side and first < along(name) < last]
+        check.expect(not strangers, f"pins: {label} is split by {' '.join(strangers[:4])}")
+        spans[label] = (first, last)
+
+    def inside(label, low, high, where):
+        if label in spans:
+            first, last = spans[label]
+            check.expect(low - 0.0005 <= first and last <= high + 0.0005,
+                         f"pins: {label} at {first:.3f}-{last:.3f} um is not {where} ({low:.3f}-{high:.3f} um)")
+
+    inside("west band A", band_middle, band_high, "on the northern half")
+    inside("west band B", band_low, band_middle, "on the southern half")
+    inside("east band A", band_middle, band_high, "on the northern half")
+    inside("east band B", band_low, band_middle, "on the southern half")
+    if all(label in spans for label in ("east band A", "east supply", "east band B")):
+        check.expect(spans["east band B"][1] < spans["east supply"][0] and spans["east supply"][1] < spans["east band A"][0],
+                     "pins: east supply does not stand between band B and band A")
+    inside("register port", *west_pair, "over the north row's west pair")
+    for label in ("clocks", "resets", "scan"):
+        inside(label, *gap, "in the south clock gap")
+    check.expect(gap[1] - gap[0] >= float(settings["CLOCK_GAP"]) - 0.01, "pins: the south row has no clock gap")
+    if all(label in spans for label in ("clocks", "resets", "scan")):
+        reach = 3 * pitch + 0.0005
+        check.expect(0 < spans["clocks"][0] - spans["resets"][1] <= reach, "pins: resets do not stand beside the clocks")
+        check.expect(0 < spans["scan"][0] - spans["clocks"][1] <= reach, "pins: scan does not stand beside the clocks")
+
+    listed = {name for _, _, members in INTERFACES for name in interface_order(members, pins)}
+    others = [name for name in signals if name not in listed]
+    check.expect(not others, f"pins: {' '.join(others[:4])} belong to no interface")
 
 
 def check_scan(check, design):
@@ -342,7 +425,7 @@ def main():
     utilization = check_start(check, start, settings, sizes)
     macros = check_macros(check, placed, settings, sizes)
     check_keepouts(check, placed, settings, sizes, macros)
-    check_pins(check, placed, settings)
+    check_pins(check, placed, settings, macros, sizes)
     scan_flops = check_scan(check, placed)
     check_power(check, placed)
 

@@ -75,10 +75,65 @@ def place(pin, die, units):
     return edge, layer, position / units
 
 
+def bus_ranges(names):
+    """Names in their order, with each run of consecutive bits of one bus as NAME[first..last]."""
+    parts = []
+    for name in names:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        bus, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        if parts and index is not None and parts[-1][0] == bus and parts[-1][2] is not None \
+                and index - parts[-1][2] == parts[-1][3]:
+            parts[-1][2] = index
+        elif parts and index is not None and parts[-1][0] == bus and parts[-1][1] == parts[-1][2] \
+                and abs(index - parts[-1][2]) == 1:
+            parts[-1][3] = index - parts[-1][2]
+            parts[-1][2] = index
+        else:
+            parts.append([bus, index, index, 1])
+    words = []
+    for bus, first, last, _ in parts:
+        if first is None:
+            words.append(bus)
+        elif first == last:
+            words.append(f"{bus}[{first}]")
+        else:
+            words.append(f"{bus}[{first}..{last}]")
+    return words
+
+
+def pin_groups(rows):
+    """Runs of pins along each edge; a gap of over one and a half times the edge's least spacing starts a new run."""
+    groups = []
+    for edge in EDGES:
+        pins = [(position, name, layer) for _, position, name, pin_edge, layer in rows if pin_edge == edge]
+        if not pins:
+            continue
+        spacing = min((b[0] - a[0] for a, b in zip(pins, pins[1:])), default=0.0)
+        run = [pins[0]]
+        for previous, pin in zip(pins, pins[1:]):
+            if pin[0] - previous[0] > 1.5 * spacing + 1e-6:
+                groups.append((edge, run))
+                run = []
+            run.append(pin)
+        groups.append((edge, run))
+    return groups
+
+
+def write_groups(path, groups):
+    with open(path, "w") as out:
+        for edge, run in groups:
+            layers = sorted({layer for _, _, layer in run})
+            steps = {round(b[0] - a[0], 3) for a, b in zip(run, run[1:])}
+            pitch = f"{steps.pop():.3f}" if len(steps) == 1 else ("-" if not steps else "uneven")
+            names = " ".join(bus_ranges([name for _, name, _ in run]))
+            out.write(f"{edge} {','.join(layers)} {run[0][0]:.3f} {run[-1][0]:.3f} {pitch} {len(run)} {names}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--groups", help="also write each run of pins: edge, layer, first, last, pitch, count, order")
     args = parser.parse_args()
 
     die, units, pins = read_pins(args.def_file)
@@ -101,6 +156,10 @@ def main():
     height = (die[3] - die[1]) / units
     summary = ", ".join(f"{counts[edge]} {edge}" for edge in EDGES)
     print(f"pin_order: {len(rows)} pins ({summary}) on a {width:g} x {height:g} um die, in {args.output}")
+    if args.groups:
+        groups = pin_groups(rows)
+        write_groups(args.groups, groups)
+        print(f"pin_order: {len(groups)} groups in {args.groups}")
 
 
 if __name__ == "__main__":
