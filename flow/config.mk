@@ -112,7 +112,11 @@ export CTS_REFERENCE_ROOT = u_clock_switch.u_scan_datapath.u_mux
 export CTS_DELAYED_ROOTS = u_clock_switch.u_scan_egress.u_mux u_clock_switch.u_scan_wb.u_mux u_clock_switch.u_scan_nb.u_mux
 export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT)
 export CTS_DELAY_BUFFERS_MAX = 24
-export SETUP_MARGIN = 5
+# Every repair keeps 20 ps of setup slack, hold repair included. At 5 ps the layout with the pins in order came
+# out at +18.8 ps in wide at SS at sign-off, which reads that corner only 3 to 5 ps better than the flow.
+export SETUP_MARGIN = 20
+# The block keeps 6 ps of hold at sign-off for the top's flat timing; sign-off read hold at FF up to 2 ps below
+# the flow.
 export HOLD_MARGIN = 10
 
 # routing
@@ -131,12 +135,10 @@ export CLOCK_DOMAINS = datapath u_clock_switch.u_scan_datapath.u_mux egress u_cl
 export INSERTION_MAX = 380
 export SKEW_MAX = 60
 
-# repair rounds on the routed layout
-export ECO_ROUNDS = 2
-# Hold in shift and setup in narrow are timed beside the flow constraints once the rounds are done.
+# repair rounds on the routed layout, in modes shift and narrow beside the flow constraints
+export ECO_ROUNDS = 3
 export SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
 export NARROW_SDC = constraints/$(DESIGN)_narrow.sdc
-export SHIFT_HOLD_MARGIN = 5
 
 # final
 # Each threshold voltage has its own implant, so every one needs fillers of its own.

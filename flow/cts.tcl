@@ -122,7 +122,7 @@ report_corners cts_tree
 
 # repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -18,47 +18,6 @@ proc extract {name} {
     read_spef $::spef
 }
 
-proc slack_met {} {
-    foreach corner {ss ff} {
-        set scene [sta::find_scene $corner]
-        if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc route_violations {file} {
-    set channel [open $file]
-    set count [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    return $count
-}
-
-# Each round repairs on extracted wires, then routes only what the repair touched.
-extract $stage_dir/eco_0
-report_corners eco_round_0
-set violations [route_violations $::env(ROUTE_DRC)]
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-    if {[slack_met] && $violations == 0} {
-        break
-    }
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $stage_dir/eco_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
-        {*}$::env(DETAILED_ROUTE_TOOL_ARGS)
-    set violations [route_violations $stage_dir/eco_drc_$round.rpt]
-    extract $stage_dir/eco_$round
-    report_corners eco_round_$round
-    puts "eco: round $round, $violations router violations"
-}
-
-set rounds [expr {$round - 1}]
-
 # Each mode beyond the flow's is timed beside it in scenes of its own. The first mode named takes over the default
 # one and drops its constraints, and port budgets need the mode's scenes to find the tree's mean, so the
 # constraints are read again once the scenes stand.
@@ -93,38 +52,71 @@ proc report_mode {stage mode} {
     }
 }
 
-# hold in shift
-# The flow constraints hold scan_mode at 0, so scan_clk reaches no register there and shift is timed only here.
-# The flow's scenes stay timed during the repair, so the hold cells keep setup in wide.
-add_mode shift $::env(SHIFT_SDC)
-report_mode eco_shift_0 shift
-set shift_met 1
-foreach corner {ss ff} {
-    if {[sta::worst_slack_scene [sta::find_scene ${corner}_shift] min] < 0} {
-        set shift_met 0
+set scenes {ss ff ss_shift ff_shift ss_narrow ff_narrow}
+proc worst_slack {side} {
+    set worst 1e30
+    foreach name $::scenes {
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $name] $side]])}]
     }
+    return $worst
 }
-if {!$shift_met} {
+
+proc route_violations {file} {
+    set channel [open $file]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+proc report_round {stage} {
+    report_corners $stage
+    report_mode $stage shift
+    report_mode $stage narrow
+}
+
+# modes
+# The flow constraints hold scan_mode at 0 and time clk_wb alone, so shift and narrow are timed only here. Every
+# round repairs the three modes together, so the hold cells of one keep setup in the others.
+extract $stage_dir/eco_0
+add_mode shift $::env(SHIFT_SDC)
+add_mode narrow $::env(NARROW_SDC)
+report_round eco_round_0
+
+# Each round repairs on extracted wires, then routes only what the repair touched. A round is due while any scene
+# holds less than either margin, because detailed routing and extraction take several ps of the margins that the
+# earlier stages repaired to. Setup repair gives away all slack beyond its margin, so it runs only where a scene
+# falls short; on global-route estimates it once sized 1,244 cells down and left setup 12 ps under its margin.
+set violations [route_violations $::env(ROUTE_DRC)]
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    set setup_met [expr {[worst_slack max] >= $::env(SETUP_MARGIN)}]
+    if {$setup_met && [worst_slack min] >= $::env(HOLD_MARGIN) && $violations == 0} {
+        break
+    }
     global_route -start_incremental
-    repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+    repair_design
+    if {!$setup_met} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    }
+    repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $stage_dir/eco_drc_shift.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
+    detailed_route -output_drc $stage_dir/eco_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
         {*}$::env(DETAILED_ROUTE_TOOL_ARGS)
-    set violations [route_violations $stage_dir/eco_drc_shift.rpt]
-    extract $stage_dir/eco_shift_1
-    puts "eco: shift round, $violations router violations"
+    set violations [route_violations $stage_dir/eco_drc_$round.rpt]
+    extract $stage_dir/eco_$round
+    report_round eco_round_$round
+    puts "eco: round $round, $violations router violations"
 }
+
+set rounds [expr {$round - 1}]
 
 write_db $::env(STAGE_OUTPUT).odb
 write_def $::env(STAGE_OUTPUT).def
 
 # figures
-add_mode narrow $::env(NARROW_SDC)
 report_checks -path_delay max -group_path_count 3 -corner ss
 report_checks -path_delay min -group_path_count 3 -corner ff
-report_checks -path_delay min -group_path_count 3 -corner ss_shift
-report_corners eco
-report_mode eco shift
-report_mode eco narrow
+report_checks -path_delay min -group_path_count 3 -corner ff_shift
+report_checks -path_delay min -group_path_count 3 -corner ff_narrow
+report_round eco
 puts "eco: $rounds rounds, $violations router violations"
