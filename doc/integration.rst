@@ -30,6 +30,8 @@ File                              Contents
 ``colfax_dpd_narrow.sdc``         narrow-mode constraints as applied to the final layout
 ``colfax_dpd_shift.sdc``          shift-mode constraints as applied to the final layout
 ``colfax_dpd.pins``               pin order, one line per pin (name, edge, layer, position in um)
+``colfax_dpd.pin_groups``         pin groups, one line per group (edge, layer, first and last
+                                  position, pitch, count, order)
 ``colfax_dpd_clock_latency.rst``  latency from each clock pin to the sinks of every tree, per mode and corner
 ``colfax_dpd_scan_chains.rst``    length, ports, lockup latches and clock trees of each scan chain
 ================================  ===============================================================
@@ -80,29 +82,43 @@ Outline and pins
 
 The die is 275.4 x 137.7 um with its origin at the lower left corner. Pins
 are 0.024 um wide and reach 0.084 um in from the edge, on M4 on the west and
-east edges and on M5 on the north and south edges. Positions are pin centres
-along the edge, from the south end of a west or east edge and from the west
-end of a north or south edge. Bits are not placed in index order, so the
-pin-order file must be used for the exact sequence.
+east edges and on M5 on the north and south edges. Every pin is on a routing
+track. Positions are pin centres along the edge, from the south end of a west
+or east edge and from the west end of a north or south edge.
 
-=====  =====  ===================  ==========================================================
-Edge   Layer  Span (um)            Ports
-=====  =====  ===================  ==========================================================
-west   M4     43.308 to 53.676     ``west_b_data``, ``west_b_valid``
-west   M4     73.644 to 86.508     ``west_a_data``, ``west_a_valid``
-north  M5     12.876 to 29.100     ``cfg_wdata``, ``cfg_rdata``, ``cfg_write``, ``cfg_req``,
-                                   ``cfg_ack``, ``cfg_addr[7:0]``
-north  M5     132.780 to 136.716   ``cfg_addr[15:8]``
-east   M4     61.740 to 64.812     ``east_b_valid``, ``east_b_data``
-east   M4     64.908 to 69.804     ``east_supply``, ``east_supply_valid``
-east   M4     72.876 to 75.948     ``east_a_data``, ``east_a_valid``
-south  M5     2.220 to 2.700       ``scan_in[0]``, ``scan_in[1]`` to ``scan_in[3]``, ``scan_in[10]``,
-                                   ``scan_in[11]``
-south  M5     125.100 to 138.732   ``scan_en``, ``rst_cfg_n``, ``scan_out``, ``rst_core_n``,
-                                   ``scan_mode``
-south  M5     143.628 to 144.108   ``scan_in[4]`` to ``scan_in[9]``
-south  M5     144.204 to 144.492   ``clk_wb``, ``clk_nb``, ``clk_cfg``, ``scan_clk``, in this order
-=====  =====  ===================  ==========================================================
+Each interface is one group of pins at a pitch of 0.144 um (three tracks), and
+each bus in it runs in index order, bit 0 nearest the start of the edge. The
+west and east edges therefore carry the same order, so that a bus passes
+straight from one block to the next. The table lists the groups along each
+edge in the order in which they stand there.
+
+=============  =====  ===========  ==========  ==========  ===============================================
+Interface      Edge   First (um)   Last (um)   Pitch (um)  Order
+=============  =====  ===========  ==========  ==========  ===============================================
+band B in      west   50.556       55.164      0.144       ``west_b_data[0]`` to ``[31]``, ``west_b_valid``
+band A in      west   82.572       87.180      0.144       ``west_a_data[0]`` to ``[31]``, ``west_a_valid``
+register port  north  8.556        20.364      0.144       ``cfg_req``, ``cfg_write``, ``cfg_addr[0]`` to
+                                                           ``[15]``, ``cfg_wdata[0]`` to ``[31]``,
+                                                           ``cfg_ack``, ``cfg_rdata[0]`` to ``[31]``
+band B out     east   50.556       55.164      0.144       ``east_b_data[0]`` to ``[31]``, ``east_b_valid``
+supply drive   east   67.980       69.708      0.144       ``east_supply[0]`` to ``[11]``,
+                                                           ``east_supply_valid``
+band A out     east   82.572       87.180      0.144       ``east_a_data[0]`` to ``[31]``, ``east_a_valid``
+resets         south  148.716      148.860     0.144       ``rst_core_n``, ``rst_cfg_n``
+clocks         south  149.292      149.724     0.144       ``clk_wb``, ``clk_nb``, ``clk_cfg``, ``scan_clk``
+scan           south  150.156      153.756     0.144       ``scan_in[0]`` to ``[11]``, ``scan_out[0]`` to
+                                                           ``[11]``, ``scan_en``, ``scan_mode``
+=============  =====  ===========  ==========  ==========  ===============================================
+
+The band groups stand between the two macro rows, band A on the northern half
+of the logic band and band B on the southern half. The register port stands
+over the shaping table and band A's delay line, above the register-port
+logic, and its wires reach the logic on M5 over the macros, which obstruct M1
+to M4 only. The clock, reset and scan pins stand in the gap of the south
+macro row (144.131 to 154.931 um), with the clock pins at its middle. The
+pin-order view (``colfax_dpd.pins``) gives every pin, and
+``colfax_dpd.pin_groups`` gives the groups as in this table. The figures are
+those of the final layout of run r11.
 
 Supplies and grid
 -----------------

@@ -433,10 +433,12 @@ the clock and enable pins on the side that faces the logic band. Signals use
 M2 to M7. M8 and M9 carry power, and the block's supply pins are the M9
 straps.
 
-Pins: band A on the northern half of the west and east edges and band B on
-the southern half, with the supply drive between them on the east edge; the
-register port on the north edge; clocks, resets and scan on the south edge,
-with the clock pins together at mid-edge.
+Each interface is one group of pins, every bus in index order at a fixed
+pitch. Band A stands on the northern half of the west and east edges and band
+B on the southern half, with the supply drive between them on the east edge.
+The whole register port stands on the north edge, above the west logic. The
+clock pins stand together in the gap of the south macro row, with the resets
+and scan beside them.
 
 Timing budgets
 --------------
@@ -447,6 +449,7 @@ Item                              Figure
 wide period, setup, hold margin   678.168 ps, 20 ps, 8 ps
 narrow period, setup, hold        1017.253 ps, 30 ps, 8 ps
 shift period, setup, hold         10 ns, 30 ps, 8 ps
+hold slack kept for the top       6 ps in every mode, at SS and FF
 west input delay                  40% of the period (271.3 ps wide, 406.9 ps narrow)
 east output delay                 340 ps wide, 510 ps narrow
 register port and scan ports      4.5 ns in and out
@@ -455,6 +458,11 @@ skew per domain                   60 ps at most, datapath against egress include
 SLVT share of cells               35% at most
 static IR drop                    2% per rail, 2.0 mW per macro
 ================================  ===============================================
+
+The hold slack kept for the top covers flat timing of a top with the
+block's netlist and wires read in, which has read hold inside a block 4 to
+6 ps worse than the block timed alone. It is counted beyond the 8 ps hold
+margin, in the sign-off command's own timing of the block.
 
 The insertion budget from either clock pin, at SS, is about 60 ps for the
 switch and scan mux cells at the pins, 40 ps for a trunk to the middle of
