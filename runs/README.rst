@@ -20,13 +20,17 @@ r07  5b18385  final, five taps (FF)           +192.5    0         +3.5       0  
 r08  5b18385  sign-off, first whole run       -5208.3   --        -374.5     0         0    80,357  11,975
 r09  e5dbb64  sign-off pass (SS)              +22.3     0         +28.2      0         0    80,234  11,951
 r09  e5dbb64  sign-off pass (FF)              +200.9    0         +1.6       0         0    80,234  11,951
+r13  2358a28  sign-off slack, pins (SS)       +30.7     0         +31.7      --        0    82,128  12,097
+r13  2358a28  sign-off slack, pins (FF)       +198.7    0         +10.5      --        0    82,128  12,097
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
 tree; r07 is on extracted parasitics of the final layout with the tree built.
 Rows r08 and r09 are the sign-off command's figures over all three modes; the
 r08 slack misses were on the scan ports and in mode shift (see its record). ``signoff.csv`` is
-written by the sign-off command's ``--record`` option from run r09.
+written by the sign-off command's ``--record`` option from run r09. The r13 rows are the sign-off
+command's slack group alone, with hold the worst of the three modes; their DRC is the router's
+count, and their cell count and area are read from the final DEF.
 
 Records
 -------
@@ -46,4 +50,5 @@ Record                                    Subject
 ``r10_checks_on_bad_inputs.rst``          the project's own checks, each failing on a bad input
 ``r11_reset_overlaps_and_scan_exit.rst``  reset-pin overlaps, scan exit and lost resets on the frozen RTL
 ``r12_third_review_bench.rst``            bench sequences for the third review, run on the frozen RTL
+``r13_pins_and_hold.rst``                 pins in index order, hold kept for the top, worst paths
 ========================================  ===============================================================
