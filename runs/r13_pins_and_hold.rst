@@ -45,8 +45,10 @@ at +18.8 ps. A first try of the rounds with the 5 ps setup margin reached
 +10.0 ps of hold but only +13.4 ps of setup: its second round was timed on
 global routes, as the first round's routing had left shorts that stopped
 extraction, and the router's setup repair resized 2,029 cells there, 1,258
-of them down, to spend the slack above its margin. Setup repair now runs
-only where a scene falls short of the margin.
+of them down, to spend the slack above its margin. A second try with the
+20 ps margin fell the same way in the flow's own timing (27.6 ps before its
+second round, 15.4 ps after) and was not given to sign-off. Setup repair now
+runs only where a scene falls short of the margin.
 
 The tables below were written by ``scripts/slack_tables.py`` from the
 folders of four runs of ``signoff run signoff/colfax_dpd.toml --only slack
