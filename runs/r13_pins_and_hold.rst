@@ -181,12 +181,13 @@ register port and scan outside their places). ``scripts/slack_tables.py``
 stops with an error on a folder without ``report.json``.
 
 The change costs 3.3% of routed wire length (429,192 against 415,596 um) and
-2.4% more cells. The SLVT share rose from 12.2 to 18.7% with the 20 ps
-setup margin (12.6% with the pins alone). The clock trees grew: the placer put the datapath clock mux
-cells at (135.2, 41.6) um, 21 um further south than in r09, the ``clk_wb``
-tree got a twelfth level and 554 buffers against 462, and the latest
-insertion at SS is 378.4 ps in narrow and 359.2 ps in wide, within 1.6 ps of
-the 380 ps budget (r09: 346.7 ps). That is open. Not run on this layout: the
+2.4% more cells. The SLVT share rose from 12.2 to 18.7% with the 20 ps setup
+margin (12.6% with the pins alone). The clock trees grew: the placer put the
+datapath clock mux cells at (135.2, 41.6) um, 21 um further south and 39 um
+further east than in r09, and the ``clk_wb`` tree got a twelfth level and
+554 buffers against 462. The latest insertion at SS is now 359.2 ps in wide
+and 378.4 ps in narrow, 1.6 ps inside the 380 ps budget (r09: 346.7 ps).
+That is open. Not run on this layout: the
 whole sign-off (only its slack group was run, so clocks, electrical, routing,
 DRC, LVS and IR drop are unjudged), the views other than the pin order, and
 the clock-switching and four-state reset simulations, whose RTL did not
