@@ -266,9 +266,11 @@ request to wide, while the controller holds the core in reset.
 While either side is in reset, the rate select ``RATE`` follows the current
 rate, and a write to it is acknowledged and has no effect. The register port
 sees the core's reset through its status synchronizer, so this lasts until
-two ``clk_cfg`` edges after the core has left reset. There is no reload after
-the reset, so a write accepted after both sides are out of reset is kept. A
-reset of one domain alone never changes the rate.
+two ``clk_cfg`` edges after the core has left reset. The port also reads the
+core hold through a synchronizer of its own, so it sees the core in reset while
+the datapath clock is stopped. ``STATUS.CORE_RESET`` shows the same view.
+There is no reload after the reset, so a write accepted after both sides are
+out of reset is kept. A reset of one domain alone never changes the rate.
 
 Clocks
 ------
@@ -351,8 +353,8 @@ Reset             Effect
                   level is zero. Transmission resumes only after the next update. The rate does not change.
 ``rst_cfg_n``     ``cfg_ack`` stays low. Registers return to their reset values, so transmit enable clears and the
                   core drains and stops. An update request in flight is withdrawn. The shadows return to their
-                  reset values once the core's acknowledge has been seen low. The rate select reloads from the
-                  current rate.
+                  reset values once the core's acknowledge has been seen low, and the rate select takes the
+                  current rate then.
 both              As both rows. The switch controller clears both enables during its reset, then starts
                   ``clk_wb`` and holds the core in reset for 32 ``clk_wb`` cycles after the clock starts.
                   The core's rate request is wide from then on.
