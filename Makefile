@@ -173,9 +173,9 @@ FORCE:
 
 # scan shift simulation of the placed netlist
 .PHONY: scan-sim
-scan-sim: $(BUILD)/place/5_place.odb
+scan-sim:
 	@PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" CELL_LIBS="$(SS_LIBS)" \
-	    scripts/scan_shift_sim.sh build/scan_work/sim $< $(BUILD)/place/scan_chains.rpt
+	    scripts/scan_shift_sim.sh build/scan_work/sim $(BUILD)/place/5_place.odb $(BUILD)/place/scan_chains.rpt
 
 # equivalence of the flow's last netlist with the RTL
 # The chains are held in shift-off, and scan_out, which the RTL ties low, is compared on neither side.
@@ -212,6 +212,8 @@ reset-list:
 # sign-off: the command's own checks, each group in its own folder
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS = 8
+# extra options of the whole run, such as --record or --release
+SIGNOFF_FLAGS =
 .PHONY: signoff-function signoff-early signoff own-checks
 
 signoff-function:
@@ -222,22 +224,23 @@ signoff-early: $(BUILD)/place/5_place.odb
 
 # the targets that the sign-off command does not measure
 own-checks: final
-	$(MAKE) check-floorplan check-clocks check-slvt scan-sim clock-switch xcheck equiv
+	$(MAKE) check-floorplan check-clocks check-slvt scan-sim clock-switch xcheck equiv flow-gate
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.
 signoff: final
-	-$(SIGNOFF_RUN) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
+	@mkdir -p build/signoff
+	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
 	$(MAKE) own-checks
-	$(MAKE) views check-views
+	$(MAKE) views check-views clock-latency
 	@grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || \
 	    { echo "sign-off: not signed off, see build/signoff/$(DESIGN).log"; exit 1; }
 
 # The final database's placement, supplies and routing, and its router
 # violations and slack against the open-items list.
 .PHONY: flow-gate
-flow-gate: $(BUILD)/final/$(DESIGN).odb
-	@env STAGE_INPUT=$< GATE_REPORT=$(BUILD)/final/gate.txt $(PNR_RUN) scripts/flow_gate.tcl \
+flow-gate:
+	@env STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb GATE_REPORT=$(BUILD)/final/gate.txt $(PNR_RUN) scripts/flow_gate.tcl \
 	    > $(BUILD)/final/gate.log 2>&1 || { tail -20 $(BUILD)/final/gate.log; exit 1; }
 	python3 scripts/flow_gate.py --gate $(BUILD)/final/gate.txt --route-log $(BUILD)/route/route.log \
 	    --final-log $(BUILD)/final/final.log --pending signoff/pending
@@ -320,7 +323,12 @@ $(VIEW_DIR)/work/layout_%.txt: $(VIEW_INPUTS) $(VIEW_MODEL_SDCS)
 	$(call run_view,layout_$*,VIEW_LIBS='$(VIEW_LIBS_$(call view_corner,$*))' \
 	    VIEW_SDC=$(VIEW_DIR)/work/constraints/$(DESIGN)_$(call view_mode,$*).sdc VIEW_TIMING=$@)
 
+# The check itself has no prerequisites, so that it can be run on views made elsewhere or damaged on purpose.
 check-views: views $(VIEW_TIMING_FILES)
+	$(MAKE) check-views-only
+
+.PHONY: check-views-only
+check-views-only:
 	python3 scripts/check_views.py --design $(DESIGN) --interface doc/interface.rst --def $(BUILD)/final/$(DESIGN).def \
 	    --lef $(VIEW_DIR)/$(DESIGN).lef --pins $(VIEW_DIR)/$(DESIGN).pins --gds $(VIEW_DIR)/$(DESIGN).gds \
 	    --netlist $(VIEW_DIR)/$(DESIGN).v --spef $(VIEW_DIR)/$(DESIGN).spef --libraries $(SS_LIBS) $(MACRO_LIBS) \

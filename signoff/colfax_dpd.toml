@@ -94,3 +94,35 @@ says = "while the core reset is due"
 patch = "tests/faults/slew_level_no_reset.patch"
 command = "make xcheck"
 says = "register u_slew_limiter.level is"
+
+[[fault]]
+name = "clock_switch_no_wait"
+patch = "tests/faults/clock_switch_no_wait.patch"
+command = "make clock-switch"
+says = "both enables set"
+
+[[fault]]
+name = "transmit_flag_early"
+patch = "tests/faults/transmit_flag_early.patch"
+fails = "bench"
+
+[[fault]]
+name = "west_pins_swapped"
+build = "python3 tests/faults/swap_west_pins.py build/colfax_dpd/place/5_place.def"
+command = "make check-floorplan"
+says = "FAIL"
+needs = ["build/colfax_dpd/floorplan/2_floorplan.def", "build/colfax_dpd/place/5_place.def"]
+
+[[fault]]
+name = "scan_chain_short"
+build = "python3 tests/faults/short_scan_chain.py build/colfax_dpd/place/scan_chains.rpt"
+command = "make scan-sim"
+says = "FAIL"
+needs = ["build/colfax_dpd/place/5_place.odb", "build/colfax_dpd/place/scan_chains.rpt"]
+
+[[fault]]
+name = "netlist_xor_inverted"
+build = "sed -i '0,/ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /' build/colfax_dpd/final/colfax_dpd.v"
+command = "make equiv"
+says = "equivalence: FAIL"
+needs = ["build/colfax_dpd/final/colfax_dpd.v", "build/colfax_dpd/synth/stages/*"]
