@@ -111,7 +111,7 @@ route: $(BUILD)/route/7_route.odb
 
 # 8 repair rounds on the routed layout
 ECO_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS ECO_ROUNDS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TOOL_ARGS \
-           SETUP_MARGIN HOLD_MARGIN SHIFT_SDC NARROW_SDC PNR_DONT_USE PNR_THREADS
+           SETUP_MARGIN HOLD_MARGIN HOLD_PAD_BUFFER SHIFT_SDC NARROW_SDC PNR_DONT_USE PNR_THREADS
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/7_route.odb FORCE
 	$(call stamp,$< flow/eco.tcl $(LAYOUT_FILES) constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_narrow.sdc,$(ECO_VARS))
 

@@ -137,6 +137,8 @@ export SKEW_MAX = 60
 
 # repair rounds on the routed layout, in modes shift and narrow beside the flow constraints
 export ECO_ROUNDS = 3
+# a buffer in front of each load pin that hold repair leaves short of its margin
+export HOLD_PAD_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT)
 export SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
 export NARROW_SDC = constraints/$(DESIGN)_narrow.sdc
 

@@ -68,6 +68,26 @@ proc route_violations {file} {
     return $count
 }
 
+# Hold repair can leave an endpoint short of its margin (RSZ-0064), as on the delay lines' read addresses, whose
+# adder stands at the macro pin. Each such load pin then gets a buffer of its own in front of it.
+proc pad_hold {} {
+    set pins {}
+    foreach scene $::scenes {
+        foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $::env(HOLD_MARGIN) \
+                         -group_path_count 200 -endpoint_path_count 1] {
+            set pin [get_property $end endpoint]
+            if {[lsearch -exact $pins [get_full_name $pin]] < 0} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    foreach name $pins {
+        insert_buffer -buffer_cell $::env(HOLD_PAD_BUFFER) -load_pins [get_pins $name] -buffer_name hold_pad \
+            -net_name hold_pad
+    }
+    puts "eco: [llength $pins] hold pads"
+}
+
 proc report_round {stage} {
     report_corners $stage
     report_mode $stage shift
@@ -98,6 +118,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     }
     repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+    pad_hold
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $stage_dir/eco_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1 \
