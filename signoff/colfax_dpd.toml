@@ -121,8 +121,8 @@ says = "FAIL"
 needs = ["build/colfax_dpd/place/5_place.odb", "build/colfax_dpd/place/scan_chains.rpt"]
 
 [[fault]]
-name = "netlist_xor_inverted"
-build = "sed -i '0,/ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /' build/colfax_dpd/final/colfax_dpd.v"
+name = "output_inverted"
+build = "python3 tests/faults/invert_output.py build/colfax_dpd/final/colfax_dpd.v"
 command = "make equiv"
-says = "equivalence: FAIL"
+says = "equivalence: FAIL, exit 1"
 needs = ["build/colfax_dpd/final/colfax_dpd.v", "build/colfax_dpd/synth/stages/*"]
