@@ -339,6 +339,8 @@ class colfax_script;
     for (int offset = 0; offset < 4; offset++) begin
       write(spare, random_word());
       add(DO_WRITE_CUT, spare + 1, random_word());
+      // a RATE written without an update takes the current rate again with the reset
+      if (offset == 0) write(ADDRESS_RATE, 32'h1);
       add(DO_RESET_CFG, 8, offset * 5 + 1);
       add(DO_NS, 100);
       add(DO_REGISTERS);
