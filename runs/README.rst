@@ -22,13 +22,15 @@ r09  e5dbb64  sign-off pass (SS)              +22.3     0         +28.2      0  
 r09  e5dbb64  sign-off pass (FF)              +200.9    0         +1.6       0         0    80,234  11,951
 r13  2358a28  sign-off slack, pins (SS)       +30.7     0         +31.7      --        0    82,128  12,097
 r13  2358a28  sign-off slack, pins (FF)       +198.7    0         +10.5      --        0    82,128  12,097
+r14  762b1ed  sign-off, closure (SS)          +30.5     0         +31.8      0         0    82,679  12,208
+r14  762b1ed  sign-off, closure (FF)          +204.5    0         +8.7       0         0    82,679  12,208
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
 tree; r07 is on extracted parasitics of the final layout with the tree built.
 Rows r08 and r09 are the sign-off command's figures over all three modes; the
 r08 slack misses were on the scan ports and in mode shift (see its record). ``signoff.csv`` is
-written by the sign-off command's ``--record`` option from run r09. The r13 rows are the sign-off
+written by the sign-off command's ``--record`` option from run r14. The r13 rows are the sign-off
 command's slack group alone, with hold the worst of the three modes; their DRC is the router's
 count, and their cell count and area are read from the final DEF.
 
@@ -51,4 +53,5 @@ Record                                    Subject
 ``r11_reset_overlaps_and_scan_exit.rst``  reset-pin overlaps, scan exit and lost resets on the frozen RTL
 ``r12_third_review_bench.rst``            bench sequences for the third review, run on the frozen RTL
 ``r13_pins_and_hold.rst``                 pins in index order, hold kept for the top, worst paths
+``r14_closure_signoff.rst``               whole sign-off of the closure layout, figures recorded
 ========================================  ===============================================================

@@ -71,12 +71,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the shift data for half a cycle where a scan chain passes from one clock tree to another"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["wide", "narrow"]
-reason = "in the functional modes each scan output only shows its chain's last flip-flop, which no receiver samples; the chains are timed on scan_clk in mode shift"
 
 [[fault]]
 name = "core_never_reset_outputs"
