@@ -113,3 +113,5 @@ changes after the freeze.
     enables set                                           the source clocks.                                         the stretch check (r11)
 ==  ==========================================  ========  =========================================================  ==========================================
 
+After the fixes every test in the last column passes, in the bench runs and
+own simulations of the whole sign-off run r14.

@@ -12,44 +12,64 @@ outline.
 
 ![Final layout](doc/images/colfax_dpd_final.png)
 
-The final layout of commit e5dbb64 passed a whole run of the sign-off
-command, `SIGNOFF PASS` (run r09), and the project's own checks. The table
-gives each target with its measured figure and the run that gave it. The
-register files have a typical-only timing view and no power model of their
-own, so figures on paths through them, the power and the IR drop are
-estimates, as the sign-off command notes. `signoff/pending` lists no open
-item.
+## Release 1.0
+
+Release 1.0 is the block as laid out by the flow of commit RELEASE_COMMIT. The
+figures below come from the whole sign-off run r14 (`make signoff` with
+`--record`) on that layout, and the release run r15 repeated them from a fresh
+clone of the release commit. RELEASE_VERDICTS The register files have a
+typical-only timing view and no power model of their own, so figures on
+paths through them, the power and the IR drop are estimates, as the sign-off
+command notes. `signoff/pending` lists no open item.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, wide (SS, 5% OCV, 20 ps) | slack >= 0 | +30.5 ps (TT +159.3, FF +204.5) | r14, sign-off |
+| Setup, narrow (30 ps) | slack >= 0 | +245.3 ps at SS | r14, sign-off |
+| Setup, shift (30 ps) | slack >= 0 | +525.0 ps at SS | r14, sign-off |
+| Hold, every mode (8 ps) | slack >= 6 ps, kept for the top | +8.7 ps at FF, +19.4 ps at TT, +31.8 ps at SS | r14, sign-off |
+| Throughput | 1474.56 MS/s per band | 1.0 sample per cycle, 1474.56 MS/s | r14, bench workload |
+| Latency west to east | <= 40 cycles, equal at both rates | 37 wide, 37 narrow | r14, bench |
+| West input, east output delay | 40% in; 340 ps and 510 ps out | in the mode constraints, met | r14, sign-off sdc and slack |
+| Port registers near the mean arrival | within 30 ps of the mean | the sign-off check of port registers passes (port skew 50.1 ps) | r14, sign-off clocks |
+| Insertion delay | <= 380 ps | 354.4 ps wide, 362.2 ps narrow at SS | r14, clock report |
+| Skew per domain, datapath with egress | <= 60 ps | 41.9 ps wide, 42.2 ps narrow at SS | r14, clock report |
+| Clock switching | no pulse < 339.084 ps, done in 8 `clk_nb` cycles | 339.1 ps, 5.9 ns; reset overlaps and scan exits end out of reset | r14, clock-switching simulation |
+| SLVT share | <= 35% | 32.4% of cells | r14, SLVT script |
+| Outline | 2:1, 62% starting utilization; die 37,540 to 38,300 um2 | 275.40 x 137.70 um, 37,922.6 um2, 62.00% | r14, floorplan check and sign-off goals |
+| Pins, macros, layers | each bus in index order, each interface one group; M2-M7 signal, M8-M9 power | floorplan check passes (1,247 checks), 9 pin groups | r14, floorplan check |
+| Static IR drop | <= 2% per rail at 2.0 mW a macro | 1.71% (12.0 mV) | r14, sign-off |
+| Power at the workload | estimate | 315.6 mW, 266.9 mW of it in the register files at their budget | r14, sign-off |
+| Scan | 12 chains, full scan | 12 chains of 1,032 flip-flops, shift simulation passes | r14, scan shift simulation |
+| Clock gates | per tap and per band | 10 tap and 2 band gates | doc/plan.rst |
+| Cells | about 82,000 placed | 82,679 placed, 70,638 synthesized | r14, sign-off |
+| Macros | 36 at the planned four taps | 44 at `TAPS` = 5, set from the first synthesis (r01) | r14, sign-off |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 18 of 18 runs; 99.5% lines, 99.4% branches; 96.7% and 70% | r14, sign-off |
+| DRC, LVS, routing | clean | 0 violations beyond the markers that stock blocks show | r14, sign-off |
 
 The locked limits' `cells` setting (164,000) is a ceiling, not a planned
 count: the sign-off command's size check holds the synthesized netlist to at
 most 1.5 times it. The requirements' figure of about 82,000 cells is the
 project's own target, and the table reports it from the run.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, wide (SS, 5% OCV, 20 ps) | slack >= 0 | +22.3 ps (TT +138.9, FF +200.9) | r09, sign-off |
-| Setup, narrow (30 ps) | slack >= 0 | +217.3 ps at SS | r09, sign-off |
-| Setup, shift (30 ps) | slack >= 0 | +495.6 ps at SS | r09, sign-off |
-| Hold, every mode (8 ps) | slack >= 0 | +1.6 ps at FF, +28.2 ps at SS | r09, sign-off |
-| Throughput | 1474.56 MS/s per band | 1.0 sample per cycle, 1474.56 MS/s | r09, bench workload |
-| Latency west to east | <= 40 cycles, equal at both rates | 37 wide, 37 narrow | r09, bench |
-| West input, east output delay | 40% in; 340 ps and 510 ps out | in the mode constraints, met | r09, sign-off sdc and slack |
-| Port registers near the mean arrival | within 30 ps of the mean | 45.8 ps spread; the sign-off check of port registers passes | r09, sign-off clocks |
-| Insertion delay | <= 380 ps | 346.7 ps at SS (datapath 341.3 ps) | r09, clock report |
-| Skew per domain, datapath with egress | <= 60 ps | 44.2 ps wide, 43.9 ps narrow at SS | r09, clock report |
-| Clock switching | no pulse < 339.084 ps, done in 8 `clk_nb` cycles | 339.1 ps, 5.9 ns | r04, clock-switching simulation |
-| SLVT share | <= 35% | 12.2% of cells | r09, SLVT script |
-| Outline | 2:1, 62% starting utilization | 275.40 x 137.70 um, 61.90% | r09, floorplan check |
-| Pins, macros, layers | by edge and interface; M2-M7 signal, M8-M9 power | floorplan check passes (431 checks) | r09, floorplan check |
-| Static IR drop | <= 2% per rail at 2.0 mW a macro | 1.73% (12.1 mV) | r09, sign-off |
-| Scan | 12 chains, full scan | 12 chains of 1,029 or 1,030 flip-flops, shift simulation passes | r09, scan shift simulation |
-| Clock gates | per tap and per band | 10 tap and 2 band gates | doc/plan.rst |
-| Cells | about 82,000 placed | 80,234 placed, 70,135 synthesized | r09, sign-off |
-| DRC, LVS, routing | clean | 0 violations beyond the markers that stock blocks show | r09, sign-off |
+The exit criteria of the requirements are shown by these runs. All three
+modes close on one routed layout with every target met: sign-off run r14,
+whose timing covers wide, narrow and shift at SS, TT and FF. The
+clock-switching simulation passes in the same run's own checks. The measured
+west-to-east latency is 37 cycles at both rates, within 40: the bench in run
+r14 (figures `bench_latency_wide_cycles` and `bench_latency_narrow_cycles`).
 
-RTL freeze was declared at commit d626c0c, after the first whole sign-off
-run found no fault in the RTL; the RTL has not changed since. A later change
-needs a reason from a report, a review or a failing test.
+What is open: the register-file paths, the power and the IR drop rest on the
+macros' typical-only views and are estimates. Control mutants stand at 70%,
+the bar itself, with six survivors that no port shows (run r14). The
+architecture changes after the first two reviews (latency 32 + `TAPS`, the
+rate carried by the update, five taps) and the fixes of the third review were
+not put through a further independent review. The views have not been timed
+flat inside a top.
+
+The RTL was frozen at commit d626c0c. It changed after the freeze only for
+the six cases of the third review (doc/design_review.rst, cases 20 to 25),
+each named in its commit.
 
 ## Building and testing
 
@@ -67,6 +87,7 @@ Verilator, OpenROAD and KLayout.
 | `make signoff` | the whole sign-off command on the final layout, then the project's own checks and the hand-off views with their checks |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, a Liberty model of wide and narrow mode at SS, TT and FF and of shift mode at SS and FF, netlist, SPEF, mode SDCs, pin order) and their checks against the layout's own timing |
 | `make clock-latency` | tables of the clock latency of every tree per mode and corner, and of the scan chains, for the integration notes |
+| `make doc-tables` | copies those two tables into `doc/tables/`, which the integration notes include |
 | `make clock-switch`, `make xcheck`, `make scan-sim`, `make check-clocks`, `make check-slvt`, `make check-floorplan`, `make equiv` | the project's own checks of what the sign-off command does not measure |
 
 Only `SIGNOFF PASS` from `make signoff` signs the block off. A flat single
