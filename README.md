@@ -14,13 +14,12 @@ outline.
 
 ## Release 1.0
 
-Release 1.0 is the block as laid out by the flow of commit RELEASE_COMMIT. The
-figures below come from the whole sign-off run r14 (`make signoff` with
-`--record`) on that layout, and the release run r15 repeated them from a fresh
-clone of the release commit. RELEASE_VERDICTS The register files have a
-typical-only timing view and no power model of their own, so figures on
-paths through them, the power and the IR drop are estimates, as the sign-off
-command notes. `signoff/pending` lists no open item.
+Release 1.0 is the commit tagged `v1.0`. Its figures come from the whole
+sign-off run r14 (`make signoff` with `--record`) on the layout that the
+release commit builds unchanged. The register files have a typical-only
+timing view and no power model of their own, so figures on paths through
+them, the power and the IR drop are estimates, as the sign-off command notes.
+`signoff/pending` lists no open item.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
