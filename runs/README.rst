@@ -24,6 +24,8 @@ r13  2358a28  sign-off slack, pins (SS)       +30.7     0         +31.7      -- 
 r13  2358a28  sign-off slack, pins (FF)       +198.7    0         +10.5      --        0    82,128  12,097
 r14  762b1ed  sign-off, closure (SS)          +30.5     0         +31.8      0         0    82,679  12,208
 r14  762b1ed  sign-off, closure (FF)          +204.5    0         +8.7       0         0    82,679  12,208
+r15  2ff8665  release 1.0, clone (SS)         +30.5     0         +31.8      0         0    82,679  12,208
+r15  2ff8665  release 1.0, clone (FF)         +204.5    0         +8.7       0         0    82,679  12,208
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -54,4 +56,5 @@ Record                                    Subject
 ``r12_third_review_bench.rst``            bench sequences for the third review, run on the frozen RTL
 ``r13_pins_and_hold.rst``                 pins in index order, hold kept for the top, worst paths
 ``r14_closure_signoff.rst``               whole sign-off of the closure layout, figures recorded
+``r15_release_1_0.rst``                   release 1.0 from a fresh clone: make signoff and the release run
 ========================================  ===============================================================

@@ -14,12 +14,15 @@ outline.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from the whole
-sign-off run r14 (`make signoff` with `--record`) on the layout that the
-release commit builds unchanged. The register files have a typical-only
-timing view and no power model of their own, so figures on paths through
-them, the power and the IR drop are estimates, as the sign-off command notes.
-`signoff/pending` lists no open item.
+Release 1.0 is commit 2ff8665, tagged `v1.0`. From a fresh clone of it,
+`make signoff` ended `SIGNOFF PASS` (30 checks passed, four not applicable)
+with every own check passing and the views built and checked, and
+`signoff run signoff/colfax_dpd.toml --release` then ended `SIGNOFF PASS`
+with nothing open (run r15). The clone's final layout is identical to that
+of run r14, whose figures the table gives. The register files have a
+typical-only timing view and no power model of their own, so figures on
+paths through them, the power and the IR drop are estimates, as the sign-off
+command notes. `signoff/pending` lists no open item.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,12 +41,12 @@ them, the power and the IR drop are estimates, as the sign-off command notes.
 | Outline | 2:1, 62% starting utilization; die 37,540 to 38,300 um2 | 275.40 x 137.70 um, 37,922.6 um2, 62.00% | r14, floorplan check and sign-off goals |
 | Pins, macros, layers | each bus in index order, each interface one group; M2-M7 signal, M8-M9 power | floorplan check passes (1,247 checks), 9 pin groups | r14, floorplan check |
 | Static IR drop | <= 2% per rail at 2.0 mW a macro | 1.71% (12.0 mV) | r14, sign-off |
-| Power at the workload | estimate | 315.6 mW, 266.9 mW of it in the register files at their budget | r14, sign-off |
+| Power at the workload | estimate | 315.6 mW, 266.9 mW of it the sign-off estimate for the register files | r14, sign-off |
 | Scan | 12 chains, full scan | 12 chains of 1,032 flip-flops, shift simulation passes | r14, scan shift simulation |
 | Clock gates | per tap and per band | 10 tap and 2 band gates | doc/plan.rst |
 | Cells | about 82,000 placed | 82,679 placed, 70,638 synthesized | r14, sign-off |
 | Macros | 36 at the planned four taps | 44 at `TAPS` = 5, set from the first synthesis (r01) | r14, sign-off |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 18 of 18 runs; 99.5% lines, 99.4% branches; 96.7% and 70% | r14, sign-off |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 18 of 18 runs; 99.5% lines, 99.4% branches; 30 of 30 and 14 of 20 | r15, sign-off |
 | DRC, LVS, routing | clean | 0 violations beyond the markers that stock blocks show | r14, sign-off |
 
 The locked limits' `cells` setting (164,000) is a ceiling, not a planned
@@ -52,15 +55,17 @@ most 1.5 times it. The requirements' figure of about 82,000 cells is the
 project's own target, and the table reports it from the run.
 
 The exit criteria of the requirements are shown by these runs. All three
-modes close on one routed layout with every target met: sign-off run r14,
-whose timing covers wide, narrow and shift at SS, TT and FF. The
-clock-switching simulation passes in the same run's own checks. The measured
-west-to-east latency is 37 cycles at both rates, within 40: the bench in run
-r14 (figures `bench_latency_wide_cycles` and `bench_latency_narrow_cycles`).
+modes close on one routed layout with every target met: sign-off runs r14
+and r15, whose timing covers wide, narrow and shift at SS, TT and FF. The
+clock-switching simulation passes in the same runs' own checks. The measured
+west-to-east latency is 37 cycles at both rates, within 40: the bench in runs
+r14 and r15 (figures `bench_latency_wide_cycles` and
+`bench_latency_narrow_cycles`).
 
 What is open: the register-file paths, the power and the IR drop rest on the
 macros' typical-only views and are estimates. Control mutants stand at 70%,
-the bar itself, with six survivors that no port shows (run r14). The
+the bar itself: five survivors change nothing that a port shows and one is
+equivalent (run r14). The
 architecture changes after the first two reviews (latency 32 + `TAPS`, the
 rate carried by the update, five taps) and the fixes of the third review were
 not put through a further independent review. The views have not been timed
