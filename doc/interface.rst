@@ -58,8 +58,11 @@ following edge, so the port completes one request every two cycles.
 
 A write takes effect at the edge that samples it. ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata`` must be stable while ``cfg_req`` is high.
-While ``rst_cfg_n`` is low, and until its synchronizer has released the
-port, ``cfg_ack`` stays low and no request is taken.
+The port's reset passes a two-flip-flop synchronizer, so a request is still
+taken at the first and at the second ``clk_cfg`` edge after ``rst_cfg_n``
+falls. From the third edge, while the pin is low, and after its release
+until the port has restored its shadows, ``cfg_ack`` stays low and no request
+is taken.
 
 Register map
 ------------
@@ -138,7 +141,12 @@ a shadow register written while ``UPDATE_BUSY`` is set    the write is acknowled
 ``UPDATE`` written with 1 while ``UPDATE_BUSY`` is set    no effect, the update in flight is not repeated
 update requested while transmit is on                     the update waits until the core reports transmit off
 ``TX_ENABLE`` set while an update is in flight            the core stays off until the update, including any rate
-                                                          switch, has completed, and then transmits
+                                                          switch, has completed and its acknowledge has fallen,
+                                                          and then transmits with the new settings
+``TX_ENABLE`` cleared, ``UPDATE`` written, and            once the core has stopped transmitting, the update keeps
+``TX_ENABLE`` set again before the core reports off       it off; the update starts when the core reports off, and
+                                                          transmission resumes as in the row above; no east valid
+                                                          rises while ``UPDATE`` reads 1
 ``TX_ENABLE`` cleared and set again before the core       the core resumes transmitting; no update or rate switch
 reports off                                               can start, because neither runs unless transmit is off
 table word written while the datapath reads it            the read returns the old or the new word
@@ -162,12 +170,18 @@ both pins low for less than one ``clk_cfg`` period        the controller is rese
                                                           and gains; the level then falls to zero
 update requested while the level is still falling         the update waits for transmit off, reported 128 cycles
                                                           after the level has reached zero
-a request in the first cycle after ``rst_cfg_n``          taken as soon as the port's reset synchronizer has
-rises                                                     released, two ``clk_cfg`` edges after the pin rises
-a shadow register or ``UPDATE`` written before the port   acknowledged with no effect, as while ``UPDATE_BUSY`` is
-has restored its shadows after its reset                  set; the restore takes the first edge after the release,
-                                                          or waits until a withdrawn update's acknowledge has
-                                                          been low for three cycles
+a request at the first or the second ``clk_cfg``          taken and acknowledged as usual; a shadow write is undone
+edge after ``rst_cfg_n`` falls                            by the restore; an ``UPDATE`` is carried out with the
+                                                          shadows as they stood if the core is not transmitting,
+                                                          and is withdrawn by the port's reset otherwise
+a request held high from the release of ``rst_cfg_n``     not taken until the shadows are restored, so
+                                                          ``cfg_ack`` is held off; the restore takes the first edge
+                                                          after the release, or waits until a withdrawn update's
+                                                          acknowledge has been low for three cycles; the request
+                                                          is then taken and takes full effect, normally at the
+                                                          fourth ``clk_cfg`` edge after the pin rises
+a request held high from the release of ``rst_core_n``    taken at once, since the port is not in reset; an
+alone                                                     ``UPDATE`` is carried out when the core leaves reset
 a west sample in the first cycle after ``rst_core_n``     ignored: the core is unconfigured until an update
 rises
 ========================================================  =====================================================
@@ -177,13 +191,18 @@ Resets
 
 Each reset pin must be held low for at least 8 ``clk_cfg`` cycles (80 ns),
 alone or together. ``clk_cfg`` must run while either is low, and ``clk_wb``
-and ``clk_nb`` until 12 ``clk_cfg`` cycles after both have risen. The register
-port releases its reset two ``clk_cfg`` edges after ``rst_cfg_n`` rises.
+and ``clk_nb`` while both are low and until 12 ``clk_cfg`` cycles after both
+have risen. The register port releases its reset two ``clk_cfg`` edges after
+``rst_cfg_n`` rises and takes requests once it has restored its shadows.
 After ``rst_core_n`` rises alone, the core leaves reset three datapath clock
-edges later and reports ``CONFIGURED`` low until the next update. After both
-pins rise, the switch controller's reset ends within 12 ``clk_cfg`` cycles
-later. The controller then starts ``clk_wb`` within eight ``clk_wb`` cycles and
-holds the core in reset for 32 cycles of it.
+edges later and reports ``CONFIGURED`` low until the next update.
+
+While both pins are low, the switch controller runs ``clk_wb`` on the
+datapath and egress clocks, so the core and egress resets act: the east
+valids are low and ``east_supply`` is zero within 50 ns of the later pin
+falling, and stay so until the core leaves reset. After both pins rise, the
+switch controller's reset ends within 12 ``clk_cfg`` cycles, and the
+controller then holds the core in reset for 32 ``clk_wb`` cycles.
 
 ``scan_mode`` may change only while both reset pins are low, and both must
 stay low for at least 80 ns after it falls.

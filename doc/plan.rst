@@ -248,6 +248,17 @@ current rate, switches the clocks. It raises its acknowledge after the switch
 has completed, so transmit enable has no effect until then. An update
 requested while transmit is on waits until transmit is off.
 
+Once the core has stopped transmitting, an update in flight keeps it off. An
+update is in flight from the cycle in which the core sees its request until
+its acknowledge falls. Transmit enable set again during the drain, or at any
+time after the last transmitting cycle and before that fall, therefore has no
+effect until the update has completed, and the core then transmits with the
+new settings. The update starts when the core reports transmit off, as
+always. ``UPDATE`` reads 0 at most two ``clk_cfg`` edges after the
+acknowledge falls, while the first sample taken after it needs ``LATENCY``
+cycles (25.1 ns wide) to reach the east edge, so no east valid rises while
+``UPDATE`` still reads 1.
+
 The rate changes only through an update, only while the core is off, and
 only after the core has seen the request low once since its last reset. A
 request that was already pending when the core left reset is carried out
@@ -351,21 +362,68 @@ Reset             Effect
 ``rst_core_n``    West valids are ignored and east valids are low. Core settings return to their reset values,
                   the core is unconfigured and reports transmit off, the delay lines are flushed and the limiter
                   level is zero. Transmission resumes only after the next update. The rate does not change.
-``rst_cfg_n``     ``cfg_ack`` stays low. Registers return to their reset values, so transmit enable clears and the
-                  core drains and stops. An update request in flight is withdrawn. The shadows return to their
-                  reset values once the core's acknowledge has been seen low, and the rate select takes the
-                  current rate then.
-both              As both rows. The switch controller clears both enables during its reset, then starts
-                  ``clk_wb`` and holds the core in reset for 32 ``clk_wb`` cycles after the clock starts.
-                  The core's rate request is wide from then on.
+``rst_cfg_n``     ``cfg_ack`` stays low from the third ``clk_cfg`` edge after the pin falls. Registers return to
+                  their reset values, so transmit enable clears and the core drains and stops. An update request
+                  in flight is withdrawn. The shadows return to their reset values once the core's acknowledge
+                  has been seen low, and the rate select takes the current rate then. No request is taken until
+                  the shadows are restored.
+both              As both rows. During its reset the switch controller runs ``clk_wb`` on both trees, so the
+                  core and egress resets act while the pins are low. After its reset it holds the core in reset
+                  for 32 ``clk_wb`` cycles. The core's rate request is wide from then on.
 ================  =============================================================================================
 
 A reset pin must stay low for at least 8 ``clk_cfg`` cycles (80 ns). That
 covers the two-flip-flop synchronizers in every domain, the status
-synchronizers between the domains and the withdrawal of an update request. Because the datapath
-clock may be stopped while both pins are low, the core reset is held in the
-switch controller and released only after the datapath and egress clocks have
-run for 32 cycles.
+synchronizers between the domains and the withdrawal of an update request.
+
+The port's reset passes its own synchronizer, so a request is still taken at
+the first and the second ``clk_cfg`` edge after ``rst_cfg_n`` falls, and
+acknowledged as usual. A shadow write taken then is undone by the restore that
+the reset starts. An ``UPDATE`` taken then reaches the core before the port's
+reset status does. The core carries it out with the shadows as they stood if
+it is not transmitting, a rate switch included, and ``CONFIGURED`` shows it.
+If the core is transmitting, the port's reset withdraws the request, as it
+withdraws any request that it finds pending. The core's settings are loaded
+only as a whole, so either outcome leaves a consistent core, and a host must
+in any case write every shadow and update again after a port reset.
+
+After the port's reset is released, the first edge restores the shadows, or
+the restore waits until a withdrawn update's acknowledge has been low for
+three cycles. No request is taken while the restore is pending, so
+``cfg_ack`` is held off rather than given for a write that the port would
+drop. A request held high from the pin's release is normally taken at the
+fourth ``clk_cfg`` edge after the pin rises.
+
+While both pins are low the switch controller's ``clk_wb`` half takes the
+clock once it has seen the narrow enable low for 16 ``clk_wb`` cycles. The
+narrow half holds its own enable low during its reset, and the 16 cycles
+outlast any rise of that enable from before the narrow half's reset, so the
+enables never overlap. Both trees then run and the core and egress reset
+synchronizers act, so the east valids are low and ``east_supply`` is zero
+within 50 ns of the later pin falling, well inside the 80 ns minimum:
+
+=================================================  ===============
+Step after the later pin falls                     Latest end
+=================================================  ===============
+both pins low seen on ``clk_cfg`` (two edges)      20.0 ns
+controller reset register set (one edge)           30.0 ns
+narrow half reset (two ``clk_nb`` edges)           32.0 ns
+narrow enable low (one ``clk_nb`` edge)            33.1 ns
+narrow enable seen low in the wide half (two       34.4 ns
+``clk_wb`` edges)
+16 ``clk_wb`` cycles seen low, wide enable set     46.0 ns
+first gated edge, core and egress reset            47.3 ns
+synchronizers (two edges)
+east registers reset (one edge)                    48.0 ns
+=================================================  ===============
+
+Clock insertion (about 0.4 ns) and clock to output come on top. A controller
+that already runs ``clk_wb`` keeps it running, and the core resets within
+three datapath cycles of the pin. In a four-state simulation from an unknown
+controller state the wide enable stays unknown during the reset, because it
+holds its own value while it waits, and it resolves when the reset ends. The
+core hold covers the clock's restart after the reset, and scan exit, where
+the chains may leave any state in the controller.
 
 Each side's reset reaches the other through a status synchronizer, so no
 reset creates or drops an update request.
@@ -375,9 +433,10 @@ stay low for at least 80 ns after it falls, so that the controller's reset is
 detected on ``clk_cfg`` whatever the chains left in the controller. Until
 that reset arrives, within four ``clk_cfg`` cycles of scan exit, the enables
 hold the values that the chains shifted in, and the datapath clock may carry
-short pulses. The core is in reset then, and is held in reset for 32
-``clk_wb`` cycles once the controller has restarted the clock, so no register
-keeps a state from that time.
+short pulses. The core is in reset then. The controller runs ``clk_wb`` again
+during its reset, so the core and egress resets act before the pins rise, and
+the core is held in reset for 32 ``clk_wb`` cycles after the controller's
+reset, so no register keeps a state from that time.
 
 Crossings
 ---------
@@ -478,3 +537,66 @@ takes one iteration a stage. The slew limiter computes both sums and both
 comparisons in parallel and selects among them in its one cycle. A gain
 read leaves about 350 ps after the macro's 218 ps clock to data (240 ps with
 the 10% derate for its typical-only view) for the bank mux, wire and setup.
+
+Release 1.1
+-----------
+
+Release 1.1 mends four faults that a reading of release 1.0 against this
+specification and the interface found (the design review's review of
+release 1.0). It is built as a functional ECO on the routed 1.0 layout, so
+that the abstract, pin order, clock latencies and timing models that
+integration holds stay valid. The 1.0 RTL, testbench and flow stay as they
+were, and the make flow still rebuilds the 1.0 layout. The changes to RTL,
+testbench and model are patches in ``eco/release_1_1``, which make applies to
+a copy of the sources.
+
+========================================  ==================================================================
+Change                                    Reason
+========================================  ==================================================================
+an update in flight keeps transmit off    transmit enable set again during the drain restarted the core with
+once the core has stopped transmitting    the old settings, and ``UPDATE`` stayed 1 while transmit was on
+no request is taken while the register    the first request after the port's reset was acknowledged and its
+port restores its shadows                 shadow write or ``UPDATE`` dropped
+the controller runs ``clk_wb`` during     both pins low stopped both trees, so the core and east registers
+its reset                                 were never reset while the pins were low
+requests at the two edges after           the interface said that ``cfg_ack`` stays low while the pin is low,
+``rst_cfg_n`` falls are specified         which the synchronized port reset does not give (document only)
+========================================  ==================================================================
+
+ECO plan
+~~~~~~~~
+
+The logic change reuses registers that 1.0 already has, so no flip-flop,
+scan chain or clock-tree sink changes:
+
+* The synchronized transmit enable reaches the core's transmit logic through
+  a gate that clears it while an update is in flight (update request seen or
+  acknowledge high) and the core is not transmitting.
+* The register port's request input reaches its decode through a gate that
+  clears it while the restore register is set.
+* The switch controller's wide enable and its five-bit hold count get a
+  second next state while the wide half is in reset: the count times the
+  narrow enable's low phase, and the enable rises when the count reaches 16.
+  Outside the reset both keep the 1.0 function, which gives zero in the
+  reset, so the new term is joined to it by an OR.
+
+The ECO stage reads the 1.0 final database, adds and connects the new gates
+by name, places them near their loads without moving any other cell (filler
+cells are taken out only where a new gate needs the room), routes the touched
+nets incrementally, extracts, and repairs only paths that the change touched.
+The frozen-layout check compares the result with the 1.0 layout and keeps the
+pins, pin order, outline, clock tree and placement. Its bounds were set
+before the first ECO run:
+
+==================  ==========  ======================================================
+Figure              Bound       Basis
+==================  ==========  ======================================================
+``cells_added``     100         about 30 logic gates, hold buffers and filler pieces
+``cells_removed``   60          filler cells under the new gates only
+``cells_moved``     0           no existing cell moves
+``nets_rerouted``   300         the touched nets and the router's neighbours
+==================  ==========  ======================================================
+
+The ECO netlist is proved equal to a synthesis of the patched RTL. Every
+target of the specification still holds on the 1.1 layout, and the clock
+tree's insertion delay and skew stay within 2 ps of 1.0's.
