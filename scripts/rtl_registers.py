@@ -297,6 +297,53 @@ def prefixed(path, expression):
     return re.sub(r"(?<!['\w.])" + IDENT, replace, expression)
 
 
+def branch_assignments(statements):
+    """Assignments made on every pass through a reset branch, and the registers it assigns only under a condition."""
+    fixed, held = [], set()
+
+    def skip(position):
+        while position < len(statements) and statements[position].isspace():
+            position += 1
+        return position
+
+    def statement(position, conditional):
+        position = skip(position)
+        word = re.match(IDENT, statements[position:])
+        word = word.group(0) if word else ""
+        if word == "begin":
+            position += len("begin")
+            while not re.match(r"end\b", statements[skip(position):]):
+                if skip(position) >= len(statements):
+                    raise ReadError("unbalanced begin in a reset branch")
+                position = statement(position, conditional)
+            return skip(position) + len("end")
+        if word == "if":
+            open_paren = statements.index("(", position)
+            position = statement(matching(statements, open_paren, "(", ")"), True)
+            if re.match(r"else\b", statements[skip(position):]):
+                position = statement(skip(position) + len("else"), True)
+            return position
+        if word in ("case", "for", "while", "repeat"):
+            raise ReadError("a reset branch holds '%s'" % word)
+        end = statements.index(";", position)
+        assignment = re.match(r"(%s)\s*(\[[^\]]*\])?\s*<=\s*(.+)$" % IDENT, statements[position:end].strip(), re.S)
+        if not assignment:
+            raise ReadError("statement '%s' of a reset branch not read" % statements[position:end].strip())
+        if conditional:
+            held.add(assignment.group(1))
+        else:
+            fixed.append(assignment.groups())
+        return end + 1
+
+    position = 0
+    while skip(position) < len(statements):
+        position = statement(position, False)
+    both = held & {name for name, select, value in fixed}
+    if both:
+        raise ReadError("%s assigned both always and under a condition in a reset branch" % " ".join(sorted(both)))
+    return fixed, held
+
+
 def reset_registers(root):
     top, modules = read_design(root)
     paths, parents, looped = elaborate(top, modules)
@@ -327,9 +374,14 @@ def reset_registers(root):
             if len(domains) != 1:
                 raise ReadError("%s: condition '%s' mixes resets %s" % (path, block["condition"], sorted(domains)))
             reset = domains.pop()
-            if re.search(r"\b(if|case|for)\b", block["statements"]):
-                raise ReadError("%s: reset branch under '%s' holds more than assignments" % (path, block["condition"]))
-            assignments = re.findall(r"(%s)\s*(\[[^\]]*\])?\s*<=\s*([^;]+);" % IDENT, block["statements"])
+            # A register assigned only under a condition in its reset branch has no reset value and is left out.
+            try:
+                assignments, held = branch_assignments(block["statements"])
+            except (ReadError, ValueError) as error:
+                raise ReadError("%s: reset branch under '%s': %s" % (path, block["condition"], error))
+            for name in sorted(held):
+                print("reset held: %s (assigned only under a condition while '%s')"
+                      % (path + "." + name if path else name, block["condition"]))
             if not assignments:
                 raise ReadError("%s: reset branch under '%s' assigns nothing" % (path, block["condition"]))
             for name, select, value in assignments:
