@@ -5,6 +5,7 @@ export DESIGN
 
 include flow/config.mk
 include tools/tools.mk
+include tools/eco.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FLOW_SDC = constraints/$(DESIGN)_flow.sdc
@@ -30,12 +31,17 @@ SYNTH_VARS = SS_LIBS MACRO_LIBS SYNTH_THREADS SYNTH_EFFORT SYNTH_DONT_USE SLVT_S
 $(BUILD)/synth/inputs.sha: FORCE
 	$(call stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VARS))
 
-$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
-	@printf '%s\n' $(RTL_FILES) > $(@D)/files.f
+# synthesis of a file list into the target's folder
+define synthesize
+	@printf '%s\n' $(1) > $(@D)/files.f
 	@echo "synthesis: $(@D)/synth.log"
 	@/usr/bin/time -f 'synthesis: %e s' $(SYNTH_RUN) $(DESIGN) $(@D)/files.f $(FLOW_SDC) $(@D) $(ALL_LIBS) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^synthesis:' $(@D)/synth.log
+endef
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(call synthesize,$(RTL_FILES))
 
 synth: $(BUILD)/synth/$(DESIGN).v
 
@@ -78,12 +84,8 @@ $(BUILD)/place/inputs.sha: $(BUILD)/scan/4_scan.odb FORCE
 
 $(BUILD)/place/5_place.odb: $(BUILD)/place/inputs.sha
 	$(call run_stage,place,STAGE_INPUT=$(BUILD)/scan/4_scan.odb)
-	@IMAGE_DEF=$(@D)/5_place.def IMAGE_FILE=doc/images/$(DESIGN)_placed.png \
-	    $(VIEW_RUN) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
-	@convert doc/images/$(DESIGN)_placed.png -resize 1000x -colors 16 doc/images/$(DESIGN)_placed.png
-	@ls -l doc/images/$(DESIGN)_placed.png
 
-place: $(BUILD)/place/5_place.odb
+place: $(BUILD)/place/5_place.odb $(BUILD)/place/$(DESIGN)_placed.png
 
 # 6 clock tree
 LAYOUT_FILES = flow/corners.tcl tools/tools.mk $(SDC_FILES)
@@ -127,18 +129,33 @@ $(BUILD)/final/inputs.sha: $(BUILD)/eco/8_eco.odb FORCE
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(call run_stage,final,STAGE_INPUT=$(BUILD)/eco/8_eco.odb CLOCK_TREE_BUILT=1)
-	@$(LYT_RUN) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(@D)/layout.lyt \
-	    --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(@D)
-	@/usr/bin/time -f 'gds: %e s' env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_RUN) -rd design_name=$(DESIGN) \
-	    -rd in_def=$(@D)/$(DESIGN).def -rd 'in_files=$(GDS_FILES)' -rd seal_file= -rd out_file=$(@D)/$(DESIGN).gds \
-	    -rd tech_file=$(@D)/layout.lyt -rd layer_map= > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	@grep -E '^gds:' $(@D)/gds.log
-	@IMAGE_DEF=$(@D)/$(DESIGN).def IMAGE_FILE=doc/images/$(DESIGN)_final.png \
-	    $(VIEW_RUN) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
-	@convert doc/images/$(DESIGN)_final.png -resize 1000x -colors 16 doc/images/$(DESIGN)_final.png
-	@ls -l $(@D)/$(DESIGN).gds doc/images/$(DESIGN)_final.png
+	$(call merge_gds,$(@D))
 
-final: $(BUILD)/final/$(DESIGN).odb
+# GDS of the final DEF in a folder, with the cells' layouts merged
+define merge_gds
+	@$(LYT_RUN) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/layout.lyt \
+	    --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(1)
+	@/usr/bin/time -f 'gds: %e s' env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_RUN) -rd design_name=$(DESIGN) \
+	    -rd in_def=$(1)/$(DESIGN).def -rd 'in_files=$(GDS_FILES)' -rd seal_file= -rd out_file=$(1)/$(DESIGN).gds \
+	    -rd tech_file=$(1)/layout.lyt -rd layer_map= > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	@grep -E '^gds:' $(1)/gds.log
+	@ls -l $(1)/$(DESIGN).gds
+endef
+
+final: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN)_final.png
+
+# Pictures stay under build/ and reach doc/images only through doc-images.
+define draw_picture
+	@IMAGE_DEF=$(1) IMAGE_FILE=$@ $(VIEW_RUN) flow/image.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@convert $@ -resize 1000x -colors 16 $@
+	@ls -l $@
+endef
+
+$(BUILD)/place/$(DESIGN)_placed.png: $(BUILD)/place/5_place.odb flow/image.tcl
+	$(call draw_picture,$(BUILD)/place/5_place.def)
+
+$(BUILD)/final/$(DESIGN)_final.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
+	$(call draw_picture,$(BUILD)/final/$(DESIGN).def)
 
 # A stage script reads its input, writes STAGE_OUTPUT.odb and .def, and ends its log with its figures.
 define run_stage
@@ -155,12 +172,16 @@ check-floorplan:
 
 # Clock insertion and skew in both functional modes, and the SLVT share, on the final layout.
 check-clocks:
+	$(call report_clocks,$(BUILD)/final)
+
+define report_clocks
 	@for mode in wide narrow; do \
-	    LAYOUT=$(BUILD)/final/$(DESIGN).def MODE=$$mode PARASITICS=extract REPORT=$(BUILD)/final/clocks_$$mode.txt \
-	        $(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/final/clocks_$$mode.log 2>&1; status=$$?; \
-	    grep '^clock_report:' $(BUILD)/final/clocks_$$mode.log; \
+	    LAYOUT=$(1)/$(DESIGN).def MODE=$$mode PARASITICS=extract REPORT=$(1)/clocks_$$mode.txt \
+	        $(PNR_RUN) scripts/clock_report.tcl > $(1)/clocks_$$mode.log 2>&1; status=$$?; \
+	    grep '^clock_report:' $(1)/clocks_$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+endef
 
 check-slvt:
 	python3 scripts/slvt_share.py --netlist $(BUILD)/final/$(DESIGN).v --max $(SLVT_SHARE_MAX)
@@ -174,8 +195,11 @@ FORCE:
 # scan shift simulation of the placed netlist
 .PHONY: scan-sim
 scan-sim:
-	@PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" CELL_LIBS="$(SS_LIBS)" \
-	    scripts/scan_shift_sim.sh build/scan_work/sim $(BUILD)/place/5_place.odb $(BUILD)/place/scan_chains.rpt
+	$(call simulate_scan,build/scan_work/sim,$(BUILD)/place/5_place.odb,$(BUILD)/place/scan_chains.rpt)
+
+define simulate_scan
+	@PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" CELL_LIBS="$(SS_LIBS)" scripts/scan_shift_sim.sh $(1) $(2) $(3)
+endef
 
 # equivalence of the flow's last netlist with the RTL
 # The chains are held in shift-off, and scan_out, which the RTL ties low, is compared on neither side.
@@ -188,10 +212,15 @@ EQUIV_THREADS = 3
 EQUIV_BUDGET = 600
 .PHONY: equiv
 equiv:
+	$(call check_equiv,$(EQUIV_DIR),$(EQUIV_NETLIST),$(RTL_FILES),$(BUILD)/synth/stages)
+
+# folder, netlist, RTL files and the synthesis stages that guide the proof
+define check_equiv
 	@EQUIV_REF_RUN='$(EQUIV_REF_RUN)' EQUIV_RUN='$(EQUIV_RUN)' EQUIV_JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
 	    TOP=$(DESIGN) LIBERTY='$(ALL_LIBS)' CLOCKS='$(EQUIV_CLOCKS)' HELD='$(EQUIV_HELD)' \
-	    REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' RTL_FILES='$(RTL_FILES)' THREADS=$(EQUIV_THREADS) BUDGET=$(EQUIV_BUDGET) \
-	    scripts/equiv_check.sh $(EQUIV_DIR) $(EQUIV_NETLIST) $(BUILD)/synth/stages
+	    REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' RTL_FILES='$(3)' THREADS=$(EQUIV_THREADS) BUDGET=$(EQUIV_BUDGET) \
+	    scripts/equiv_check.sh $(1) $(2) $(4)
+endef
 
 # own simulations: the bench in both simulators, clock switching, four-state reset
 .PHONY: bench clock-switch xcheck
@@ -228,22 +257,33 @@ own-checks: final
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.
-signoff: final
+# Release 1.1 is signed off beside 1.0, one run at a time for memory, and its views are compared with 1.0's.
+signoff: final eco1 eco1-synth
 	@mkdir -p build/signoff
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
+	-$(ECO1_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO1) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(ECO1).log
 	$(MAKE) own-checks
+	$(MAKE) eco1-own-checks
 	$(MAKE) views check-views clock-latency
-	@grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || \
-	    { echo "sign-off: not signed off, see build/signoff/$(DESIGN).log"; exit 1; }
+	$(MAKE) eco1-check-views
+	$(MAKE) eco1-compare-views
+	@for name in $(DESIGN) $(ECO1); do \
+	    grep -q "^SIGNOFF PASS" build/signoff/$$name.log || \
+	        { echo "sign-off: $$name not signed off, see build/signoff/$$name.log"; exit 1; }; \
+	done
 
 # The final database's placement, supplies and routing, and its router
 # violations and slack against the open-items list.
 .PHONY: flow-gate
 flow-gate:
-	@env STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb GATE_REPORT=$(BUILD)/final/gate.txt $(PNR_RUN) scripts/flow_gate.tcl \
-	    > $(BUILD)/final/gate.log 2>&1 || { tail -20 $(BUILD)/final/gate.log; exit 1; }
-	python3 scripts/flow_gate.py --gate $(BUILD)/final/gate.txt --route-log $(BUILD)/route/route.log \
-	    --final-log $(BUILD)/final/final.log --pending signoff/pending
+	$(call gate_flow,$(BUILD)/final,$(BUILD)/route/route.log)
+
+# final folder and the log of the last detailed route
+define gate_flow
+	@env STAGE_INPUT=$(1)/$(DESIGN).odb GATE_REPORT=$(1)/gate.txt $(PNR_RUN) scripts/flow_gate.tcl \
+	    > $(1)/gate.log 2>&1 || { tail -20 $(1)/gate.log; exit 1; }
+	python3 scripts/flow_gate.py --gate $(1)/gate.txt --route-log $(2) --final-log $(1)/final.log --pending signoff/pending
+endef
 
 # continuous integration: the function checks and the early run beside the
 # rest of the flow; the early run reads the placed DEF, which is built first
@@ -253,6 +293,7 @@ CI_SIGNOFF_JOBS = 6
 ci:
 	$(MAKE) place
 	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-eco1-function ci-eco1-flow
 
 ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(CI_SIGNOFF_JOBS)
@@ -264,10 +305,21 @@ ci-flow:
 	$(MAKE) flow-gate
 	$(MAKE) equiv
 
+# release 1.1: the change through detailed routing and its equivalence, beside the sign-off's function checks
+.PHONY: ci-eco1-function ci-eco1-flow
+
+ci-eco1-function: eco1-synth
+	$(ECO1_SIGNOFF_RUN) --only lock,design,bench --out build/signoff/$(ECO1)_ci -j $(CI_SIGNOFF_JOBS)
+
+ci-eco1-flow: eco1-route eco1-synth
+	$(MAKE) eco1-equiv ECO1_EQUIV_NETLIST=$(ECO1_BUILD)/eco/2_route.v ECO1_EQUIV_DIR=$(ECO1_BUILD)/equiv_route
+
 # hand-off views of the final layout
 # Each timing model is written in a session with one corner loaded, so that no other corner's figures reach it,
 # and from a copy of the constraints without set_driving_cell, so that the top's own drivers are the only ones counted.
 VIEW_DIR = $(BUILD)/views
+VIEW_LAYOUT = $(BUILD)/final
+VIEW_STAGE = final
 VIEW_THREADS = 4
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = wide narrow shift
@@ -277,29 +329,29 @@ VIEW_LIBS_ff = $(FF_LIBS)
 # Shift is timed only at the corners that bound the chip's scan timing.
 VIEW_MODELS = $(foreach m,wide narrow,$(VIEW_CORNERS:%=$(m)_%)) shift_ss shift_ff
 VIEW_MODEL_SDCS = $(VIEW_MODES:%=$(VIEW_DIR)/work/constraints/$(DESIGN)_%.sdc)
-VIEW_INPUTS = $(BUILD)/final/$(DESIGN).odb flow/views.tcl tools/tools.mk
+VIEW_INPUTS = $(VIEW_LAYOUT)/$(DESIGN).odb flow/views.tcl tools/tools.mk
 VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef .lef .pins $(VIEW_MODELS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 VIEW_TIMING_FILES = $(VIEW_MODELS:%=$(VIEW_DIR)/work/layout_%.txt)
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 .PHONY: views check-views
 
-views: final $(VIEW_FILES)
+views: $(VIEW_STAGE) $(VIEW_FILES)
 
 define run_view
 	@mkdir -p $(VIEW_DIR)/work
-	@env PNR_THREADS=$(VIEW_THREADS) STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb VIEW_SPEF=$(BUILD)/final/$(DESIGN).spef $(2) \
+	@env PNR_THREADS=$(VIEW_THREADS) STAGE_INPUT=$(VIEW_LAYOUT)/$(DESIGN).odb VIEW_SPEF=$(VIEW_LAYOUT)/$(DESIGN).spef $(2) \
 	    /usr/bin/time -f 'views $(1): %e s' $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/work/$(1).log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/work/$(1).log; exit 1; }
 	@grep -E '^views $(1):' $(VIEW_DIR)/work/$(1).log
 endef
 
-$(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef): $(BUILD)/final/$(DESIGN).odb
+$(addprefix $(VIEW_DIR)/$(DESIGN),.gds .v .spef): $(VIEW_LAYOUT)/$(DESIGN).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/$(notdir $@) $@
+	cp $(VIEW_LAYOUT)/$(notdir $@) $@
 
-$(VIEW_DIR)/$(DESIGN).pins: $(BUILD)/final/$(DESIGN).odb scripts/pin_order.py
-	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def -o $@ --groups $(VIEW_DIR)/$(DESIGN).pin_groups
+$(VIEW_DIR)/$(DESIGN).pins: $(VIEW_LAYOUT)/$(DESIGN).odb scripts/pin_order.py
+	python3 scripts/pin_order.py $(VIEW_LAYOUT)/$(DESIGN).def -o $@ --groups $(VIEW_DIR)/$(DESIGN).pin_groups
 
 $(VIEW_MODEL_SDCS) &: $(SDC_FILES) $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
 	@rm -rf $(VIEW_DIR)/work/constraints && mkdir -p $(VIEW_DIR)/work/constraints
@@ -329,7 +381,7 @@ check-views: views $(VIEW_TIMING_FILES)
 
 .PHONY: check-views-only
 check-views-only:
-	python3 scripts/check_views.py --design $(DESIGN) --interface doc/interface.rst --def $(BUILD)/final/$(DESIGN).def \
+	python3 scripts/check_views.py --design $(DESIGN) --interface doc/interface.rst --def $(VIEW_LAYOUT)/$(DESIGN).def \
 	    --lef $(VIEW_DIR)/$(DESIGN).lef --pins $(VIEW_DIR)/$(DESIGN).pins --gds $(VIEW_DIR)/$(DESIGN).gds \
 	    --netlist $(VIEW_DIR)/$(DESIGN).v --spef $(VIEW_DIR)/$(DESIGN).spef --libraries $(SS_LIBS) $(MACRO_LIBS) \
 	    --sdc $(foreach m,$(VIEW_MODES),$(m)=$(VIEW_DIR)/$(DESIGN)_$(m).sdc) \
@@ -353,9 +405,9 @@ doc-tables: $(LATENCY_TABLES)
 	      echo; cat $(VIEW_DIR)/$(DESIGN)_$$table.rst; } > doc/tables/$$table.rst; \
 	done
 
-$(VIEW_DIR)/work/latency_%.txt: $(BUILD)/final/$(DESIGN).odb scripts/clock_latency.tcl tools/tools.mk $(SDC_FILES) $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
+$(VIEW_DIR)/work/latency_%.txt: $(VIEW_LAYOUT)/$(DESIGN).odb scripts/clock_latency.tcl tools/tools.mk $(SDC_FILES) $(VIEW_MODES:%=constraints/$(DESIGN)_%.sdc)
 	@mkdir -p $(@D)
-	@env PNR_THREADS=$(VIEW_THREADS) LAYOUT=$< SPEF=$(BUILD)/final/$(DESIGN).spef MODE=$(call view_mode,$*) \
+	@env PNR_THREADS=$(VIEW_THREADS) LAYOUT=$< SPEF=$(VIEW_LAYOUT)/$(DESIGN).spef MODE=$(call view_mode,$*) \
 	    CORNER=$(call view_corner,$*) CORNER_LIBS='$(VIEW_LIBS_$(call view_corner,$*))' \
 	    SDC=constraints/$(DESIGN)_$(call view_mode,$*).sdc REPORT=$@ \
 	    $(if $(filter shift_ss,$*),SCAN_CHAINS=$(VIEW_DIR)/work/scan_chains.txt) \
@@ -368,3 +420,172 @@ $(LATENCY_TABLES) &: $(LATENCY_FILES) scripts/clock_tables.py $(BUILD)/place/sca
 	    --latency $(foreach f,$(LATENCY_FILES),$(patsubst latency_%.txt,%,$(notdir $(f)))=$(f)) \
 	    --traced-chains $(VIEW_DIR)/work/scan_chains.txt --stitched-chains $(BUILD)/place/scan_chains.rpt \
 	    --latency-table $(VIEW_DIR)/$(DESIGN)_clock_latency.rst --chain-table $(VIEW_DIR)/$(DESIGN)_scan_chains.rst
+
+# release 1.1: a functional change made on the 1.0 routed layout
+# The 1.1 RTL, bench and check inputs are patches, applied in this order to a copy of the sources under build/.
+ECO1 = $(DESIGN)_eco1
+ECO1_BUILD = build/$(ECO1)
+ECO1_SRC = $(ECO1_BUILD)/src
+ECO1_PATCHES := $(wildcard $(foreach part,rtl tb checks,eco/release_1_1/$(part).patch))
+ECO1_COPIED = rtl tb macros design.json
+ECO1_SOURCES := design.json $(sort $(wildcard rtl/* tb/* macros/*))
+ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+.PHONY: eco1-src eco1-synth eco1 eco1-route
+
+$(ECO1_SRC)/inputs.sha: FORCE
+	$(call stamp,$(ECO1_SOURCES) $(ECO1_PATCHES),ECO1_PATCHES)
+
+# The copy's design.json names its files from the repository root, so a sign-off configuration can use it.
+$(ECO1_SRC)/design.json: $(ECO1_SRC)/inputs.sha
+	@find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
+	@cp -r $(ECO1_COPIED) $(@D)/
+	@for patch in $(ECO1_PATCHES); do \
+	    echo "eco1-src: $$patch"; patch -s -p1 --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
+	done
+	@python3 -c 'import json, os, sys; \
+	    folder = sys.argv[1]; path = os.path.join(folder, "design.json"); design = json.load(open(path)); \
+	    moved = lambda name: os.path.join(folder, name) if os.path.exists(os.path.join(folder, name)) else name; \
+	    design["files"] = [moved(name) for name in design["files"]]; \
+	    design["inc"] = [moved(name) for name in design["inc"]]; \
+	    design["model"] = moved(design["model"]); \
+	    design["bench"].update({key: [moved(name) for name in design["bench"][key]] for key in ("files", "inc", "data")}); \
+	    json.dump(design, open(path, "w"), indent=2)' $(@D)
+	@echo "eco1-src: $(@D), $(words $(ECO1_PATCHES)) patches"
+
+eco1-src: $(ECO1_SRC)/design.json
+
+# synthesis of the patched RTL, the reference for equivalence and the sign-off's netlist
+$(ECO1_BUILD)/synth/inputs.sha: $(ECO1_SRC)/design.json FORCE
+	$(call stamp,$(ECO1_SRC)/design.json $(ECO1_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VARS))
+
+$(ECO1_BUILD)/synth/$(DESIGN).v: $(ECO1_BUILD)/synth/inputs.sha
+	$(call synthesize,$(ECO1_RTL_FILES))
+
+eco1-synth: $(ECO1_BUILD)/synth/$(DESIGN).v
+
+# the change on the 1.0 layout, a step a database so that a failed step starts again from the one before
+# The 1.0 final database is only read. New cells and nets are named with ECO1_PREFIX.
+ECO1_PREFIX = eco1_
+ECO1_CHANGE_TCL = eco/release_1_1/netlist_change.tcl
+ECO1_MODES = wide narrow shift
+ECO1_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN \
+            HOLD_PAD_BUFFER FILL_CELLS PNR_DONT_USE PNR_THREADS ECO1_PREFIX
+ECO1_FILES = $(ECO1_CHANGE_TCL) flow/functional_eco.tcl $(ECO_ROUTE_TCL) tools/eco.mk $(LAYOUT_FILES) \
+             $(ECO1_MODES:%=constraints/$(DESIGN)_%.sdc)
+
+define run_eco1
+	@echo "eco1 $(1): $(@D)/$(1).log"
+	@env ECO_STEP=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) CLOCK_TREE_BUILT=1 ECO_PREFIX=$(ECO1_PREFIX) \
+	    ECO_CHANGE_TCL=$(ECO1_CHANGE_TCL) ECO_CHANGES=$(ECO1_BUILD)/eco/changes.txt \
+	    /usr/bin/time -f 'eco1 $(1): %e s' $(PNR_RUN) flow/functional_eco.tcl > $(@D)/$(1).log 2>&1 \
+	    || { tail -30 $(@D)/$(1).log; exit 1; }
+	@grep -E '^eco1 $(1):' $(@D)/$(1).log
+endef
+
+$(ECO1_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stamp,$< $(ECO1_FILES),$(ECO1_VARS))
+
+$(ECO1_BUILD)/eco/1_change.odb: $(ECO1_BUILD)/eco/inputs.sha
+	$(call run_eco1,change,$(BUILD)/final/$(DESIGN).odb)
+
+$(ECO1_BUILD)/eco/2_route.odb: $(ECO1_BUILD)/eco/1_change.odb
+	$(call run_eco1,route,$<)
+
+$(ECO1_BUILD)/eco/3_repair.odb: $(ECO1_BUILD)/eco/2_route.odb
+	$(call run_eco1,repair,$<)
+
+eco1-route: $(ECO1_BUILD)/eco/2_route.odb
+
+$(ECO1_BUILD)/final/$(DESIGN).odb: $(ECO1_BUILD)/eco/3_repair.odb
+	@mkdir -p $(@D)
+	$(call run_eco1,final,$<)
+	@grep -E '^eco1:' $(@D)/final.log
+	$(call merge_gds,$(@D))
+
+# The change leaves every scan connection as it was, so the 1.1 chains are those stitched for 1.0.
+$(ECO1_BUILD)/final/scan_chains.rpt: $(ECO1_BUILD)/final/$(DESIGN).odb $(BUILD)/place/scan_chains.rpt
+	cp $(BUILD)/place/scan_chains.rpt $@
+
+$(ECO1_BUILD)/final/$(DESIGN)_final.png: $(ECO1_BUILD)/final/$(DESIGN).odb flow/image.tcl
+	$(call draw_picture,$(ECO1_BUILD)/final/$(DESIGN).def)
+
+eco1: $(ECO1_BUILD)/final/$(DESIGN).odb $(ECO1_BUILD)/final/scan_chains.rpt $(ECO1_BUILD)/final/$(DESIGN)_final.png
+
+# equivalence of the 1.1 netlist with the patched RTL, its own synthesis guiding the proof
+ECO1_EQUIV_NETLIST = $(ECO1_BUILD)/final/$(DESIGN).v
+ECO1_EQUIV_DIR = $(ECO1_BUILD)/equiv
+.PHONY: eco1-equiv
+eco1-equiv:
+	$(call check_equiv,$(ECO1_EQUIV_DIR),$(ECO1_EQUIV_NETLIST),$(ECO1_RTL_FILES),$(ECO1_BUILD)/synth/stages)
+
+# own checks on the 1.1 layout and sources; like the 1.0 ones they rebuild none of their inputs
+# The simulations take the patched copy as their source folder, which the scripts must accept.
+ECO1_CHECKS = eco1-check-floorplan eco1-check-clocks eco1-check-slvt eco1-scan-sim eco1-clock-switch eco1-xcheck \
+              eco1-equiv eco1-flow-gate
+ECO1_SOURCE_HOOK = SOURCE_DIR
+.PHONY: eco1-own-checks $(ECO1_CHECKS)
+
+eco1-own-checks: eco1
+	$(MAKE) $(ECO1_CHECKS)
+
+eco1-check-floorplan:
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+	    --floorplan $(BUILD)/floorplan/2_floorplan.def --placed $(ECO1_BUILD)/final/$(DESIGN).def \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
+# insertion and skew of every tree against 1.0's, from both layouts' clock reports
+eco1-check-clocks:
+	$(call report_clocks,$(ECO1_BUILD)/final)
+	python3 scripts/compare_clocks.py --before $(BUILD)/final --after $(ECO1_BUILD)/final
+
+eco1-check-slvt:
+	python3 scripts/slvt_share.py --netlist $(ECO1_BUILD)/final/$(DESIGN).v --max $(SLVT_SHARE_MAX)
+
+eco1-scan-sim:
+	$(call simulate_scan,$(ECO1_BUILD)/checks/scan_sim,$(ECO1_BUILD)/final/$(DESIGN).odb,$(ECO1_BUILD)/final/scan_chains.rpt)
+
+define check_sources
+	@grep -q '$(ECO1_SOURCE_HOOK)' $(1) || { echo "$(1) takes no source folder ($(ECO1_SOURCE_HOOK)): FAIL"; exit 1; }
+	$(ECO1_SOURCE_HOOK)=$(ECO1_SRC) $(1) $(2)
+endef
+
+eco1-clock-switch:
+	$(call check_sources,scripts/clock_switch_sim.sh,$(ECO1_BUILD)/checks/clock_switch)
+
+eco1-xcheck:
+	$(call check_sources,scripts/reset_xcheck.sh,$(ECO1_BUILD)/checks/reset_xcheck)
+
+eco1-flow-gate:
+	$(call gate_flow,$(ECO1_BUILD)/final,$(ECO1_BUILD)/eco/repair.log)
+
+# hand-off views of the 1.1 layout, by the 1.0 rules, and their comparison with the 1.0 views
+ECO1_VIEW_DIR = $(ECO1_BUILD)/views
+ECO1_VIEWS = VIEW_DIR=$(ECO1_VIEW_DIR) VIEW_LAYOUT=$(ECO1_BUILD)/final VIEW_STAGE=eco1
+ECO1_COMPARE_REPORT = $(ECO1_VIEW_DIR)/compare_with_1_0.txt
+.PHONY: eco1-views eco1-check-views eco1-compare-views
+
+eco1-views:
+	$(MAKE) views $(ECO1_VIEWS)
+
+eco1-check-views:
+	$(MAKE) check-views $(ECO1_VIEWS)
+
+# Arcs that may differ beyond the comparison's limits are listed, each with its cause, in ECO1_VIEW_ALLOWANCES.
+ECO1_VIEW_ALLOWANCES = eco/release_1_1/view_changes.txt
+eco1-compare-views:
+	python3 scripts/compare_views.py --design $(DESIGN) --before $(VIEW_DIR) --after $(ECO1_VIEW_DIR) --models $(VIEW_MODELS) \
+	    $(if $(ECO1_VIEW_ALLOWANCES),--allowances $(ECO1_VIEW_ALLOWANCES)) > $(ECO1_COMPARE_REPORT) 2>&1; \
+	    status=$$?; cat $(ECO1_COMPARE_REPORT); exit $$status
+
+# sign-off of release 1.1, whose configuration names the files above
+ECO1_SIGNOFF_RUN = signoff run signoff/$(ECO1).toml
+.PHONY: eco1-signoff-function
+
+eco1-signoff-function:
+	$(ECO1_SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO1)_function -j $(SIGNOFF_JOBS)
+
+# pictures of the layouts for the documents
+.PHONY: doc-images
+doc-images: $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png $(ECO1_BUILD)/final/$(DESIGN)_final.png
+	cp $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png doc/images/
+	cp $(ECO1_BUILD)/final/$(DESIGN)_final.png doc/images/$(ECO1)_final.png

@@ -115,3 +115,40 @@ changes after the freeze.
 
 After the fixes every test in the last column passes, in the bench runs and
 own simulations of the whole sign-off run r14.
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read once more by hand, against the requirements, the
+specification, the interface and the RTL, by a reader with no part in it.
+The reading covered the control: register port, settings crossing, transmit
+and update, resets and the switch controller. It did not cover the datapath
+arithmetic, the layout or the constraints. Each case below was settled in the
+specification and the interface first, then turned into a directed test that
+was run on the 1.0 sources before the fix. The fixes are made as the
+functional ECO of release 1.1 (specification, section Release 1.1).
+
+==  ==========================================  ========  =========================================================  ==========================================
+#   Failing case                                Severity  Fix                                                        Covered by
+==  ==========================================  ========  =========================================================  ==========================================
+26  An update requested during the drain was    serious   Once the core has stopped transmitting, an update in       bench runs ``transmit`` and ``narrow``,
+    overtaken by transmit enable set again:               flight keeps transmit off until its acknowledge has        sequences ``update_overtaken``,
+    the core resumed with the old settings and            fallen, and the core then transmits with the new           ``update_overtaken_slow`` and
+    ``UPDATE`` read 1 while transmit stayed on            settings.                                                  ``update_overtaken_narrow``; failed on
+                                                                                                                     1.0 at both rates and with a slow fall
+                                                                                                                     step (r16)
+27  The first request after the register port   serious   No request is taken while the port restores its shadows,   bench run ``reset_cfg``, sequence
+    left reset was acknowledged and its shadow            so the acknowledge is held off until the request can       ``first_request``; failed on 1.0 after
+    write or ``UPDATE`` dropped                           take effect.                                               ``rst_cfg_n`` and after both pins,
+                                                                                                                     passed after ``rst_core_n`` alone (r16)
+28  Both pins low stopped both clock trees, so  serious   During its reset the switch controller runs ``clk_wb``     clock-switching simulation, both pins
+    the core and east registers kept their                once it has seen the narrow enable low for 16 cycles, so   low from power-up and after random
+    state, valids high from a random start,               the core and egress resets act within 50 ns.               deposits; bench run ``reset_both``,
+    until about 100 ns after the pins rose                                                                           sequence ``both_low``; both failed on
+                                                                                                                     1.0 (r16)
+29  The interface said that ``cfg_ack`` stays   moderate  The interface and the specification state both edges,      bench run ``reset_cfg``, sequence
+    low while ``rst_cfg_n`` is low, but the               and what a shadow write or an ``UPDATE`` taken at them     ``request_at_fall``; passes on 1.0 and
+    port's reset synchronizer lets it take a              does. The outcome is consistent, so the RTL is             1.1, since the RTL is unchanged; a
+    request at the first and second edges                 unchanged.                                                 check of the 1.0 statement failed on
+    after the pin falls                                                                                              1.0 at those edges (r16)
+==  ==========================================  ========  =========================================================  ==========================================
