@@ -312,3 +312,20 @@ in the clock trees and 6.0 mW is leakage. The
 static IR drop at 2.0 mW a macro is 1.71% (12.0 mV) against the 2% budget.
 
 The views have not been checked against flat timing of a top.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional change on the 1.0 layout and is not yet signed
+off (README, Release 1.1). Its pins, pin order, outline and clock trees are
+those of 1.0, and its clock latencies agree with the tables above within
+0.1 ps. Its timing models agree with 1.0's within 1% or 0.5 ps on every arc
+except the setup and hold constraints of ``cfg_req``, whose hold constraint
+is 61 ps lower at SS. Its abstract differs from 1.0's only in obstruction
+shapes inside the outline. While both reset pins are low, ``clk_wb`` now runs
+the datapath and egress trees, and the east valids are low and
+``east_supply`` zero within 50 ns of the later pin falling, so ``clk_wb`` and
+``clk_nb`` must run while both pins are low. The register-port rows that
+changed are in the interface, sections Register-port protocol and Requests
+that meet.
+

@@ -57,4 +57,5 @@ Record                                    Subject
 ``r13_pins_and_hold.rst``                 pins in index order, hold kept for the top, worst paths
 ``r14_closure_signoff.rst``               whole sign-off of the closure layout, figures recorded
 ``r15_release_1_0.rst``                   release 1.0 from a fresh clone: make signoff and the release run
+``r16_release_1_1_eco.rst``               release 1.1 as an ECO: tests on 1.0, netlist change, sign-off groups
 ========================================  ===============================================================

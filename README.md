@@ -12,6 +12,35 @@ outline.
 
 ![Final layout](doc/images/colfax_dpd_final.png)
 
+## Release 1.1, in progress
+
+Release 1.1 mends the four faults of the review of release 1.0 (design
+review, cases 26 to 29) as a functional ECO on the 1.0 layout, and is not
+signed off yet. The changes are patches in `eco/release_1_1/`, applied to a
+copy of the sources; `rtl/`, `tb/` and the flow stay at 1.0, and `make final`
+still rebuilds the 1.0 layout (its stamps are unchanged). `make eco1` makes
+the change on the 1.0 final database in about four minutes: 8 gates added on
+24 filler sites, 9 pins reconnected, 20 nets rerouted, no other cell moved
+(run r16). On the 1.1 layout the sign-off command's slack (54 of 54), frozen
+layout (pins, pin order, outline, clock tree and placement unchanged),
+placement, routing, lock, design and bench checks pass; setup in wide mode is
++30.5 ps at SS and hold +8.7 ps at FF, as in 1.0, and the clock trees agree
+with 1.0's within 0.1 ps. eqcheck proves the 1.1 netlist equal to a
+synthesis of the patched RTL.
+
+Open for 1.1: the sign-off command's equivalence check leaves 99 multiplier
+registers undecided between the 1.1 netlist and that synthesis, which maps
+the multipliers anew; it stands in `signoff/pending` as a `tool:` item, with
+`make eco1-equiv` in its place. The 1.1 LEF differs from 1.0's in
+obstruction shapes over the new gates and wires (pins, pin order and size are
+equal; every Liberty arc is within 1% or 0.5 ps but those of `cfg_req`, listed
+in `eco/release_1_1/view_changes.txt`). No whole sign-off run, fresh-clone
+`make signoff` or release run of 1.1 has been made. For integration, 1.1
+changes the interface rows on updates during the drain, the first request
+after a port reset and the edges after `rst_cfg_n` falls, and `clk_wb` now
+runs both trees while both reset pins are low (interface, sections
+Register-port protocol, Requests that meet and Resets).
+
 ## Release 1.0
 
 Release 1.0 is commit 2ff8665, tagged `v1.0`. From a fresh clone of it,
@@ -85,13 +114,15 @@ Verilator, OpenROAD and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan check, the flow gate and the equivalence check |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan check, the flow gate and the equivalence check; then the 1.1 change through detailed routing, its equivalence, and the 1.1 configuration's lock, design and bench checks |
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make place`, `make final` | the flow to placement, or to the final GDS; a stage is redone only when its inputs' content changes |
 | `make signoff` | the whole sign-off command on the final layout, then the project's own checks and the hand-off views with their checks |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, a Liberty model of wide and narrow mode at SS, TT and FF and of shift mode at SS and FF, netlist, SPEF, mode SDCs, pin order) and their checks against the layout's own timing |
 | `make clock-latency` | tables of the clock latency of every tree per mode and corner, and of the scan chains, for the integration notes |
 | `make doc-tables` | copies those two tables into `doc/tables/`, which the integration notes include |
+| `make eco1`, `make eco1-equiv`, `make eco1-own-checks`, `make eco1-views`, `make eco1-compare-views` | release 1.1: the change on the 1.0 database, its equivalence, own checks and views, and their comparison with 1.0's |
+| `make doc-images` | copies the layout pictures from the build into `doc/images/` |
 | `make clock-switch`, `make xcheck`, `make scan-sim`, `make check-clocks`, `make check-slvt`, `make check-floorplan`, `make equiv` | the project's own checks of what the sign-off command does not measure |
 
 Only `SIGNOFF PASS` from `make signoff` signs the block off. A flat single
