@@ -1,4 +1,6 @@
 DESIGN = colfax_dpd
+# the Python that holds the klayout module, for the scripts that read layouts
+PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD = build/$(DESIGN)
 SCRATCH = build/flow_scratch
 export DESIGN
@@ -473,17 +475,30 @@ ECO1_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS DETAILED_ROUTE_ITERATIONS DET
 ECO1_FILES = $(ECO1_CHANGE_TCL) flow/functional_eco.tcl $(ECO_ROUTE_TCL) tools/eco.mk $(LAYOUT_FILES) \
              $(ECO1_MODES:%=constraints/$(DESIGN)_%.sdc)
 
+# The change is routed inside the obstructions of the 1.0 abstract, so that the abstract stays as integration
+# holds it. The keepout is made from that abstract, with the spacing that the router keeps on each layer.
+ECO1_KEEPOUT = $(ECO1_BUILD)/eco/keepout.txt
+RELEASED_ABSTRACT = $(BUILD)/views/$(DESIGN).lef
+ECO1_KEEPOUT_LAYERS = M2=0.036 M3=0.036 M4=0.048 M5=0.048 M6=0.064 M7=0.064
+DBU_PER_MICRON = 1000
+
+$(ECO1_BUILD)/eco/keepout.sha: $(RELEASED_ABSTRACT) FORCE
+	$(call stamp,$(RELEASED_ABSTRACT) scripts/abstract_keepout.py,ECO1_KEEPOUT_LAYERS DBU_PER_MICRON PYTHON_EXE)
+
+$(ECO1_KEEPOUT): $(ECO1_BUILD)/eco/keepout.sha
+	$(PYTHON_EXE) scripts/abstract_keepout.py $(RELEASED_ABSTRACT) --dbu $(DBU_PER_MICRON) $(ECO1_KEEPOUT_LAYERS:%=--layer %) -o $@
+
 define run_eco1
 	@echo "eco1 $(1): $(@D)/$(1).log"
 	@env ECO_STEP=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) CLOCK_TREE_BUILT=1 ECO_PREFIX=$(ECO1_PREFIX) \
-	    ECO_CHANGE_TCL=$(ECO1_CHANGE_TCL) ECO_CHANGES=$(ECO1_BUILD)/eco/changes.txt \
+	    ECO_CHANGE_TCL=$(ECO1_CHANGE_TCL) ECO_CHANGES=$(ECO1_BUILD)/eco/changes.txt ECO_KEEPOUT=$(ECO1_KEEPOUT) \
 	    /usr/bin/time -f 'eco1 $(1): %e s' $(PNR_RUN) flow/functional_eco.tcl > $(@D)/$(1).log 2>&1 \
 	    || { tail -30 $(@D)/$(1).log; exit 1; }
 	@grep -E '^eco1 $(1):' $(@D)/$(1).log
 endef
 
-$(ECO1_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).odb FORCE
-	$(call stamp,$< $(ECO1_FILES),$(ECO1_VARS))
+$(ECO1_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).odb $(ECO1_KEEPOUT) FORCE
+	$(call stamp,$< $(ECO1_KEEPOUT) $(ECO1_FILES),$(ECO1_VARS))
 
 $(ECO1_BUILD)/eco/1_change.odb: $(ECO1_BUILD)/eco/inputs.sha
 	$(call run_eco1,change,$(BUILD)/final/$(DESIGN).odb)
@@ -573,7 +588,7 @@ eco1-check-views:
 # Arcs that may differ beyond the comparison's limits are listed, each with its cause, in ECO1_VIEW_ALLOWANCES.
 ECO1_VIEW_ALLOWANCES = eco/release_1_1/view_changes.txt
 eco1-compare-views:
-	python3 scripts/compare_views.py --design $(DESIGN) --before $(VIEW_DIR) --after $(ECO1_VIEW_DIR) --models $(VIEW_MODELS) \
+	$(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --before $(VIEW_DIR) --after $(ECO1_VIEW_DIR) --models $(VIEW_MODELS) \
 	    $(if $(ECO1_VIEW_ALLOWANCES),--allowances $(ECO1_VIEW_ALLOWANCES)) > $(ECO1_COMPARE_REPORT) 2>&1; \
 	    status=$$?; cat $(ECO1_COMPARE_REPORT); exit $$status
 

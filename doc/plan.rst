@@ -584,6 +584,16 @@ The ECO stage reads the 1.0 final database, adds and connects the new gates
 by name, places them near their loads without moving any other cell (filler
 cells are taken out only where a new gate needs the room), routes the touched
 nets incrementally, extracts, and repairs only paths that the change touched.
+Each new gate takes the threshold voltage of the filler cells that it
+replaces and covers them exactly, so that the implant shapes stay as they
+were. The touched nets are routed inside the obstructions of the 1.0
+abstract: on M2 to M7 the router sees a keepout wherever that abstract leaves
+the layer open, grown by one spacing (36 nm on M2 and M3, 48 nm on M4 and
+M5, 64 nm on M6 and M7, which covers the end-of-line and corner rules, so
+that the 1.0 wires beside it stay legal). The abstract's obstructions are the
+block's shapes closed over the gaps between them, so new metal inside them
+leaves them as they were; metal that a touched net no longer needs can only
+make them smaller. The keepout is removed before the layout is written.
 The frozen-layout check compares the result with the 1.0 layout and keeps the
 pins, pin order, outline, clock tree and placement. Its bounds were set
 before the first ECO run:

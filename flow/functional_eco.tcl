@@ -167,7 +167,8 @@ proc filler_rows {} {
             continue
         }
         lassign [$inst getLocation] x y
-        dict lappend rows $y [list $x [[$inst getMaster] getWidth] [$inst getName]]
+        regexp {_([A-Z]+)$} [[$inst getMaster] getName] -> vt
+        dict lappend rows $y [list $x [[$inst getMaster] getWidth] [$inst getName] $vt]
     }
     dict for {y fillers} $rows {
         dict set rows $y [lsort -integer -index 0 $fillers]
@@ -198,6 +199,17 @@ proc cell_target {inst} {
     }
     return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
                  [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# the same cell in another threshold voltage, or NULL where the library or the flow's don't-use list lacks it
+proc vt_twin {master vt} {
+    set name [regsub {_([A-Z]+)$} [$master getName] _$vt]
+    foreach pattern $::env(PNR_DONT_USE) {
+        if {[string match $pattern $name]} {
+            return NULL
+        }
+    }
+    return [$::db findMaster $name]
 }
 
 proc place_new_cells {cells} {
@@ -250,19 +262,29 @@ proc place_new_cells {cells} {
                     }
                     set covered 0
                     set removed {}
+                    set vts {}
                     foreach other $members {
-                        lassign $other other_x other_w name
+                        lassign $other other_x other_w name vt
                         if {$other_x < $x + $width && $other_x + $other_w > $x} {
                             lappend removed $name
+                            lappend vts $vt
                             set covered [expr {max($covered, $other_x + $other_w)}]
                         }
                     }
-                    # Each removed filler and each leftover site, which needs a new filler, costs as much as a
-                    # short detour, so that the change replaces few cells.
-                    set cost [expr {abs($x - $target_x) + abs($y - $target_y) + [llength $removed] * $site_width * 8 \
-                                    + ($covered > $x + $width ? $site_width * 8 : 0)}]
+                    # The cell takes the threshold voltage of the fillers that it replaces and covers them exactly,
+                    # so that the implant layers, which the abstract shows, stay as they were.
+                    set vts [lsort -unique $vts]
+                    if {$covered != $x + $width || [llength $vts] != 1} {
+                        continue
+                    }
+                    set master [vt_twin [$inst getMaster] [lindex $vts 0]]
+                    if {$master eq "NULL"} {
+                        continue
+                    }
+                    # Each removed filler costs as much as a short detour, so that the change replaces few cells.
+                    set cost [expr {abs($x - $target_x) + abs($y - $target_y) + [llength $removed] * $site_width * 8}]
                     if {![llength $best] || $cost < [lindex $best 0]} {
-                        set best [list $cost $x $y $removed [expr {abs($x - $target_x) + abs($y - $target_y)}]]
+                        set best [list $cost $x $y $removed [expr {abs($x - $target_x) + abs($y - $target_y)}] $master]
                     }
                 }
             }
@@ -270,7 +292,10 @@ proc place_new_cells {cells} {
         if {![llength $best]} {
             error "no room for [$inst getName] near $target_x $target_y"
         }
-        lassign $best cost x y removed distance
+        lassign $best cost x y removed distance master
+        if {$master ne [$inst getMaster]} {
+            $inst swapMaster $master
+        }
         foreach name $removed {
             odb::dbInst_destroy [$::block findInst $name]
             record filler_removed $name
@@ -317,6 +342,84 @@ proc route_violations {file} {
     set count [regexp -all -line {^violation type:} [read $channel]]
     close $channel
     return $count
+}
+
+# The change is routed inside the released abstract: the keepout covers what its obstructions leave open on
+# each routing layer, grown by the layer's spacing (scripts/abstract_keepout.py). Its obstructions take the
+# layer's minimum width for the spacing rules, so that the shapes of 1.0 beside them stay legal.
+proc keepout_boxes {} {
+    set boxes {}
+    if {$::env(ECO_KEEPOUT) eq ""} {
+        return $boxes
+    }
+    set channel [open $::env(ECO_KEEPOUT)]
+    foreach line [split [read $channel] "\n"] {
+        if {[llength $line] == 5} {
+            lappend boxes $line
+        } elseif {[string trim $line] ne ""} {
+            error "keepout: unreadable line: $line"
+        }
+    }
+    close $channel
+    if {![llength $boxes]} {
+        error "keepout: $::env(ECO_KEEPOUT) holds no rectangle"
+    }
+    return $boxes
+}
+
+proc keepout_layer {name} {
+    set layer [[$::db getTech] findLayer $name]
+    if {$layer eq "NULL"} {
+        error "keepout: no layer $name"
+    }
+    return $layer
+}
+
+proc obstruction_key {obstruction} {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+        return {}
+    }
+    return [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The start database's own obstructions stay; the keepout's are told from them by their rectangles.
+proc add_keepout {} {
+    set existing [dict create]
+    foreach obstruction [$::block getObstructions] {
+        dict set existing [obstruction_key $obstruction] 1
+    }
+    set count 0
+    foreach box [keepout_boxes] {
+        if {[dict exists $existing $box]} {
+            error "keepout: the start database already has an obstruction $box"
+        }
+        lassign $box name x1 y1 x2 y2
+        set layer [keepout_layer $name]
+        set obstruction [odb::dbObstruction_create $::block $layer $x1 $y1 $x2 $y2]
+        $obstruction setEffectiveWidth [$layer getWidth]
+        incr count
+    }
+    puts "eco1: keepout of $count rectangles inside the released abstract"
+}
+
+proc remove_keepout {} {
+    set wanted [dict create]
+    foreach box [keepout_boxes] {
+        dict set wanted $box 1
+    }
+    set removed 0
+    foreach obstruction [$::block getObstructions] {
+        if {[dict exists $wanted [obstruction_key $obstruction]]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    if {$removed != [dict size $wanted]} {
+        error "keepout: $removed obstructions removed, [dict size $wanted] expected"
+    }
+    puts "eco1: keepout removed, $removed rectangles"
 }
 
 # detailed routing of what the incremental global route left without wires
@@ -405,6 +508,7 @@ switch $step {
         # netlist change, placement of the new cells, and global routes for the nets it touched
         file delete $changes_file
         set new_cells {}
+        add_keepout
         global_route -start_incremental
         source $::env(ECO_CHANGE_TCL)
         place_new_cells $new_cells
@@ -454,6 +558,8 @@ switch $step {
         puts "eco1 repair: $pads hold pads, $violations router violations"
     }
     final {
+        remove_keepout
+
         # fill the gaps that the new cells left
         filler_placement -prefix ${prefix}fill_ $::env(FILL_CELLS)
         global_connect

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Compare the hand-off views of two releases of the same layout.
 
-The abstract and the pin list must be identical, and every value of the timing models must agree
+The abstract and the pin list must be identical (where obstructions differ, the area that each release covers
+alone is given), and every value of the timing models must agree
 within 1% or 0.5 ps unless the allowances name its pin or arc with a reason.
 """
 
@@ -379,6 +380,31 @@ def compare_lef(before, after, failures, notes):
             continue
         failures.append(f"LEF {name}: {sum((first_lines - second_lines).values())} lines only in 1.0, "
                         f"{sum((second_lines - first_lines).values())} only in 1.1")
+        if name.startswith("obstruction "):
+            covered_area(name, old.get(name, []), new.get(name, []), failures)
+
+
+def covered_area(name, old_lines, new_lines, failures):
+    """Where two abstracts' obstructions on a layer differ, the area that each covers and the other does not.
+
+    1.1 shapes that 1.0 does not cover would need the new abstract; shapes only in 1.0 leave the old one valid.
+    """
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        failures.append(f"LEF {name}: areas not measured, the klayout module is missing")
+        return
+    regions = []
+    for lines in (old_lines, new_lines):
+        region = kdb.Region()
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["RECT"]:
+                region.insert(kdb.Box(*(round(float(value) * 1000) for value in words[1:5])))
+        regions.append(region.merged())
+    only_old = (regions[0] - regions[1]).area() / 1e6
+    only_new = (regions[1] - regions[0]).area() / 1e6
+    failures.append(f"LEF {name}: {only_old:.4f} um2 covered only by 1.0, {only_new:.4f} um2 only by 1.1")
 
 
 def compare_pins(before, after, failures, notes):
