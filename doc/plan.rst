@@ -592,8 +592,10 @@ the layer open, grown by one spacing (36 nm on M2 and M3, 48 nm on M4 and
 M5, 64 nm on M6 and M7, which covers the end-of-line and corner rules, so
 that the 1.0 wires beside it stay legal). The abstract's obstructions are the
 block's shapes closed over the gaps between them, so new metal inside them
-leaves them as they were; metal that a touched net no longer needs can only
-make them smaller. The keepout is removed before the layout is written.
+leaves them as they were. A net that only gains loads keeps its 1.0 wiring,
+and the router adds the new branches to it, so that no 1.0 metal that the
+abstract's outline rests on goes away. The keepout is removed before the
+layout is written.
 The frozen-layout check compares the result with the 1.0 layout and keeps the
 pins, pin order, outline, clock tree and placement. Its bounds were set
 before the first ECO run:

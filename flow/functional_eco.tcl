@@ -316,6 +316,29 @@ proc place_new_cells {cells} {
     }
 }
 
+# nets of 1.0 that the change gives new loads and takes none from
+proc gaining_nets {} {
+    set lost [recorded touched]
+    set created [recorded net]
+    set nets {}
+    foreach name [recorded cell] {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$net getName] ni $lost && [$net getName] ni $created} {
+                lappend nets $net
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # nets whose pins the change altered, the new ones included
 proc touched_nets {} {
     set nets {}
@@ -513,7 +536,23 @@ switch $step {
         source $::env(ECO_CHANGE_TCL)
         place_new_cells $new_cells
         global_connect
+        # A net that only gains loads keeps its 1.0 wiring, and the router adds the new branches to it.
+        set kept_wires {}
+        foreach net [gaining_nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                $wire detach
+                lappend kept_wires $net $wire
+                record kept_wire [$net getName]
+            }
+        }
         global_route -end_incremental
+        foreach {net wire} $kept_wires {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            $wire attach $net
+        }
         save_step
         puts "eco1 change: [llength [recorded cell]] cells added, [llength [recorded filler_removed]] fillers removed,\
             [llength [recorded reconnected]] pins reconnected, [llength [touched_nets]] nets touched"
