@@ -319,10 +319,16 @@ Release 1.1
 Release 1.1 is a functional change on the 1.0 layout and is not yet signed
 off (README, Release 1.1). Its pins, pin order, outline and clock trees are
 those of 1.0, and its clock latencies agree with the tables above within
-0.1 ps. Its timing models agree with 1.0's within 1% or 0.5 ps on every arc
-except the setup and hold constraints of ``cfg_req``, whose hold constraint
-is 61 ps lower at SS. Its abstract differs from 1.0's only in obstruction
-shapes inside the outline. While both reset pins are low, ``clk_wb`` now runs
+0.1 ps. Its abstract is identical to 1.0's: the change was routed inside the
+1.0 obstructions (specification, section Release 1.1). Its timing models
+agree with 1.0's within 1% or 0.5 ps on every arc except the setup and hold
+constraints of ``cfg_req``, whose hold constraint is 68.5 ps lower at SS, and
+the setup and hold of ``cfg_wdata[26]``, ``cfg_wdata[27]`` and
+``cfg_wdata[29]``, which moved by up to 1.6 ps beside rerouted nets; one
+clock-to-output table of ``cfg_ack`` at TT has five load points where 1.0's
+has six, with equal values at the shared points. In the narrow models the
+minimum period of ``clk_wb``, which then clocks only the switch controller,
+rose from 412.6 to 439.7 ps at SS, still far below the 678.2 ps period. While both reset pins are low, ``clk_wb`` now runs
 the datapath and egress trees, and the east valids are low and
 ``east_supply`` zero within 50 ns of the later pin falling, so ``clk_wb`` and
 ``clk_nb`` must run while both pins are low. The register-port rows that

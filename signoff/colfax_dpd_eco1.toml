@@ -1,6 +1,9 @@
 include = "signoff/colfax_dpd.limits.toml"
 design = "build/colfax_dpd_eco1/src/design.json"
-patience = 3
+# The equivalence proof of the 1.1 netlist against a fresh synthesis of the patched RTL must match multipliers
+# that the two syntheses built differently. At patience 3 the prover was stopped after 30 minutes with 99 registers
+# undecided (run r16); its own script on the miter saved by that run decided them all in 55 minutes (run r17).
+patience = 10
 
 [vars]
 build = "build/colfax_dpd_eco1"

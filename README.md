@@ -94,11 +94,15 @@ r14 and r15 (figures `bench_latency_wide_cycles` and
 What is open: the register-file paths, the power and the IR drop rest on the
 macros' typical-only views and are estimates. Control mutants stand at 70%,
 the bar itself: five survivors change nothing that a port shows and one is
-equivalent (run r14). The
-architecture changes after the first two reviews (latency 32 + `TAPS`, the
-rate carried by the update, five taps) and the fixes of the third review were
-not put through a further independent review. The views have not been timed
-flat inside a top.
+equivalent (run r14). The review of release 1.0 (design review, section
+Review of release 1.0) read the released control against the requirements,
+the specification and the interface: register port, settings crossing,
+transmit and update, resets and the switch controller. It therefore covers
+the control part of the architecture changes after the first two reviews
+(the rate carried by the update) and of the third review's fixes. It did not
+read the datapath arithmetic (latency 32 + `TAPS`, the five taps, the gain
+and supply paths), the layout or the constraints, which have had no review
+beyond the sign-off checks. The views have not been timed flat inside a top.
 
 The RTL was frozen at commit d626c0c. It changed after the freeze only for
 the six cases of the third review (doc/design_review.rst, cases 20 to 25),
