@@ -26,6 +26,10 @@ r14  762b1ed  sign-off, closure (SS)          +30.5     0         +31.8      0  
 r14  762b1ed  sign-off, closure (FF)          +204.5    0         +8.7       0         0    82,679  12,208
 r15  2ff8665  release 1.0, clone (SS)         +30.5     0         +31.8      0         0    82,679  12,208
 r15  2ff8665  release 1.0, clone (FF)         +204.5    0         +8.7       0         0    82,679  12,208
+r16  f58b348  1.1 ECO, sign-off slack (SS)    +30.5     0         +31.8      --        --   82,687  12,208
+r16  f58b348  1.1 ECO, sign-off slack (FF)    +204.5    0         +8.7       --        --   82,687  12,208
+r17  ae1e26e  1.1 ECO in abstract (SS)        +30.5     0         +31.8      --        0    82,687  12,208
+r17  ae1e26e  1.1 ECO in abstract (FF)        +204.5    0         +8.7       --        0    82,687  12,208
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -34,7 +38,8 @@ Rows r08 and r09 are the sign-off command's figures over all three modes; the
 r08 slack misses were on the scan ports and in mode shift (see its record). ``signoff.csv`` is
 written by the sign-off command's ``--record`` option from run r14. The r13 rows are the sign-off
 command's slack group alone, with hold the worst of the three modes; their DRC is the router's
-count, and their cell count and area are read from the final DEF.
+count, and their cell count and area are read from the final DEF. Rows from r16 on are the
+sign-off command's figures on the 1.1 layout; an ECO has no global-route overflow of its own.
 
 Records
 -------
@@ -58,4 +63,5 @@ Record                                    Subject
 ``r14_closure_signoff.rst``               whole sign-off of the closure layout, figures recorded
 ``r15_release_1_0.rst``                   release 1.0 from a fresh clone: make signoff and the release run
 ``r16_release_1_1_eco.rst``               release 1.1 as an ECO: tests on 1.0, netlist change, sign-off groups
+``r17_eco_inside_abstract.rst``           the change routed inside the 1.0 abstract, whole sign-off of 1.1
 ========================================  ===============================================================
