@@ -1,18 +1,21 @@
 --- a/design.json
 +++ b/design.json
-@@ -38,8 +38,10 @@
+@@ -38,9 +38,12 @@
      "inc": [],
      "data": [],
      "seconds": 40,
 -    "plusargs": ["+test=workload", "+test=narrow", "+test=transmit,stop_in_flight,update_after_ramp", "+test=enables",
 -                 "+test=gaps", "+test=delays", "+test=reset_core", "+test=reset_cfg", "+test=reset_both,pin_overlap",
+-                 "+test=full_scale", "+test=registers", "+test=rates,rate_at_release,switch_interrupted"]
 +    "plusargs": ["+test=workload", "+test=narrow,update_overtaken_narrow",
 +                 "+test=transmit,stop_in_flight,update_after_ramp,update_overtaken,update_overtaken_slow",
 +                 "+test=enables", "+test=gaps", "+test=delays", "+test=reset_core",
 +                 "+test=reset_cfg,first_request,request_at_fall", "+test=reset_both,pin_overlap,both_low",
-                  "+test=full_scale", "+test=registers", "+test=rates,rate_at_release,switch_interrupted"]
++                 "+test=full_scale", "+test=registers",
++                 "+test=rates,rate_at_release,switch_interrupted,switch_at_drain"]
    },
    "spec": "doc/plan.rst",
+   "model": "tb/colfax_model.sv",
 --- a/tb/colfax_dpd_tb.sv
 +++ b/tb/colfax_dpd_tb.sv
 @@ -9,7 +9,8 @@
@@ -21,14 +24,28 @@
    DO_GARBAGE, DO_REGIONS, DO_RESUME, DO_SWITCH, DO_RELOADED, DO_RESET_CORE_RATE, DO_TONE,
 -  DO_RAMP_WATCH, DO_OVERLAP, DO_RATE_AT_RELEASE, DO_SWITCH_INTERRUPTED
 +  DO_RAMP_WATCH, DO_OVERLAP, DO_RATE_AT_RELEASE, DO_SWITCH_INTERRUPTED, DO_OVERTAKEN,
-+  DO_FIRST_REQUEST, DO_REQUEST_AT_FALL, DO_BOTH_LOW
++  DO_FIRST_REQUEST, DO_REQUEST_AT_FALL, DO_BOTH_LOW, DO_SWITCH_AT_DRAIN
  } operation_t;
  
  class colfax_script;
-@@ -547,6 +548,89 @@
+@@ -547,6 +548,103 @@
      drain();
    endfunction
  
++  // a switch to narrow whose update waited for the drain, so that it starts at a phase of clk_cfg
++  // that the fall step sets, and a core reset sampled just after its start
++  function void build_switch_at_drain();
++    write_flat_tables(16'h2000, 16'h2000);
++    settings_update(enable_mask(), 32'hFFFF_FFFF, 32'h0, 1'b0);
++    transmit(1);
++    traffic(100, 100);
++    add(DO_SWITCH_AT_DRAIN, 6);
++    add(DO_TICKS, 200);
++    traffic(0, 0);
++    add(DO_TICKS, 40);
++    drain();
++  endfunction
++
 +  // one shaping point above the idle point, with gains for every region that a ramp to it passes
 +  function void write_ramp_tables(bit [15:0] point);
 +    regions.delete();
@@ -115,7 +132,7 @@
    function void build_registers();
      regions = '{3'd0, 3'd1};
      magnitude_words = 2;
-@@ -902,6 +986,10 @@
+@@ -902,6 +1000,10 @@
      previous_supply = east_supply;
    endfunction
  
@@ -126,7 +143,7 @@
    function automatic void tick();
      colfax_core kept[$];
      ticks++;
-@@ -912,9 +1000,15 @@
+@@ -912,9 +1014,15 @@
      if (compare_on && !finished) begin
        foreach (candidates[i]) if (agrees(candidates[i])) kept.push_back(candidates[i]);
        if (kept.size() == 0) begin
@@ -144,7 +161,7 @@
        end else candidates = kept;
      end
      // Once the chains are stitched, scan_out shows each chain's last flip-flop, so it is
-@@ -978,8 +1072,48 @@
+@@ -978,8 +1086,48 @@
    always @(posedge clk_cfg) begin
      cfg_cycles++;
      request_sampled = cfg_req === 1'b1;
@@ -193,7 +210,7 @@
    always @(negedge clk_cfg) begin
      if (cfg_ack !== 1'b1 && cfg_rdata !== 32'h0 && rst_cfg_n === 1'b1)
        fail($sformatf("cfg_rdata %h without an acknowledge", cfg_rdata));
-@@ -1411,7 +1545,8 @@
+@@ -1411,7 +1559,8 @@
      wait_ns(60.0);
    endtask
  
@@ -203,7 +220,7 @@
    // two edges before the write (once the port takes requests) and two after the read-back, and
    // CORE_RESET falls only once, so the two reads bound what the port saw at the write.
    task automatic rate_at_release();
-@@ -1420,7 +1555,7 @@
+@@ -1420,7 +1569,7 @@
      clear = 0;
      narrow = 0;
      models_held = 1;
@@ -212,7 +229,7 @@
        bit [31:0] earlier, following, rate, later, status, data;
        realtime released;
        int polls;
-@@ -1432,7 +1567,7 @@
+@@ -1432,7 +1581,7 @@
        released = $realtime;
        // a request queued just after a falling edge is taken at the second rising edge after it
        earlier = 32'hFFFF_FFFF;
@@ -221,10 +238,118 @@
          wait_ns(cfg_period * (write_edge - 4) - 0.5);
          cfg_access(1'b0, ADDRESS_STATUS, 32'h0, earlier, 3);
          cfg_access(1'b1, ADDRESS_RATE, 32'h1, data);
-@@ -1538,6 +1673,283 @@
+@@ -1538,6 +1687,391 @@
      settle_models(shadow_settings(), 1'b0);
    endtask
  
++  // A core reset that falls just after the edge at which a switch to narrow starts acts in the
++  // core at the third wide edge, before the new enable can rise, so the switch completes and the
++  // kept request is carried out after the reset. An acknowledge raised before the switch has
++  // completed would reach the port through a clk_cfg edge between the start and the reset, and
++  // the withdrawn request would leave the core unconfigured. The update waits for the drain, whose
++  // end the models give to the edge, and the ramp of the fall step moves that end until such a
++  // clk_cfg edge has been met twice.
++  localparam bit [15:0] DRAIN_POINT = 16'h2000;
++
++  task automatic switch_at_drain(int attempts);
++    int placed;
++    int ramp;
++    placed = 0;
++    ramp = 1;
++    for (int attempt = 0; attempt < attempts && placed < 2 && !finished; attempt++) begin
++      bit [31:0] data, status, rate;
++      realtime cleared, start, next_cfg, first_rise;
++      real period, phase, shift;
++      longint start_edge;
++      bit between;
++      int polls, best_ramp;
++      string what;
++      period = wide_rise_period;
++      wait_ticks(150);
++      cfg_access(1'b1, ADDRESS_RATE, 32'h1, data);
++      cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
++      cleared = access_taken;
++
++      // the start edge, once every candidate has stopped and the east outputs have left one
++      polls = 0;
++      forever begin
++        bit ready;
++        wait_ticks(1);
++        ready = 1;
++        start_edge = candidates[0].now + DRAIN_CYCLES + 1 - candidates[0].drain;
++        foreach (candidates[i])
++          if (candidates[i].transmitting || candidates[i].level != 0 ||
++              !candidates[i].update_pending ||
++              candidates[i].now + DRAIN_CYCLES + 1 - candidates[i].drain != start_edge)
++            ready = 0;
++        polls++;
++        if (ready) break;
++        if (polls > 300 || candidates[0].drain > DRAIN_CYCLES - 8) begin
++          fail("switch at drain: the models did not agree on the start edge in time");
++          return;
++        end
++      end
++      start = wide_rise + (start_edge - candidates[0].now) * period;
++      next_cfg = cfg_rise;
++      while (next_cfg <= start + period + 0.05) next_cfg += cfg_period;
++      between = next_cfg < start + 3 * period - 0.05;
++      if (between) placed++;
++      what = $sformatf("core reset just after a switch to narrow started at the drain end (ramp %0d, clk_cfg edge %0.3f ns after the start)",
++                       ramp, next_cfg - start);
++
++      models_held = 1;
++      compare_on = 0;
++      #(start + 0.25 * period - $realtime);
++      rst_core_n = 0;
++      wait_ns(8 * cfg_period);
++      rst_core_n = 1;
++      update_done(what);
++      read_status(status);
++      cfg_read_word(ADDRESS_RATE, rate);
++      $display("%s: STATUS %h, RATE %h", what, status, rate);
++      if (status[4:0] !== 5'b10100)
++        fail($sformatf("%s: STATUS %h, expected narrow, configured, out of reset and idle", what,
++                       status));
++      if (rate !== 32'h1) fail($sformatf("%s: RATE %h, expected 1", what, rate));
++
++      // The start lies a fixed time after the first wide edge that follows the clearing clk_cfg
++      // edge, plus one wide cycle for each step of the ramp. The next ramp puts the start
++      // two wide cycles before a clk_cfg edge, whatever that first edge.
++      first_rise = wide_rise;
++      while (first_rise - period > cleared) first_rise -= period;
++      phase = (start - first_rise) - (ramp - 1) * period;
++      phase -= cfg_period * $floor(phase / cfg_period);
++      best_ramp = 1;
++      shift = 1.0;
++      for (int wraps = 0; wraps < 6; wraps++) begin
++        real cycles, error;
++        cycles = (cfg_period * (wraps + 1) - 2.5 * period - phase) / period;
++        if (cycles < 0.0) continue;
++        error = cycles - $floor(cycles + 0.5);
++        if (error < 0.0) error = -error;
++        if (error < shift) begin
++          shift = error;
++          best_ramp = 1 + int'($floor(cycles + 0.5));
++        end
++      end
++      ramp = best_ramp;
++
++      // wide again, with the fall step of the next ramp
++      cfg_access(1'b1, ADDRESS_RATE, 32'h0, data);
++      cfg_access(1'b1, ADDRESS_SLEW, {16'((DRAIN_POINT + ramp - 1) / ramp), 16'hFFFF}, data);
++      cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
++      update_done(what);
++      read_status(status);
++      if (status[4:0] !== 5'b10000)
++        fail($sformatf("%s: STATUS %h after the update back to wide", what, status));
++      settle_models(shadow_settings(), 1'b0);
++      cfg_access(1'b1, ADDRESS_CONTROL, 32'h1, data);
++    end
++    if (placed == 0)
++      fail("switch at drain: no clk_cfg edge fell between a start and its core reset");
++    $display("switch at drain: %0d attempts with a clk_cfg edge between start and reset", placed);
++  endtask
++
 +  // Case A: an update requested while the core drains, then transmit enable set again
 +  realtime valid_rise = -1.0;
 +  bit rise_watch = 0;
@@ -505,7 +630,7 @@
    function automatic void finish_run();
      if (finished) return;
      finished = 1;
-@@ -1662,6 +2074,10 @@
+@@ -1662,6 +2196,11 @@
          DO_OVERLAP: reset_overlap(int'(first), int'(second));
          DO_RATE_AT_RELEASE: rate_at_release();
          DO_SWITCH_INTERRUPTED: switch_interrupted(int'(first), int'(second));
@@ -513,10 +638,11 @@
 +        DO_FIRST_REQUEST: first_request();
 +        DO_REQUEST_AT_FALL: request_at_fall();
 +        DO_BOTH_LOW: both_low(int'(first));
++        DO_SWITCH_AT_DRAIN: switch_at_drain(int'(first));
          default: ;
        endcase
      end
-@@ -1676,6 +2092,7 @@
+@@ -1676,6 +2215,7 @@
      rst_cfg_n = 1;
      wait_ns(script.random_range(0, 30));
      rst_core_n = 1;
@@ -524,7 +650,7 @@
      branch(EVENT_RELEASE, dp_edges + 1, dp_edges + 1, 1'b0, shadow_settings());
      // the clock starts and the core stays in reset for 32 clk_wb cycles after it
      wait_ns(200.0);
-@@ -1730,6 +2147,14 @@
+@@ -1730,6 +2270,14 @@
      start_models();
      current_narrow = 0;
      shadows_to_reset();
@@ -539,7 +665,7 @@
      bring_up();
  
      foreach (tests[n])
-@@ -1751,6 +2176,12 @@
+@@ -1751,6 +2299,13 @@
          "update_after_ramp": script.build_update_after_ramp();
          "rate_at_release": script.build_rate_at_release();
          "switch_interrupted": script.build_switch_interrupted();
@@ -549,6 +675,7 @@
 +        "first_request": script.build_first_request();
 +        "request_at_fall": script.build_request_at_fall();
 +        "both_low": script.build_both_low();
++        "switch_at_drain": script.build_switch_at_drain();
          default: fail($sformatf("unknown test %s", tests[n]));
        endcase
      carry_out();
