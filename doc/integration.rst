@@ -316,8 +316,8 @@ The views have not been checked against flat timing of a top.
 Release 1.1
 -----------
 
-Release 1.1 is a functional change on the 1.0 layout and is not yet signed
-off (README, Release 1.1). Its pins, pin order, outline and clock trees are
+Release 1.1 is a functional change on the 1.0 layout, signed off in run r18
+(README, Release 1.1). Its pins, pin order, outline and clock trees are
 those of 1.0, and its clock latencies agree with the tables above within
 0.1 ps. Its abstract is identical to 1.0's: the change was routed inside the
 1.0 obstructions (specification, section Release 1.1). Its timing models

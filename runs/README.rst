@@ -30,6 +30,8 @@ r16  f58b348  1.1 ECO, sign-off slack (SS)    +30.5     0         +31.8      -- 
 r16  f58b348  1.1 ECO, sign-off slack (FF)    +204.5    0         +8.7       --        --   82,687  12,208
 r17  ae1e26e  1.1 ECO in abstract (SS)        +30.5     0         +31.8      --        0    82,687  12,208
 r17  ae1e26e  1.1 ECO in abstract (FF)        +204.5    0         +8.7       --        0    82,687  12,208
+r18  4557a6d  release 1.1, clone (SS)         +30.5     0         +31.8      --        0    82,687  12,208
+r18  4557a6d  release 1.1, clone (FF)         +204.5    0         +8.7       --        0    82,687  12,208
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -64,4 +66,5 @@ Record                                    Subject
 ``r15_release_1_0.rst``                   release 1.0 from a fresh clone: make signoff and the release run
 ``r16_release_1_1_eco.rst``               release 1.1 as an ECO: tests on 1.0, netlist change, sign-off groups
 ``r17_eco_inside_abstract.rst``           the change routed inside the 1.0 abstract, whole sign-off of 1.1
+``r18_release_1_1.rst``                   release 1.1 from a fresh clone: make signoff and the release run
 ========================================  ===============================================================

@@ -10,36 +10,84 @@ and from the band's own magnitude. It runs at 1474.56 MHz in wide mode and
 about 82,000 placed cells and 44 register-file macros, in a 275.4 x 137.7 um
 outline.
 
-![Final layout](doc/images/colfax_dpd_final.png)
+![Final layout of release 1.1](doc/images/colfax_dpd_eco1_final.png)
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 mends the four faults of the review of release 1.0 (design
-review, cases 26 to 29) as a functional ECO on the 1.0 layout, and is not
-signed off yet. The changes are patches in `eco/release_1_1/`, applied to a
-copy of the sources; `rtl/`, `tb/` and the flow stay at 1.0, and `make final`
-still rebuilds the 1.0 layout (its stamps are unchanged). `make eco1` makes
-the change on the 1.0 final database in about four minutes: 8 gates added on
-24 filler sites, 9 pins reconnected, 20 nets rerouted, no other cell moved
-(run r16). On the 1.1 layout the sign-off command's slack (54 of 54), frozen
-layout (pins, pin order, outline, clock tree and placement unchanged),
-placement, routing, lock, design and bench checks pass; setup in wide mode is
-+30.5 ps at SS and hold +8.7 ps at FF, as in 1.0, and the clock trees agree
-with 1.0's within 0.1 ps. eqcheck proves the 1.1 netlist equal to a
-synthesis of the patched RTL.
+Release 1.1 is commit 4557a6d, tagged `v1.1`. It mends the four faults of the
+review of release 1.0 (design review, cases 26 to 29) as a functional ECO on
+the routed 1.0 layout. The changes are patches in `eco/release_1_1/`, applied
+to a copy of the sources; `rtl/`, `tb/` and the 1.0 flow stay as they were.
+`make eco1` makes the change on the 1.0 final database in about six minutes:
+8 gates on the sites of 24 filler cells, 9 pins reconnected, 20 nets routed
+inside the obstructions of the 1.0 abstract, no other cell moved.
 
-Open for 1.1: the sign-off command's equivalence check leaves 99 multiplier
-registers undecided between the 1.1 netlist and that synthesis, which maps
-the multipliers anew; it stands in `signoff/pending` as a `tool:` item, with
-`make eco1-equiv` in its place. The 1.1 LEF differs from 1.0's in
-obstruction shapes over the new gates and wires (pins, pin order and size are
-equal; every Liberty arc is within 1% or 0.5 ps but those of `cfg_req`, listed
-in `eco/release_1_1/view_changes.txt`). No whole sign-off run, fresh-clone
-`make signoff` or release run of 1.1 has been made. For integration, 1.1
-changes the interface rows on updates during the drain, the first request
-after a port reset and the edges after `rst_cfg_n` falls, and `clk_wb` now
-runs both trees while both reset pins are low (interface, sections
-Register-port protocol, Requests that meet and Resets).
+From a fresh clone of that commit, `make signoff` rebuilt 1.0 and the ECO and
+ended `SIGNOFF PASS` on both configurations, with every own check passing on
+both layouts and the 1.1 views built, checked and compared with 1.0's; then
+`signoff run signoff/colfax_dpd_eco1.toml --release` ended `SIGNOFF PASS`
+with nothing open (run r18). In that clone the 1.0 final DEF and netlist are
+identical, byte for byte, to those of run r15, so 1.0 still rebuilds. The
+register files have a typical-only timing view and no power model of their
+own, so figures on paths through them, the power and the IR drop are
+estimates, as the sign-off command notes.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, wide (SS, 5% OCV, 20 ps) | slack >= 0 | +30.5 ps (TT +159.3, FF +204.5) | r18, sign-off |
+| Setup, narrow (30 ps) | slack >= 0 | +243.8 ps at SS | r18, sign-off |
+| Setup, shift (30 ps) | slack >= 0 | +525.0 ps at SS | r18, sign-off |
+| Hold, every mode (8 ps) | slack >= 6 ps, kept for the top | +8.7 ps at FF, +19.4 ps at TT, +31.8 ps at SS | r18, sign-off |
+| Throughput | 1474.56 MS/s per band | 1.0 sample per cycle, 1474.56 MS/s | r18, bench workload |
+| Latency west to east | <= 40 cycles, equal at both rates | 37 wide, 37 narrow | r18, bench |
+| West input, east output delay | 40% in; 340 ps and 510 ps out | in the mode constraints, met | r18, sign-off sdc and slack |
+| Port registers near the mean arrival | within 30 ps of the mean | the sign-off check of port registers passes (port skew 50.1 ps) | r18, sign-off clocks |
+| Insertion delay | <= 380 ps | 354.5 ps wide, 362.2 ps narrow at SS | r18, clock report |
+| Skew per domain, datapath with egress | <= 60 ps | 41.9 ps wide, 42.2 ps narrow at SS | r18, clock report |
+| Clock tree against 1.0 | insertion and skew within 2 ps | within 2.0 ps in every mode, corner and domain | r18, clock comparison |
+| Clock switching | no pulse < 339.084 ps, done in 8 `clk_nb` cycles; east valids low within 50 ns of both pins low | 339.1 ps, 5.9 ns; east valids low within 38.9 ns; 0 hung overlaps | r18, clock-switching simulation |
+| SLVT share | <= 35% | 32.4% of cells | r18, SLVT script |
+| Outline, pins, pin order | unchanged from 1.0 | 0 changes; 275.40 x 137.70 um; floorplan check passes (1,247 checks) | r18, sign-off frozen, floorplan check |
+| Change bounds | cells added <= 100, removed <= 60, moved 0, nets rerouted <= 300 | 8, 0, 0, 20; clock tree and placement of 1.0 unchanged | r18, sign-off frozen and goals |
+| Equivalence | the 1.1 netlist equals a synthesis of the patched RTL | 12,398 of 12,398 registers proved | r18, sign-off equiv; eqcheck |
+| Static IR drop | <= 2% per rail at 2.0 mW a macro | 1.75% (12.3 mV) | r18, sign-off |
+| Power at the workload | estimate | 321.8 mW, 272.3 mW of it the sign-off estimate for the register files | r18, sign-off |
+| Scan | 12 chains, full scan | 12 chains, shift simulation passes | r18, scan shift simulation |
+| Cells | about 82,000 placed | 82,687 placed, 70,032 synthesized | r18, sign-off |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 18 of 18 runs; 99.5% lines, 99.4% branches; 30 of 30 and 15 of 20 | r18, sign-off |
+| DRC, LVS, routing | clean | 0 violations beyond the markers that stock blocks show | r18, sign-off |
+| Views | abstract and pin order as 1.0's; Liberty within 1% or 0.5 ps or listed | LEF and pin order identical; arcs within the limits but those listed | r18, view comparison |
+
+For integration, 1.1 changes these interface rows (interface, sections
+Register-port protocol, Requests that meet and Resets): transmit enable set
+while an update is in flight keeps the core off until the update completes;
+no request is taken while the register port restores its shadows after its
+reset, so `cfg_ack` comes one `clk_cfg` cycle later there; requests at the
+first and second `clk_cfg` edges after `rst_cfg_n` falls are stated; and while
+both reset pins are low, `clk_wb` now runs the datapath and egress trees, the
+east valids fall and `east_supply` is zero within 50 ns of the later pin
+falling, so `clk_wb` and `clk_nb` must run while both pins are low. The
+abstract and the pin order are identical to 1.0's. Every Liberty arc agrees
+with 1.0's within 1% or 0.5 ps except those listed with their cause in
+`eco/release_1_1/view_changes.txt` (the setup and hold of `cfg_req`, whose
+hold constraint is 68.5 ps lower at SS, a few `cfg_wdata` bits by up to
+1.6 ps, and the minimum period of `clk_wb` in narrow mode); the integration
+notes give the details.
+
+After the release, a bench sequence for a core reset just after a switch to
+narrow starts (`switch_at_drain`) catches control mutant 104; the other four
+survivors (90, 94, 96, 105) cannot change what a port shows when the block is
+run as specified (run r18, section After the release).
+
+What is open for 1.1: the register-file paths, the power and the IR drop are
+estimates, as for 1.0. The reference model raises the update acknowledge at
+the start of an update, also for a rate switch, so the bench does not catch an
+early acknowledge by comparing outputs, only by the sequence above. The
+planted clock-switch fault in which the wide half ignores the narrow enable
+during its reset is not caught by any check (it differs only from states in
+which both enables are already set), and the four-state simulation leaves the
+wide enable unknown during the controller's reset. The equivalence check of
+1.1 needs about 70 minutes under load, so the configuration sets patience 10.
 
 ## Release 1.0
 
@@ -121,7 +169,7 @@ Verilator, OpenROAD and KLayout.
 | `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan check, the flow gate and the equivalence check; then the 1.1 change through detailed routing, its equivalence, and the 1.1 configuration's lock, design and bench checks |
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make place`, `make final` | the flow to placement, or to the final GDS; a stage is redone only when its inputs' content changes |
-| `make signoff` | the whole sign-off command on the final layout, then the project's own checks and the hand-off views with their checks |
+| `make signoff` | the whole sign-off command on the 1.0 and 1.1 layouts, then the project's own checks on both, the hand-off views with their checks, and the comparison of the 1.1 views with 1.0's |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, a Liberty model of wide and narrow mode at SS, TT and FF and of shift mode at SS and FF, netlist, SPEF, mode SDCs, pin order) and their checks against the layout's own timing |
 | `make clock-latency` | tables of the clock latency of every tree per mode and corner, and of the scan chains, for the integration notes |
 | `make doc-tables` | copies those two tables into `doc/tables/`, which the integration notes include |
