@@ -22,7 +22,7 @@ to a copy of the sources; `rtl/`, `tb/` and the 1.0 flow stay as they were.
 8 gates on the sites of 24 filler cells, 9 pins reconnected, 20 nets routed
 inside the obstructions of the 1.0 abstract, no other cell moved.
 
-From a fresh clone of that commit, `make signoff` rebuilt 1.0 and the ECO and
+From a fresh clone (run r18 gives the steps), `make signoff` rebuilt 1.0 and the ECO and
 ended `SIGNOFF PASS` on both configurations, with every own check passing on
 both layouts and the 1.1 views built, checked and compared with 1.0's; then
 `signoff run signoff/colfax_dpd_eco1.toml --release` ended `SIGNOFF PASS`
@@ -30,7 +30,8 @@ with nothing open (run r18). In that clone the 1.0 final DEF and netlist are
 identical, byte for byte, to those of run r15, so 1.0 still rebuilds. The
 register files have a typical-only timing view and no power model of their
 own, so figures on paths through them, the power and the IR drop are
-estimates, as the sign-off command notes.
+estimates, as the sign-off command notes. Every figure below is from run r18
+on commit 4557a6d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
