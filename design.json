@@ -38,9 +38,12 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=narrow", "+test=transmit,stop_in_flight,update_after_ramp", "+test=enables",
-                 "+test=gaps", "+test=delays", "+test=reset_core", "+test=reset_cfg", "+test=reset_both,pin_overlap",
-                 "+test=full_scale", "+test=registers", "+test=rates,rate_at_release,switch_interrupted"]
+    "plusargs": ["+test=workload", "+test=narrow,update_overtaken_narrow",
+                 "+test=transmit,stop_in_flight,update_after_ramp,update_overtaken,update_overtaken_slow",
+                 "+test=enables", "+test=gaps", "+test=delays", "+test=reset_core",
+                 "+test=reset_cfg,first_request,request_at_fall", "+test=reset_both,pin_overlap,both_low",
+                 "+test=full_scale", "+test=registers",
+                 "+test=rates,rate_at_release,switch_interrupted,switch_at_drain"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/colfax_model.sv",

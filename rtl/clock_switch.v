@@ -121,9 +121,16 @@ reg [2:0] wb_own_count;
 reg       core_hold_q;
 reg [4:0] hold_count;
 
+// In its reset the wide half takes the clock once it has seen the narrow
+// enable low for 16 cycles, so that both trees run and the core and egress
+// resets act while the pins are low. The narrow half holds its enable low in
+// reset, and 16 cycles outlast any rise of it from before its own reset.
 always @(posedge clk_wb_control) begin
     if (rst_wb) begin
-        en_wb_q <= 1'b0;
+        if (nb_seen)
+            en_wb_q <= 1'b0;
+        else if (hold_count[4])
+            en_wb_q <= 1'b1;
         wb_wait_rise <= 1'b0;
         wb_own_count <= 3'd0;
     end else if (en_wb_q) begin
@@ -143,10 +150,16 @@ always @(posedge clk_wb_control) begin
 end
 
 // core hold for the first wide cycles
+// In reset the hold count times the narrow enable's low phase, and it is
+// cleared once the wide half owns the clock, so the hold after the reset
+// still lasts 32 cycles.
 always @(posedge clk_wb_control) begin
     if (rst_wb) begin
         core_hold_q <= 1'b1;
-        hold_count <= 5'd0;
+        if (~nb_seen & ~en_wb_q & ~hold_count[4])
+            hold_count <= hold_count + 5'd1;
+        else
+            hold_count <= 5'd0;
     end else if (core_hold_q & en_wb_q) begin
         hold_count <= hold_count + 5'd1;
         if (hold_count == HOLD_LAST)

@@ -99,7 +99,9 @@ reg cfg_ack_q;
 reg update_request_q;
 reg restore;
 
-wire take = cfg_req & ~cfg_ack_q & ~rst;
+// No request is taken while the shadows are restored after a port reset,
+// so the acknowledge is held off rather than given for a dropped write.
+wire take = cfg_req & ~cfg_ack_q & ~rst & ~restore;
 wire write = take & cfg_write;
 wire busy = update_request_q | ack_seen;
 wire shadow_write = write & ~busy & ~restore;

@@ -92,8 +92,12 @@ wire rate_change = request_was_low & (rate_shadow != rate_seen);
 wire rate_reached = rate_seen == rate_request_q;
 
 // A request that waits while the core is off keeps transmission off, so an
-// update never starts in a cycle in which the core transmits.
-wire tx_on_next = enable_seen & configured_q & ~switching & ~start;
+// update never starts in a cycle in which the core transmits. Once the core
+// has stopped transmitting, an update in flight keeps it off until the
+// acknowledge has fallen, so transmit enable set again during the drain
+// cannot overtake the update.
+wire update_in_flight = request_seen | update_ack_q;
+wire tx_on_next = enable_seen & configured_q & ~switching & ~start & ~(update_in_flight & ~tx_on_q);
 
 always @(posedge clk) begin
     if (rst) begin

@@ -169,7 +169,8 @@ package colfax_model;
     EVENT_UPDATE,
     EVENT_RESET,
     EVENT_RELEASE,
-    EVENT_REQUEST
+    EVENT_REQUEST,
+    EVENT_ACKNOWLEDGE_FALL
   } event_kind_t;
 
   localparam int EVENTS = 8;
@@ -187,6 +188,12 @@ package colfax_model;
     bit update_pending;
     settings_t update_settings;
     int drain;
+
+    // update acknowledge: raised when the core acts, lowered after the port has seen it
+    bit acknowledge;
+    longint acknowledge_edge;
+    int acknowledge_seen;
+    bit fall_scheduled;
     bit [15:0] level;
     bit supply_valid;
 
@@ -241,6 +248,10 @@ package colfax_model;
       other.update_pending = update_pending;
       other.update_settings = update_settings;
       other.drain = drain;
+      other.acknowledge = acknowledge;
+      other.acknowledge_edge = acknowledge_edge;
+      other.acknowledge_seen = acknowledge_seen;
+      other.fall_scheduled = fall_scheduled;
       other.level = level;
       other.supply_valid = supply_valid;
       other.capture_sample = capture_sample;
@@ -273,7 +284,11 @@ package colfax_model;
           in_reset != other.in_reset || rate_armed != other.rate_armed ||
           update_pending != other.update_pending || drain != other.drain ||
           level != other.level || supply_valid != other.supply_valid ||
-          event_count != other.event_count || now != other.now)
+          event_count != other.event_count || now != other.now ||
+          acknowledge != other.acknowledge || fall_scheduled != other.fall_scheduled)
+        return 0;
+      if (acknowledge && !fall_scheduled && (acknowledge_seen != other.acknowledge_seen ||
+                                             acknowledge_edge != other.acknowledge_edge))
         return 0;
       if (update_pending && update_settings != other.update_settings) return 0;
       for (int n = 0; n < event_count; n++)
@@ -312,6 +327,9 @@ package colfax_model;
     function void clear_state();
       configured = 0;
       transmitting = 0;
+      acknowledge = 0;
+      acknowledge_seen = 0;
+      fall_scheduled = 0;
       rate_armed = 0;
       drain = DRAIN_CYCLES;
       level = 0;
@@ -359,6 +377,7 @@ package colfax_model;
             end
             EVENT_RESET: in_reset = 1;
             EVENT_RELEASE: in_reset = 0;
+            EVENT_ACKNOWLEDGE_FALL: acknowledge = 0;
             default: ;
           endcase
         end else begin
@@ -467,6 +486,10 @@ package colfax_model;
           next_supply_valid = any_valid;
           configured = 1;
           update_pending = 0;
+          acknowledge = 1;
+          acknowledge_edge = now;
+          acknowledge_seen = 0;
+          fall_scheduled = 0;
         end
       end
 
@@ -483,7 +506,8 @@ package colfax_model;
       supply_valid = next_supply_valid;
       if (!update_pending) rate_armed = 1;
 
-      transmitting = enable_sync && configured;
+      // once stopped, the core stays off while an update is in flight, until its acknowledge falls
+      transmitting = enable_sync && configured && (transmitting || !(update_pending || acknowledge));
       if (transmitting || level != 0) drain = 0;
       else if (drain < DRAIN_CYCLES) drain++;
       transmit_history[slot] = transmitting;
@@ -557,6 +581,7 @@ package colfax_model;
       in_reset = 0;
       rate_armed = 1;
       update_pending = 0;
+      acknowledge = 0;
       event_count = 0;
     endfunction
   endclass
