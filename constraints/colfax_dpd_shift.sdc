@@ -6,8 +6,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # The scan muxes put scan_clk on every tree.
 set_case_analysis 1 [get_ports scan_mode]
 
-# The chains shift and every clock gate is held open by its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan-enable pins of the flip-flops and the
+# test-enable pins of the clock gates are timed for setup and hold against scan_clk, and the
+# capture cycles between shifts are timed as well.
 
 source [file join [file dirname [info script]] colfax_dpd_environment.tcl]
 source /opt/signoff/sdc.tcl
