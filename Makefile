@@ -7,7 +7,6 @@ export DESIGN
 
 include flow/config.mk
 include tools/tools.mk
-include tools/eco.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FLOW_SDC = constraints/$(DESIGN)_flow.sdc
@@ -259,20 +258,13 @@ own-checks: final
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.
-# Release 1.1 is signed off beside 1.0, one run at a time for memory, and its views are compared with 1.0's.
-signoff: final eco1 eco1-synth
+signoff: final
 	@mkdir -p build/signoff
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
-	-$(ECO1_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO1) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(ECO1).log
 	$(MAKE) own-checks
-	$(MAKE) eco1-own-checks
 	$(MAKE) views check-views clock-latency
-	$(MAKE) eco1-check-views
-	$(MAKE) eco1-compare-views
-	@for name in $(DESIGN) $(ECO1); do \
-	    grep -q "^SIGNOFF PASS" build/signoff/$$name.log || \
-	        { echo "sign-off: $$name not signed off, see build/signoff/$$name.log"; exit 1; }; \
-	done
+	@grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || \
+	    { echo "sign-off: $(DESIGN) not signed off, see build/signoff/$(DESIGN).log"; exit 1; }
 
 # The final database's placement, supplies and routing, and its router
 # violations and slack against the open-items list.
@@ -295,7 +287,6 @@ CI_SIGNOFF_JOBS = 6
 ci:
 	$(MAKE) place
 	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) -j2 ci-eco1-function ci-eco1-flow
 
 ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(CI_SIGNOFF_JOBS)
@@ -306,15 +297,6 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) flow-gate
 	$(MAKE) equiv
-
-# release 1.1: the change through detailed routing and its equivalence, beside the sign-off's function checks
-.PHONY: ci-eco1-function ci-eco1-flow
-
-ci-eco1-function: eco1-synth
-	$(ECO1_SIGNOFF_RUN) --only lock,design,bench --out build/signoff/$(ECO1)_ci -j $(CI_SIGNOFF_JOBS)
-
-ci-eco1-flow: eco1-route eco1-synth
-	$(MAKE) eco1-equiv ECO1_EQUIV_NETLIST=$(ECO1_BUILD)/eco/2_route.v ECO1_EQUIV_DIR=$(ECO1_BUILD)/equiv_route
 
 # hand-off views of the final layout
 # Each timing model is written in a session with one corner loaded, so that no other corner's figures reach it,
@@ -423,184 +405,7 @@ $(LATENCY_TABLES) &: $(LATENCY_FILES) scripts/clock_tables.py $(BUILD)/place/sca
 	    --traced-chains $(VIEW_DIR)/work/scan_chains.txt --stitched-chains $(BUILD)/place/scan_chains.rpt \
 	    --latency-table $(VIEW_DIR)/$(DESIGN)_clock_latency.rst --chain-table $(VIEW_DIR)/$(DESIGN)_scan_chains.rst
 
-# release 1.1: a functional change made on the 1.0 routed layout
-# The 1.1 RTL, bench and check inputs are patches, applied in this order to a copy of the sources under build/.
-ECO1 = $(DESIGN)_eco1
-ECO1_BUILD = build/$(ECO1)
-ECO1_SRC = $(ECO1_BUILD)/src
-ECO1_PATCHES := $(wildcard $(foreach part,rtl tb checks,eco/release_1_1/$(part).patch))
-ECO1_COPIED = rtl tb macros design.json
-ECO1_SOURCES := design.json $(sort $(wildcard rtl/* tb/* macros/*))
-ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
-.PHONY: eco1-src eco1-synth eco1 eco1-route
-
-$(ECO1_SRC)/inputs.sha: FORCE
-	$(call stamp,$(ECO1_SOURCES) $(ECO1_PATCHES),ECO1_PATCHES)
-
-# The copy's design.json names its files from the repository root, so a sign-off configuration can use it.
-$(ECO1_SRC)/design.json: $(ECO1_SRC)/inputs.sha
-	@find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
-	@cp -r $(ECO1_COPIED) $(@D)/
-	@for patch in $(ECO1_PATCHES); do \
-	    echo "eco1-src: $$patch"; patch -s -p1 --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
-	done
-	@python3 -c 'import json, os, sys; \
-	    folder = sys.argv[1]; path = os.path.join(folder, "design.json"); design = json.load(open(path)); \
-	    moved = lambda name: os.path.join(folder, name) if os.path.exists(os.path.join(folder, name)) else name; \
-	    design["files"] = [moved(name) for name in design["files"]]; \
-	    design["inc"] = [moved(name) for name in design["inc"]]; \
-	    design["model"] = moved(design["model"]); \
-	    design["bench"].update({key: [moved(name) for name in design["bench"][key]] for key in ("files", "inc", "data")}); \
-	    json.dump(design, open(path, "w"), indent=2)' $(@D)
-	@echo "eco1-src: $(@D), $(words $(ECO1_PATCHES)) patches"
-
-eco1-src: $(ECO1_SRC)/design.json
-
-# synthesis of the patched RTL, the reference for equivalence and the sign-off's netlist
-$(ECO1_BUILD)/synth/inputs.sha: $(ECO1_SRC)/design.json FORCE
-	$(call stamp,$(ECO1_SRC)/design.json $(ECO1_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VARS))
-
-$(ECO1_BUILD)/synth/$(DESIGN).v: $(ECO1_BUILD)/synth/inputs.sha
-	$(call synthesize,$(ECO1_RTL_FILES))
-
-eco1-synth: $(ECO1_BUILD)/synth/$(DESIGN).v
-
-# the change on the 1.0 layout, a step a database so that a failed step starts again from the one before
-# The 1.0 final database is only read. New cells and nets are named with ECO1_PREFIX.
-ECO1_PREFIX = eco1_
-ECO1_CHANGE_TCL = eco/release_1_1/netlist_change.tcl
-ECO1_MODES = wide narrow shift
-ECO1_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN \
-            HOLD_PAD_BUFFER FILL_CELLS PNR_DONT_USE PNR_THREADS ECO1_PREFIX
-ECO1_FILES = $(ECO1_CHANGE_TCL) flow/functional_eco.tcl $(ECO_ROUTE_TCL) tools/eco.mk $(LAYOUT_FILES) \
-             $(ECO1_MODES:%=constraints/$(DESIGN)_%.sdc)
-
-# The change is routed inside the obstructions of the 1.0 abstract, so that the abstract stays as integration
-# holds it. The keepout is made from that abstract, with the spacing that the router keeps on each layer.
-ECO1_KEEPOUT = $(ECO1_BUILD)/eco/keepout.txt
-RELEASED_ABSTRACT = $(BUILD)/views/$(DESIGN).lef
-ECO1_KEEPOUT_LAYERS = M2=0.036 M3=0.036 M4=0.048 M5=0.048 M6=0.064 M7=0.064
-DBU_PER_MICRON = 1000
-
-$(ECO1_BUILD)/eco/keepout.sha: $(RELEASED_ABSTRACT) FORCE
-	$(call stamp,$(RELEASED_ABSTRACT) scripts/abstract_keepout.py,ECO1_KEEPOUT_LAYERS DBU_PER_MICRON PYTHON_EXE)
-
-$(ECO1_KEEPOUT): $(ECO1_BUILD)/eco/keepout.sha
-	$(PYTHON_EXE) scripts/abstract_keepout.py $(RELEASED_ABSTRACT) --dbu $(DBU_PER_MICRON) $(ECO1_KEEPOUT_LAYERS:%=--layer %) -o $@
-
-define run_eco1
-	@echo "eco1 $(1): $(@D)/$(1).log"
-	@env ECO_STEP=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) CLOCK_TREE_BUILT=1 ECO_PREFIX=$(ECO1_PREFIX) \
-	    ECO_CHANGE_TCL=$(ECO1_CHANGE_TCL) ECO_CHANGES=$(ECO1_BUILD)/eco/changes.txt ECO_KEEPOUT=$(ECO1_KEEPOUT) \
-	    /usr/bin/time -f 'eco1 $(1): %e s' $(PNR_RUN) flow/functional_eco.tcl > $(@D)/$(1).log 2>&1 \
-	    || { tail -30 $(@D)/$(1).log; exit 1; }
-	@grep -E '^eco1 $(1):' $(@D)/$(1).log
-endef
-
-$(ECO1_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).odb $(ECO1_KEEPOUT) FORCE
-	$(call stamp,$< $(ECO1_KEEPOUT) $(ECO1_FILES),$(ECO1_VARS))
-
-$(ECO1_BUILD)/eco/1_change.odb: $(ECO1_BUILD)/eco/inputs.sha
-	$(call run_eco1,change,$(BUILD)/final/$(DESIGN).odb)
-
-$(ECO1_BUILD)/eco/2_route.odb: $(ECO1_BUILD)/eco/1_change.odb
-	$(call run_eco1,route,$<)
-
-$(ECO1_BUILD)/eco/3_repair.odb: $(ECO1_BUILD)/eco/2_route.odb
-	$(call run_eco1,repair,$<)
-
-eco1-route: $(ECO1_BUILD)/eco/2_route.odb
-
-$(ECO1_BUILD)/final/$(DESIGN).odb: $(ECO1_BUILD)/eco/3_repair.odb
-	@mkdir -p $(@D)
-	$(call run_eco1,final,$<)
-	@grep -E '^eco1:' $(@D)/final.log
-	$(call merge_gds,$(@D))
-
-# The change leaves every scan connection as it was, so the 1.1 chains are those stitched for 1.0.
-$(ECO1_BUILD)/final/scan_chains.rpt: $(ECO1_BUILD)/final/$(DESIGN).odb $(BUILD)/place/scan_chains.rpt
-	cp $(BUILD)/place/scan_chains.rpt $@
-
-$(ECO1_BUILD)/final/$(DESIGN)_final.png: $(ECO1_BUILD)/final/$(DESIGN).odb flow/image.tcl
-	$(call draw_picture,$(ECO1_BUILD)/final/$(DESIGN).def)
-
-eco1: $(ECO1_BUILD)/final/$(DESIGN).odb $(ECO1_BUILD)/final/scan_chains.rpt $(ECO1_BUILD)/final/$(DESIGN)_final.png
-
-# equivalence of the 1.1 netlist with the patched RTL, its own synthesis guiding the proof
-ECO1_EQUIV_NETLIST = $(ECO1_BUILD)/final/$(DESIGN).v
-ECO1_EQUIV_DIR = $(ECO1_BUILD)/equiv
-.PHONY: eco1-equiv
-eco1-equiv:
-	$(call check_equiv,$(ECO1_EQUIV_DIR),$(ECO1_EQUIV_NETLIST),$(ECO1_RTL_FILES),$(ECO1_BUILD)/synth/stages)
-
-# own checks on the 1.1 layout and sources; like the 1.0 ones they rebuild none of their inputs
-# The simulations take the patched copy as their source folder, which the scripts must accept.
-ECO1_CHECKS = eco1-check-floorplan eco1-check-clocks eco1-check-slvt eco1-scan-sim eco1-clock-switch eco1-xcheck \
-              eco1-equiv eco1-flow-gate
-ECO1_SOURCE_HOOK = SOURCE_DIR
-.PHONY: eco1-own-checks $(ECO1_CHECKS)
-
-eco1-own-checks: eco1
-	$(MAKE) $(ECO1_CHECKS)
-
-eco1-check-floorplan:
-	python3 scripts/check_floorplan.py --config flow/config.mk \
-	    --floorplan $(BUILD)/floorplan/2_floorplan.def --placed $(ECO1_BUILD)/final/$(DESIGN).def \
-	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
-
-# insertion and skew of every tree against 1.0's, from both layouts' clock reports
-eco1-check-clocks:
-	$(call report_clocks,$(ECO1_BUILD)/final)
-	python3 scripts/compare_clocks.py --before $(BUILD)/final --after $(ECO1_BUILD)/final
-
-eco1-check-slvt:
-	python3 scripts/slvt_share.py --netlist $(ECO1_BUILD)/final/$(DESIGN).v --max $(SLVT_SHARE_MAX)
-
-eco1-scan-sim:
-	$(call simulate_scan,$(ECO1_BUILD)/checks/scan_sim,$(ECO1_BUILD)/final/$(DESIGN).odb,$(ECO1_BUILD)/final/scan_chains.rpt)
-
-define check_sources
-	@grep -q '$(ECO1_SOURCE_HOOK)' $(1) || { echo "$(1) takes no source folder ($(ECO1_SOURCE_HOOK)): FAIL"; exit 1; }
-	$(ECO1_SOURCE_HOOK)=$(ECO1_SRC) $(1) $(2)
-endef
-
-eco1-clock-switch:
-	$(call check_sources,scripts/clock_switch_sim.sh,$(ECO1_BUILD)/checks/clock_switch)
-
-eco1-xcheck:
-	$(call check_sources,scripts/reset_xcheck.sh,$(ECO1_BUILD)/checks/reset_xcheck)
-
-eco1-flow-gate:
-	$(call gate_flow,$(ECO1_BUILD)/final,$(ECO1_BUILD)/eco/repair.log)
-
-# hand-off views of the 1.1 layout, by the 1.0 rules, and their comparison with the 1.0 views
-ECO1_VIEW_DIR = $(ECO1_BUILD)/views
-ECO1_VIEWS = VIEW_DIR=$(ECO1_VIEW_DIR) VIEW_LAYOUT=$(ECO1_BUILD)/final VIEW_STAGE=eco1
-ECO1_COMPARE_REPORT = $(ECO1_VIEW_DIR)/compare_with_1_0.txt
-.PHONY: eco1-views eco1-check-views eco1-compare-views
-
-eco1-views:
-	$(MAKE) views $(ECO1_VIEWS)
-
-eco1-check-views:
-	$(MAKE) check-views $(ECO1_VIEWS)
-
-# Arcs that may differ beyond the comparison's limits are listed, each with its cause, in ECO1_VIEW_ALLOWANCES.
-ECO1_VIEW_ALLOWANCES = eco/release_1_1/view_changes.txt
-eco1-compare-views:
-	$(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --before $(VIEW_DIR) --after $(ECO1_VIEW_DIR) --models $(VIEW_MODELS) \
-	    $(if $(ECO1_VIEW_ALLOWANCES),--allowances $(ECO1_VIEW_ALLOWANCES)) > $(ECO1_COMPARE_REPORT) 2>&1; \
-	    status=$$?; cat $(ECO1_COMPARE_REPORT); exit $$status
-
-# sign-off of release 1.1, whose configuration names the files above
-ECO1_SIGNOFF_RUN = signoff run signoff/$(ECO1).toml
-.PHONY: eco1-signoff-function
-
-eco1-signoff-function:
-	$(ECO1_SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO1)_function -j $(SIGNOFF_JOBS)
-
 # pictures of the layouts for the documents
 .PHONY: doc-images
-doc-images: $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png $(ECO1_BUILD)/final/$(DESIGN)_final.png
+doc-images: $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png
 	cp $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png doc/images/
-	cp $(ECO1_BUILD)/final/$(DESIGN)_final.png doc/images/$(ECO1)_final.png
