@@ -318,7 +318,8 @@ one per tap, covering the tap's address, read, interpolation and multiply
 registers. A tap gate's enable is the tap enable and the band enable
 together. Each gate is held open during a core reset, so the reset reaches
 every gated register. The accumulate registers and the envelope are on the
-ungated datapath clock.
+ungated datapath clock. Release 2.0 adds a read gate to every gain macro and
+a write gate to every gain and shaping macro (section Release 2.0).
 
 Modes
 ~~~~~
@@ -330,13 +331,20 @@ Mode        Case analysis                                         Clocks timed
                                                                   controller flip-flops, ``clk_cfg``
 ``narrow``  ``scan_mode`` 0, ``scan_en`` 0, ``en_wb`` gates off   ``clk_nb`` through both muxes, ``clk_wb`` at its
                                                                   controller flip-flops, ``clk_cfg``
-``shift``   ``scan_mode`` 1, ``scan_en`` 1                        ``scan_clk`` on every tree
+``shift``   ``scan_mode`` 1, ``scan_en`` free                     ``scan_clk`` on every tree
 ==========  ====================================================  ================================================
 
 Case analysis is set only on the gate that is off, because the timer passes
-no rising edge through a clock gate whose enable is held at 1. The flow times
-one constraint set with ``scan_en`` free, so that shift paths through the
-clock gates are repaired, and only the sign-off modes hold it.
+no rising edge through a clock gate whose enable is held at 1.
+
+The functional modes hold ``scan_en`` at 0. Mode ``shift`` leaves it free,
+so its paths to the scan-enable pins of the flip-flops and to the test-enable
+pins of the clock gates are timed for setup and hold against ``scan_clk``, and
+the capture cycles between shifts are timed at ``scan_clk`` as well. The flow
+times one constraint set, mode ``wide`` with ``scan_en`` free, so that shift
+paths through the clock gates are repaired. There the setup of ``scan_en`` is
+held to one scan period, and its hold is timed against the datapath clock's
+mean arrival, which stands for ``scan_clk`` on the same trees.
 
 Resets
 ------
@@ -473,7 +481,9 @@ Floorplan
 ---------
 
 The die is twice as wide as it is tall, sized from the synthesized area for
-62% starting utilization of standard cells and macros over the core.
+62% starting utilization of standard cells and macros over the core. From
+release 2.0 on, the die, core, rows, pins and macro places are fixed at those
+of release 1.1 (section Release 2.0).
 
 =====================  ==========================================================================
 Region                 Contents
@@ -541,14 +551,20 @@ the 10% derate for its typical-only view) for the bank mux, wire and setup.
 Release 1.1
 -----------
 
+This section records how release 1.1 (commit 4557a6d) was built. Its function
+has since been merged into the sources, and the ECO stage described below has
+left the main line. Releases 1.0 and 1.1 rebuild from their release commits,
+2ff8665 and 4557a6d, which keep the patches, the ECO stage and its sign-off
+configuration.
+
 Release 1.1 mends four faults that a reading of release 1.0 against this
 specification and the interface found (the design review's review of
-release 1.0). It is built as a functional ECO on the routed 1.0 layout, so
+release 1.0). It was built as a functional ECO on the routed 1.0 layout, so
 that the abstract, pin order, clock latencies and timing models that
-integration holds stay valid. The 1.0 RTL, testbench and flow stay as they
-were, and the make flow still rebuilds the 1.0 layout. The changes to RTL,
-testbench and model are patches in ``eco/release_1_1``, which make applies to
-a copy of the sources.
+integration holds stayed valid. At the release the 1.0 RTL, testbench and
+flow stayed as they were, and the make flow still rebuilt the 1.0 layout. The
+changes to RTL, testbench and model were patches in ``eco/release_1_1``,
+which make applied to a copy of the sources.
 
 ========================================  ==================================================================
 Change                                    Reason
@@ -612,3 +628,180 @@ Figure              Bound       Basis
 The ECO netlist is proved equal to a synthesis of the patched RTL. Every
 target of the specification still holds on the 1.1 layout, and the clock
 tree's insertion delay and skew stay within 2 ps of 1.0's.
+
+Release 2.0
+-----------
+
+Release 2.0 is the next base layout, synthesized, placed and routed from the
+sources. It keeps the function, latency, registers, outline, pins and
+pin order of release 1.1, and it stops the clocks of the table macros in
+every cycle that does not use them. The register files have a typical-only
+Liberty view and no power model of their own, so every power figure in this
+section is an estimate.
+
+Clock gates of the table macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ==============================================  ========  ===============  ==========================================
+Gate               Instance                                        Count     Clock input      Enable
+=================  ==============================================  ========  ===============  ==========================================
+tap gate (1.1)     ``g_tap_a[t].u_gate``, ``g_tap_b[t].u_gate``    10        datapath tree    tap and band enable, open in a core reset
+bank read gate     ``g_tap_a[t].u_tap.u_read_gate<b>``, likewise   40        datapath tree    the tap gate's enable and bank ``b``
+                   for band B                                                                 decoded from the tap's ``address_bank``
+table write gate   ``u_write_gate`` in the ``table_ram`` wrapper   41        ``clk_cfg``      the macro's registered write strobe
+                   of every gain and shaping macro                           tree
+=================  ==============================================  ========  ===============  ==========================================
+
+Every gate is a ``clock_gate`` wrapper. A bank's read gate takes its clock
+from the ungated datapath tree at the level of the tap gates, so every branch
+still has one gate level and the insertion budget is unchanged. The
+decoded bank comes from the registered ``address_bank``, so the gate passes
+exactly the edge at which that bank captures ``read_address``, and every
+tap-clock edge reaches one bank of the four. The bank mux and ``read_bank``
+are unchanged. A bank that is not selected keeps its last word, which the mux
+does not pass. A write gate passes only the ``clk_cfg`` edge at which its
+macro writes.
+
+The shaping table's read clock and the delay lines' read and write clocks
+stay ungated, because every cycle reads and writes them. Every new gate takes
+``scan_en`` as its test enable, so every macro clock runs while the chains
+shift. ``scan_en`` is timed in mode ``shift`` as section Modes describes.
+
+Each tap gate and its four bank read gates hang under one clock buffer and
+are placed together near the tap's macros, so that a macro and its
+``read_address`` flip-flops share most of their branch. The worst hold of
+1.1 is +8.7 ps at FF on the delay lines' read addresses, where the macro
+clock arrives about 30 ps after the clock of the flip-flops that drive the
+address and the macro asks for 50 ps of hold (run r18, an estimate that rests
+on the macros' typical-only view). If each gain macro's clock took a branch
+of its own, the same condition would reach the 7 read-address pins of all 40
+gain macros, 280 pins against the delay lines' 18. Hold buffers on the gain
+read addresses are budgeted in the rows of the pin channels between the
+facing macro pairs.
+
+Fixed outline
+~~~~~~~~~~~~~
+
+The floorplan sets the die, core, rows, pin places and macro places of
+release 1.1 (die 275.40 x 137.70 um, core 271.08 x 133.38 um) and no longer
+sizes the die from the synthesized area. A new synthesis moves the area by
+about one row, which would move every pin and macro. Utilization follows
+from the synthesis and is reported (68.2% in run r18). The release floorplan
+check (``make check-release-floorplan``) compares the outline, pins, pin
+order and macro places of the 2.0 layout with a committed view of 1.1's.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The derivation starts from the instance power report of the 1.1 sign-off run
+in the release clone (run r18, whose figures equal those of run r17), on the
+bench's workload run in mode ``wide`` at TT. The power window is the whole
+run, 5925.1 ns. Of the 321.8 mW, the register files take 272.3 mW. Each
+``fakeregfile`` draws 1.345 pJ on every rising and every falling edge of
+``rclk`` and of ``wclk``, and leaks 128.9 uW. The report gives its address
+and data buses no power, and the sign-off configuration adds a fixed 2.0 mW a
+macro. A clock pin at the full ``clk_wb`` rate therefore takes 3.97 mW, and
+one on ``clk_cfg`` takes 0.27 mW.
+
+In 1.1 the four banks of a tap are all clocked on every edge of the tap
+clock. The workload runs the tap clocks of band A and of tap B1 for 99.9% of
+the ``clk_wb`` cycles, and those of taps B0, B2, B3 and B4, whose enables the
+workload clears for part of the run, for 70.3%. The gain read clocks
+therefore run for 88.1% of the cycles on average. Every table write port is
+clocked by ``clk_cfg`` throughout, while bank 0 of each tap and the shaping
+table are written in 0.68% of the ``clk_cfg`` cycles, bank 1 in 0.34% and
+banks 2 and 3 never.
+
+The standard cells take the other 49.6 mW: 10.1 mW in the clock trees,
+26.7 mW in the registers and 12.8 mW in the rest of the logic. Their leakage
+is 0.35 mW, 0.30 mW of it in SLVT cells. Of the 6.02 mW of leakage that the
+report gives, 5.67 mW is therefore the register files' own.
+
+Power goal
+~~~~~~~~~~
+
+With a read gate per bank, each tap-clock edge reaches one bank, so the gain
+read clocks fall to a quarter and 0.75 x 139.78 = 104.83 mW is saved. The
+write gates leave each write port only the edges at which it writes.
+
+===================================  ============  ============  ============
+Register-file class                  1.1 (mW)      Saving (mW)   2.0 (mW)
+===================================  ============  ============  ============
+gain banks, read clock               139.78        104.83        34.94
+gain banks, write clock              10.75         10.72         0.03
+gain banks, pins and read data       0.03          0             0.03
+shaping table                        4.24          0.27          3.97
+delay lines                          23.82         0             23.82
+fixed charge, 44 x 2.0 mW            88.00         0             88.00
+leakage, 44 x 128.9 uW               5.67          0             5.67
+total                                272.28        115.82        156.46
+===================================  ============  ============  ============
+
+The new cells add about 0.38 mW: 0.15 mW for the 40 read gates clocked at
+the ``clk_wb`` rate with the load of their clock pins, 0.01 mW for the 41
+write gates on ``clk_cfg``, 0.18 mW for one clock buffer per tap group if
+each is a new ``BUFx8``, and 0.04 mW for hold buffers on the 280 gain
+read-address pins. The idle banks' clock pins and wires no longer switch
+either, which saves about 0.5 mW more that is not counted.
+
+The expected power at the workload is 321.84 - 115.82 + 0.38 = 206.4 mW,
+and that of the register files 156.5 mW. Each goal is the expected figure
+plus 5%: 216.7 mW at the workload, which is below the cap of 225 mW, and
+164.3 mW for the register files.
+
+Rise from release 1.0 to 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power at the workload rose from 315.6 mW in 1.0 (run r14) to 321.8 mW
+in 1.1 (run r17), 5.36 mW of it in the register files, although no register
+file changed. Run r18 signed off both layouts from one clone with the figures
+of runs r14 and r17, and its two activity annotations give every one of the
+260 ports the same toggle rate and duty, so the workload's stimulus did not
+change.
+
+The difference is the reset at the start of the run. The bench raises
+``rst_cfg_n`` after 104 ns and ``rst_core_n`` after 116 ns in this run, and
+the power window includes that time. In 1.0 the switch controller held both
+clock enables low during its reset, so the wide gate of the datapath mux was
+off for 170.8 ns. In 1.1 the controller runs ``clk_wb`` during its reset
+(section Release 1.1), and the gate is off for 0.6 ns. The datapath and
+egress trees therefore carry 251 more ``clk_wb`` cycles. The tap gates are
+open during a core reset, so each of these cycles clocks 47 macro clock pins
+(40 gain and one shaping read port, and the read and write ports of three
+delay lines): 47 x 2.69 pJ x 251 / 5925.1 ns = 5.36 mW. The registers add
+0.61 mW and the clock trees 0.30 mW, and the rest of the logic is unchanged,
+which gives the 6.27 mW of the rise.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ==================================================================
+Change                                     Reason
+=========================================  ==================================================================
+a read gate on every gain macro            three of the four banks of a tap were clocked for a word that the
+                                           bank mux discards (104.8 mW)
+a write gate on every gain and shaping     the write ports were clocked on every ``clk_cfg`` edge for writes
+macro                                      in under 1% of the cycles (11.0 mW)
+one clock buffer per tap group, placed     keeps the read-address hold of the gain macros at the delay lines'
+with its gates                             condition
+die, core, rows, pins and macro places     a new synthesis moves the area by about a row, which would move
+fixed at 1.1's                             every pin and macro
+``scan_en`` free in mode ``shift``         its paths to the scan-enable pins were never timed for hold
+no leakage recovery                        standard cells leak 0.35 mW, so a threshold swap saves almost
+                                           nothing and spends setup margin
+=========================================  ==================================================================
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of the earlier sections still holds. Release 2.0 adds these:
+
+=========================================  ==============================================================
+Target                                     Limit
+=========================================  ==============================================================
+power at the workload, mode wide, TT       216.7 mW at most (estimate)
+register-file power at the workload        164.3 mW at most (estimate)
+setup, wide, SS                            slack of +25 ps at least
+hold, every mode and corner                slack of 6 ps at least, mode ``shift`` with ``scan_en`` free
+outline, pins, pin order                   equal to release 1.1's
+=========================================  ==============================================================
