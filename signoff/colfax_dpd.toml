@@ -10,6 +10,16 @@ synth = "$build/synth/colfax_dpd.v"
 def = "$build/final/colfax_dpd.def"
 gds = "$build/final/colfax_dpd.gds"
 
+# power on the workload, from the release 2.0 derivation of the specification (section Release 2.0):
+# 206.4 mW expected in all and 156.5 mW in the register files, each with 5% added
+[[goal]]
+figure = "power_mw"
+max = 216.7
+
+[[goal]]
+figure = "macro_power_mw"
+max = 164.3
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
