@@ -16,7 +16,8 @@ PNR_FILES = flow/load.tcl tools/tools.mk $(SDC_FILES)
 export PNR_THREADS = $(PLACE_THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan place cts route eco final check-floorplan check-clocks check-slvt clean FORCE
+.PHONY: all synth floorplan grid scan place cts route eco final check-floorplan check-release-floorplan check-clocks check-slvt \
+        clean FORCE
 
 all: place
 
@@ -171,6 +172,12 @@ check-floorplan:
 	    --floorplan $(BUILD)/floorplan/2_floorplan.def --placed $(BUILD)/place/5_place.def \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
+# Outline, pins, pin order and macro places of the final layout must stay those of release 1.1, which integration holds.
+RELEASE_FLOORPLAN = tests/cases/release_1_1_floorplan.txt
+check-release-floorplan:
+	python3 scripts/compare_floorplan.py $(RELEASE_FLOORPLAN) $(BUILD)/final/$(DESIGN).def --release 1.1 \
+	    --macro-masters $(MACRO_NAMES) --write $(BUILD)/final/floorplan_view.txt
+
 # Clock insertion and skew in both functional modes, and the SLVT share, on the final layout.
 check-clocks:
 	$(call report_clocks,$(BUILD)/final)
@@ -254,7 +261,7 @@ signoff-early: $(BUILD)/place/5_place.odb
 
 # the targets that the sign-off command does not measure
 own-checks: final
-	$(MAKE) check-floorplan check-clocks check-slvt scan-sim clock-switch xcheck equiv flow-gate
+	$(MAKE) check-floorplan check-release-floorplan check-clocks check-slvt scan-sim clock-switch xcheck equiv flow-gate
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.
