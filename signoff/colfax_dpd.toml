@@ -108,6 +108,13 @@ says = "FAIL"
 needs = ["build/colfax_dpd/floorplan/2_floorplan.def", "build/colfax_dpd/place/5_place.def"]
 
 [[fault]]
+name = "release_pins_swapped"
+build = "python3 tests/faults/swap_west_pins.py build/colfax_dpd/final/colfax_dpd.def"
+command = "make check-release-floorplan"
+says = "FAIL"
+needs = ["build/colfax_dpd/final/colfax_dpd.def"]
+
+[[fault]]
 name = "scan_chain_short"
 build = "python3 tests/faults/short_scan_chain.py build/colfax_dpd/place/scan_chains.rpt"
 command = "make scan-sim"

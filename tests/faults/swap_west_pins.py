@@ -1,5 +1,5 @@
-# deliberate test bug: swaps the positions of west_a_data[3] and west_a_data[4] in the placed DEF,
-# so the floorplan check must find band A's bus out of index order
+# deliberate test bug: swaps the positions of west_a_data[3] and west_a_data[4] in a DEF, the placed one by default,
+# so the floorplan check must find band A's bus out of index order, and the final layout no longer has the pins of 1.1
 import re
 import sys
 
