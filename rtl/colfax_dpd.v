@@ -269,6 +269,7 @@ module colfax_dpd #(
         .table_write   (table_write_shape),
         .table_address (table_address),
         .table_data    (table_data),
+        .test_enable   (scan_en),
         .target        (target),
         .valid         (envelope_valid),
         .next_transmit (next_transmit)
@@ -403,6 +404,8 @@ module colfax_dpd #(
             gain_tap u_tap (
                 .clk           (clk_tap),
                 .sum_clk       (clk_datapath),
+                .gate_clk      (clk_datapath),
+                .test_enable   (scan_en),
                 .enable        (tap_on),
                 .level_bits    (tap_level[3*tap +: 3]),
                 .address_bits  (tap_address_a[6*tap +: 6]),
@@ -433,6 +436,8 @@ module colfax_dpd #(
             gain_tap u_tap (
                 .clk           (clk_tap),
                 .sum_clk       (clk_datapath),
+                .gate_clk      (clk_datapath),
+                .test_enable   (scan_en),
                 .enable        (tap_on),
                 .level_bits    (tap_level[3*tap +: 3]),
                 .address_bits  (tap_address_b[6*tap +: 6]),

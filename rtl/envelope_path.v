@@ -13,6 +13,7 @@ module envelope_path #(
     input             table_write,
     input      [6:0]  table_address,
     input      [63:0] table_data,
+    input             test_enable,
     output reg [15:0] target,
     output reg        valid,
     output            next_transmit
@@ -36,13 +37,14 @@ module envelope_path #(
     reg         lane_transmit;
 
     table_ram u_shaping (
-        .rclk  (clk),
-        .raddr (envelope[16:10]),
-        .rdata (point_word),
-        .wclk  (table_clk),
-        .wen   (table_write),
-        .waddr (table_address),
-        .wdata (table_data)
+        .rclk        (clk),
+        .raddr       (envelope[16:10]),
+        .rdata       (point_word),
+        .wclk        (table_clk),
+        .wen         (table_write),
+        .waddr       (table_address),
+        .wdata       (table_data),
+        .test_enable (test_enable)
     );
 
     always @(posedge clk) begin

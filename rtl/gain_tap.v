@@ -1,6 +1,8 @@
 module gain_tap (
     input                    clk,
     input                    sum_clk,
+    input                    gate_clk,
+    input                    test_enable,
     input                    enable,
     input             [2:0]  level_bits,
     input             [5:0]  address_bits,
@@ -27,6 +29,42 @@ module gain_tap (
         read_bank <= address_bank;
     end
 
+    // bank read clocks
+    // A bank is clocked only when address_bank names it, so the other three hold words that the
+    // mux does not select. These gates are not held open in reset, because the macros have no reset.
+    wire clk_read0;
+    wire clk_read1;
+    wire clk_read2;
+    wire clk_read3;
+
+    clock_gate u_read_gate0 (
+        .clk         (gate_clk),
+        .enable      (enable & (address_bank == 2'd0)),
+        .test_enable (test_enable),
+        .gated_clk   (clk_read0)
+    );
+
+    clock_gate u_read_gate1 (
+        .clk         (gate_clk),
+        .enable      (enable & (address_bank == 2'd1)),
+        .test_enable (test_enable),
+        .gated_clk   (clk_read1)
+    );
+
+    clock_gate u_read_gate2 (
+        .clk         (gate_clk),
+        .enable      (enable & (address_bank == 2'd2)),
+        .test_enable (test_enable),
+        .gated_clk   (clk_read2)
+    );
+
+    clock_gate u_read_gate3 (
+        .clk         (gate_clk),
+        .enable      (enable & (address_bank == 2'd3)),
+        .test_enable (test_enable),
+        .gated_clk   (clk_read3)
+    );
+
     // banks
     wire [63:0] bank_word0;
     wire [63:0] bank_word1;
@@ -34,43 +72,47 @@ module gain_tap (
     wire [63:0] bank_word3;
 
     table_ram u_bank0 (
-        .rclk  (clk),
-        .raddr (read_address),
-        .rdata (bank_word0),
-        .wclk  (table_clk),
-        .wen   (table_write[0]),
-        .waddr (table_address),
-        .wdata (table_data)
+        .rclk        (clk_read0),
+        .raddr       (read_address),
+        .rdata       (bank_word0),
+        .wclk        (table_clk),
+        .wen         (table_write[0]),
+        .waddr       (table_address),
+        .wdata       (table_data),
+        .test_enable (test_enable)
     );
 
     table_ram u_bank1 (
-        .rclk  (clk),
-        .raddr (read_address),
-        .rdata (bank_word1),
-        .wclk  (table_clk),
-        .wen   (table_write[1]),
-        .waddr (table_address),
-        .wdata (table_data)
+        .rclk        (clk_read1),
+        .raddr       (read_address),
+        .rdata       (bank_word1),
+        .wclk        (table_clk),
+        .wen         (table_write[1]),
+        .waddr       (table_address),
+        .wdata       (table_data),
+        .test_enable (test_enable)
     );
 
     table_ram u_bank2 (
-        .rclk  (clk),
-        .raddr (read_address),
-        .rdata (bank_word2),
-        .wclk  (table_clk),
-        .wen   (table_write[2]),
-        .waddr (table_address),
-        .wdata (table_data)
+        .rclk        (clk_read2),
+        .raddr       (read_address),
+        .rdata       (bank_word2),
+        .wclk        (table_clk),
+        .wen         (table_write[2]),
+        .waddr       (table_address),
+        .wdata       (table_data),
+        .test_enable (test_enable)
     );
 
     table_ram u_bank3 (
-        .rclk  (clk),
-        .raddr (read_address),
-        .rdata (bank_word3),
-        .wclk  (table_clk),
-        .wen   (table_write[3]),
-        .waddr (table_address),
-        .wdata (table_data)
+        .rclk        (clk_read3),
+        .raddr       (read_address),
+        .rdata       (bank_word3),
+        .wclk        (table_clk),
+        .wen         (table_write[3]),
+        .waddr       (table_address),
+        .wdata       (table_data),
+        .test_enable (test_enable)
     );
 
     // bank mux and read register

@@ -5,8 +5,19 @@ module table_ram (
     input         wclk,
     input         wen,
     input  [6:0]  waddr,
-    input  [63:0] wdata
+    input  [63:0] wdata,
+    input         test_enable
 );
+
+    // write clock gate
+    wire clk_write;
+
+    clock_gate u_write_gate (
+        .clk         (wclk),
+        .enable      (wen),
+        .test_enable (test_enable),
+        .gated_clk   (clk_write)
+    );
 
     fakeregfile_128x64 u_macro (
         .rdata_out (rdata),
@@ -16,7 +27,7 @@ module table_ram (
         .wdata_in  (wdata),
         .waddr_in  (waddr),
         .wen_in    (wen),
-        .wclk      (wclk),
+        .wclk      (clk_write),
         .wmask_in  ({64{1'b1}})
     );
 
