@@ -223,8 +223,8 @@ define check_equiv
 	    scripts/equiv_check.sh $(1) $(2) $(4)
 endef
 
-# own simulations: the bench in both simulators, clock switching, four-state reset
-.PHONY: bench clock-switch xcheck
+# own simulations: the bench in both simulators, clock switching, four-state reset, table macro clocks
+.PHONY: bench clock-switch xcheck table-clocks
 bench:
 	scripts/run_bench.sh
 
@@ -233,6 +233,9 @@ clock-switch:
 
 xcheck:
 	scripts/reset_xcheck.sh build/checks/reset_xcheck
+
+table-clocks:
+	scripts/table_clock_check.sh build/checks/table_clocks
 
 # the reset list that the four-state check holds the RTL to, rewritten after a reviewed RTL change
 .PHONY: reset-list
@@ -254,7 +257,7 @@ signoff-early: $(BUILD)/place/5_place.odb
 
 # the targets that the sign-off command does not measure
 own-checks: final
-	$(MAKE) check-floorplan check-clocks check-slvt scan-sim clock-switch xcheck equiv flow-gate
+	$(MAKE) check-floorplan check-clocks check-slvt scan-sim clock-switch xcheck table-clocks equiv flow-gate
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.

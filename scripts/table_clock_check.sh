@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+set -euo pipefail
+root="$(cd "$(dirname "$0")/.." && pwd)"
+out="$1"
+patch_file="${2:-}"
+: "${SIM_RUN:?SIM_RUN must name the simulator command}"
+
+rm -rf "$out"
+mkdir -p "$out"
+cp -r "$root/rtl" "$root/tb" "$root/macros" "$root/design.json" "$out/"
+if [ -n "$patch_file" ]; then
+  (cd "$out" && patch -s -p1 < "$root/$patch_file")
+fi
+cd "$out"
+
+if ! python3 - > files.f <<'END'
+import json
+design = json.load(open("design.json"))
+files = design["files"] + ["macros/%s.v" % name for name in design["macros"]]
+files += ["tb/kit_cells.v"] + design["bench"]["files"] + ["tb/table_clock_check_tb.sv"]
+print("\n".join(files))
+END
+then
+  echo "table clocks: FAIL (design.json could not be read)"
+  exit 1
+fi
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# the workload, and the tap enables switched between updates
+failures=""
+for run in workload enables; do
+  status=0
+  # shellcheck disable=SC2086
+  $SIM_RUN -f files.f --top table_clock_check_tb +test=$run +period_ns=$period > "$run.log" 2>&1 || status=$?
+  { grep -h "^ERROR" "$run.log" || true; } | head -10 | sed "s/^/$run: /"
+  { grep -h "^BENCH FAIL" "$run.log" || true; } | head -3 | sed "s/^/$run: /"
+  sed -n '/^table clocks over run/,/^TABLE CLOCKS/p' "$run.log"
+
+  reasons=""
+  if ! grep -q "^gain macro read share" "$run.log" || ! grep -q "^TABLE CLOCKS" "$run.log"; then
+    reasons="no summary in $out/$run.log"
+  elif ! grep -q "^TABLE CLOCKS PASS" "$run.log"; then
+    reasons=$(grep -h "^TABLE CLOCKS FAIL" "$run.log" | sed 's/^TABLE CLOCKS FAIL //')
+  fi
+  if ! grep -q "^BENCH PASS" "$run.log"; then
+    reasons="$reasons${reasons:+, }the bench run failed"
+  fi
+  if [ "$status" -ne 0 ]; then
+    reasons="$reasons${reasons:+, }exit $status"
+  fi
+  if [ -n "$reasons" ]; then
+    failures="$failures${failures:+; }$run: $reasons"
+  fi
+done
+
+if [ -n "$failures" ]; then
+  echo "table clocks: FAIL $failures"
+  exit 1
+fi
+echo "table clocks: PASS"
