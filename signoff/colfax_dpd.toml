@@ -96,6 +96,12 @@ command = "make clock-switch"
 says = "both enables set"
 
 [[fault]]
+name = "bank_gate_wrong_bank"
+patch = "tests/faults/bank_gate_wrong_bank.patch"
+command = "make table-clocks"
+says = "read edge not followed by its selection"
+
+[[fault]]
 name = "transmit_flag_early"
 patch = "tests/faults/transmit_flag_early.patch"
 fails = "bench"
