@@ -26,12 +26,18 @@ then
 fi
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-# the workload, and the tap enables switched between updates
+# every bench run of design.json
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "table clocks: FAIL (design.json lists no bench run)"
+  exit 1
+fi
 failures=""
-for run in workload enables; do
+for plusargs in "${runs[@]}"; do
+  run=$(echo "$plusargs" | sed 's/^+test=//; s/ .*//')
   status=0
   # shellcheck disable=SC2086
-  $SIM_RUN -f files.f --top table_clock_check_tb +test=$run +period_ns=$period > "$run.log" 2>&1 || status=$?
+  $SIM_RUN -f files.f --top table_clock_check_tb $plusargs +period_ns=$period > "$run.log" 2>&1 || status=$?
   { grep -h "^ERROR" "$run.log" || true; } | head -10 | sed "s/^/$run: /"
   { grep -h "^BENCH FAIL" "$run.log" || true; } | head -3 | sed "s/^/$run: /"
   sed -n '/^table clocks over run/,/^TABLE CLOCKS/p' "$run.log"

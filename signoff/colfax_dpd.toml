@@ -111,6 +111,13 @@ patch = "tests/faults/bank_gate_wrong_bank.patch"
 command = "make table-clocks"
 says = "read edge not followed by its selection"
 
+# the bench passes with this fault, since the macro still takes its write enable
+[[fault]]
+name = "write_gate_always_open"
+patch = "tests/faults/write_gate_always_open.patch"
+command = "make table-clocks"
+says = "write edge without a table write"
+
 [[fault]]
 name = "transmit_flag_early"
 patch = "tests/faults/transmit_flag_early.patch"
