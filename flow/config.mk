@@ -31,9 +31,10 @@ export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* 
 export SLVT_SHARE_MAX = 35
 
 # floorplan
-export CORE_UTILIZATION = 62
-# die width over die height
-export DIE_ASPECT = 2
+# The die is release 1.1's (2:1, 510 rows), fixed so that the pins and macros keep their places
+# when a new synthesis moves the cell area.
+export DIE_WIDTH = 275.40
+export DIE_HEIGHT = 137.70
 # Eight rows of margin leave room for the pins and keep the core on the row and site grid.
 export CORE_MARGIN = 2.16
 # Four sites between a macro's pin edge and the rows leave room for the M4 stubs and their vias to M5.

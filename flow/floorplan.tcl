@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# size from the synthesized area
+# synthesized area, for the starting utilization
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -17,23 +17,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
-# A die of width a*h and height h has a core of (a*h - 2m) by (h - 2m).
-set aspect $::env(DIE_ASPECT)
+# die and core
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set row_height 0.27
-set die_height [expr {ceil($die_height / $row_height - 1e-9) * $row_height}]
-set die_width [expr {$aspect * $die_height}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]
 set core_y1 [expr {$die_height - $margin}]
-set core_width [expr {$core_x1 - $core_x0}]
 
 initialize_floorplan -site $::env(SITE) \
     -die_area [list 0 0 $die_width $die_height] \
@@ -264,7 +256,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height \
     [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps %.1f um2, utilization %.2f%% (%.2f%% with taps)" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps %.1f um2, starting utilization %.2f%% (%.2f%% with taps)" \
     $cell_area $macro_area $tap_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
     [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]]
 puts [format "floorplan: pin channels %.2f um north, %.2f and %.2f um south" \

@@ -6,8 +6,9 @@ import os
 import re
 import sys
 
-UTILIZATION = 62.0
-UTILIZATION_TOLERANCE = 0.5
+# release 1.1's outline, kept so that pins and macros stay where the top expects them
+DIE_WIDTH = 275.40
+DIE_HEIGHT = 137.70
 DIE_ASPECT = 2.0
 SIGNAL_LAYERS = "M2-M7"
 POWER_LAYERS = "M8-M9"
@@ -130,10 +131,8 @@ def macro_box(entry, sizes):
 
 
 def check_settings(check, settings):
-    check.expect(float(settings.get("CORE_UTILIZATION", "nan")) == UTILIZATION,
-                 f"settings: CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {UTILIZATION:g}")
-    check.expect(float(settings.get("DIE_ASPECT", "nan")) == DIE_ASPECT,
-                 f"settings: DIE_ASPECT is {settings.get('DIE_ASPECT')}, not {DIE_ASPECT:g}")
+    for name, value in (("DIE_WIDTH", DIE_WIDTH), ("DIE_HEIGHT", DIE_HEIGHT)):
+        check.expect(float(settings.get(name, "nan")) == value, f"settings: {name} is {settings.get(name)}, not {value:.2f}")
     check.expect(settings.get("SIGNAL_LAYERS") == SIGNAL_LAYERS,
                  f"settings: SIGNAL_LAYERS is {settings.get('SIGNAL_LAYERS')}, not {SIGNAL_LAYERS}")
     check.expect(settings.get("POWER_LAYERS") == POWER_LAYERS,
@@ -152,6 +151,8 @@ def core_box(design, settings):
 def check_start(check, design, settings, sizes):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
+    check.expect(abs(width - DIE_WIDTH) < 0.0005 and abs(height - DIE_HEIGHT) < 0.0005,
+                 f"floorplan: die is {width:.3f} x {height:.3f} um, not {DIE_WIDTH:.2f} x {DIE_HEIGHT:.2f}")
     check.expect(abs(width / height - DIE_ASPECT) < 0.005, f"floorplan: die is {width:.2f} x {height:.2f} um, not 2:1")
     core = core_box(design, settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -164,8 +165,6 @@ def check_start(check, design, settings, sizes):
             continue
         area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * area / core_area
-    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"floorplan: starting utilization {utilization:.2f}%, not {UTILIZATION:g}%")
     return utilization
 
 
