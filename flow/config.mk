@@ -61,6 +61,7 @@ export POWER_LAYERS = M8-M9
 export TABLE_MASTER = fakeregfile_128x64
 export LINE_MASTER = fakeregfile_64x64
 export TAP_PATTERN = tap_([ab])[^0-9]*([0-9]+).*bank([0-9]+)
+export TAP_GATE_PATTERN = tap_([ab])[^0-9]*([0-9]+)[^.]*\.u_gate\.
 export LINE_PATTERN = u_delay_(a|b|supply)\.
 
 # power grid

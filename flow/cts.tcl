@@ -83,14 +83,22 @@ proc root_pin {root_name} {
     }
 }
 
-# Latency counts from the clock pin, or from the root cell's output when below_root is set.
-proc delay_tree {root reference below_root} {
+# A tree is delayed until its mean latency leads the reference by at most lead ps. Latency counts from the clock pin,
+# or from the root cell's output when below_root is set. The buffers go in front of the root net's loads, since a
+# clock gate under dont_touch can't be buffered at its output.
+proc delay_tree {root reference lead below_root} {
     lassign [tree_sinks $root] root_net sinks
     set start [expr {$below_root ? [mean_latency [list [root_pin $root]]] : 0.0}]
     set added 0
-    while {$reference - ([mean_latency $sinks] - $start) > $::env(CTS_MAX_SKEW) / 2.0 &&
+    while {$reference - ([mean_latency $sinks] - $start) > $lead &&
            $added < $::env(CTS_DELAY_BUFFERS_MAX)} {
-        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [$root_net getName] \
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $loads \
             -buffer_name clkdelay_$added -net_name clkdelay_$added
         estimate_parasitics -placement
         incr added
@@ -102,7 +110,7 @@ proc delay_tree {root reference below_root} {
 set reference_sinks [lindex [tree_sinks $::env(CTS_REFERENCE_ROOT)] 1]
 set reference [mean_latency $reference_sinks]
 foreach root $::env(CTS_DELAYED_ROOTS) {
-    delay_tree $root $reference 0
+    delay_tree $root $reference [expr {$::env(CTS_MAX_SKEW) / 2.0}] 0
 }
 
 # clk_cfg tree
@@ -111,7 +119,78 @@ foreach root $::env(CTS_DELAYED_ROOTS) {
 # since shift bypasses the clock switch ahead of the datapath mux, and a match of the whole latency would leave the
 # clk_cfg registers about 95 ps late there.
 set reference [expr {$reference - [mean_latency [list [root_pin $::env(CTS_REFERENCE_ROOT)]]]}]
-delay_tree [dict get $::env(CLOCK_DOMAINS) cfg] $reference 1
+delay_tree [dict get $::env(CLOCK_DOMAINS) cfg] $reference [expr {$::env(CTS_MAX_SKEW) / 2.0}] 1
+
+# read gates under their tap gate's buffer
+# Each tap's four read gates move onto the net of its tap gate, and the branch that the builder made for them
+# goes, so that a gain macro and the read_address flip-flops of its tap share the clock down to one buffer.
+# Each read clock is then delayed below its gate until it leads the mean of the tap's registers by at most half
+# the skew bound; a later macro clock would cost hold on all 280 read address pins.
+proc remove_unloaded {net} {
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+            [[$driver getInst] isDoNotTouch]} {
+            return
+        }
+        set input [[[$driver getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# the clock gate above a pin, past the tree's buffers
+proc gate_above {iterm} {
+    while {true} {
+        set driver [[$iterm getNet] getFirstOutput]
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            error "[[$iterm getInst] getName] is clocked through [$inst getName], not a clock gate"
+        }
+        set iterm [$inst findITerm A]
+    }
+}
+
+set tap_gates [dict create]
+set read_gates [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [regexp $::env(TAP_GATE_PATTERN) [$inst getName] -> band tap]} {
+        dict set tap_gates $band$tap $inst
+    } elseif {$master eq $::env(TABLE_MASTER) && [regexp $::env(TAP_PATTERN) [$inst getName] -> band tap]} {
+        dict lappend read_gates $band$tap [gate_above [$inst findITerm rclk]]
+    }
+}
+dict for {key gates} $read_gates {
+    set tap_net [[[dict get $tap_gates $key] findITerm CLK] getNet]
+    foreach gate $gates {
+        set clock [$gate findITerm CLK]
+        set old_net [$clock getNet]
+        if {$old_net ne $tap_net} {
+            $gate setDoNotTouch 0
+            $clock disconnect
+            $clock connect $tap_net
+            $gate setDoNotTouch 1
+            remove_unloaded $old_net
+        }
+    }
+}
+estimate_parasitics -placement
+dict for {key gates} $read_gates {
+    set reference [mean_latency [lindex [tree_sinks [[dict get $tap_gates $key] getName]] 1]]
+    foreach gate $gates {
+        delay_tree [$gate getName] $reference [expr {$::env(CTS_MAX_SKEW) / 2.0}] 0
+    }
+}
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -146,3 +225,12 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $buffers clock buffers"
+set grouped 0
+dict for {key gates} $read_gates {
+    set nets [lsort -unique [lmap gate [linsert $gates 0 [dict get $tap_gates $key]] {[[$gate findITerm CLK] getNet] getName}]]
+    incr grouped [expr {[llength $nets] == 1}]
+}
+puts "cts: $grouped of [dict size $read_gates] taps have their tap gate and read gates on one buffer"
+if {$grouped < [dict size $read_gates]} {
+    error "the tap gate and read gates of [expr {[dict size $read_gates] - $grouped}] taps are not on one buffer"
+}

@@ -3,9 +3,11 @@ source [file join [file dirname [info script]] load.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
+# register-file clock gates at their macros
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 # Clock gates and clock mux cells stay as the RTL placed them.
-# The clk_cfg scan mux is left free like the other scan muxes, because the tree stage delays the clk_cfg tree at
-# its output and cannot buffer a dont-touch driver.
+# The clk_cfg scan mux is left free like the other scan muxes.
 set clock_cells {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
