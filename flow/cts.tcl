@@ -109,8 +109,11 @@ proc delay_tree {root reference lead below_root} {
 
 set reference_sinks [lindex [tree_sinks $::env(CTS_REFERENCE_ROOT)] 1]
 set reference [mean_latency $reference_sinks]
+# The egress registers are held to the datapath skew bound, and extraction put the egress tree about 20 ps further
+# behind the datapath tree than this stage's estimate, so the egress tree is delayed until it reaches the mean.
 foreach root $::env(CTS_DELAYED_ROOTS) {
-    delay_tree $root $reference [expr {$::env(CTS_MAX_SKEW) / 2.0}] 0
+    set lead [expr {$root eq [dict get $::env(CLOCK_DOMAINS) egress] ? 0 : $::env(CTS_MAX_SKEW) / 2.0}]
+    delay_tree $root $reference $lead 0
 }
 
 # clk_cfg tree

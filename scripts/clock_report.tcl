@@ -70,7 +70,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # sinks of each domain, traced from the domain's root cell through the tree
-# A tree cell passes the clock on; a register or macro clock pin ends the trace.
+# A tree cell passes the clock on; a register or macro clock pin ends the trace. A macro's write clock is no
+# register clock in its timing view, so macro clock pins are taken by the macro's class.
 proc trace_sinks {root_net} {
     set sinks {}
     set nets [list $root_net]
@@ -100,7 +101,7 @@ proc trace_sinks {root_net} {
             }
             if {[llength $clock_outputs] > 0} {
                 lappend nets {*}$clock_outputs
-            } elseif {[get_property $pin is_register_clock]} {
+            } elseif {[get_property $pin is_register_clock] || ([[$inst getMaster] isBlock] && [get_property $pin is_clock])} {
                 lappend sinks $pin
             }
         }
@@ -130,6 +131,33 @@ foreach {domain root} $::env(CLOCK_DOMAINS) {
     dict set domains $domain $sinks
 }
 
+# Every macro clock pin must belong to a domain.
+set counted [dict create]
+dict for {domain sinks} $domains {
+    foreach pin $sinks {
+        dict set counted [get_full_name $pin] $domain
+    }
+}
+set macro_pin_names [dict create]
+set missed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[$iterm isInputSignal] && [get_property $pin is_clock]} {
+            dict set macro_pin_names [get_full_name $pin] 1
+            if {![dict exists $counted [get_full_name $pin]]} {
+                lappend missed [get_full_name $pin]
+            }
+        }
+    }
+}
+if {[llength $missed] > 0} {
+    fail "[llength $missed] of [dict size $macro_pin_names] macro clock pins are in no domain, such as [lindex $missed 0]"
+}
+
 # Latency is taken midway between the early and late arrival of the rising clock edge, so the derates cancel.
 proc latencies {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_full_name $pin]}
@@ -141,18 +169,24 @@ proc latencies {pin corner} {
 }
 
 set report [open $::env(REPORT) w]
-puts $report [format "%-6s %-8s %-16s %6s %9s %9s %9s %9s" corner clock domain sinks min_ps mean_ps max_ps skew_ps]
+puts $report [format "%-6s %-8s %-16s %6s %6s %9s %9s %9s %9s" corner clock domain sinks macros min_ps mean_ps max_ps skew_ps]
 set failures {}
 set combined [list datapath egress]
 set main_clock [dict get {wide clk_wb narrow clk_nb} $::env(MODE)]
 foreach corner {ss ff} {
     set times [dict create]
+    set macros [dict create]
     dict for {domain sinks} $domains {
         foreach pin $sinks {
+            set macro [dict exists $macro_pin_names [get_full_name $pin]]
             dict for {clock time} [latencies $pin $corner] {
-                dict lappend times [list $clock $domain] $time
+                set keys [list [list $clock $domain]]
                 if {$domain in $combined} {
-                    dict lappend times [list $clock [join $combined +]] $time
+                    lappend keys [list $clock [join $combined +]]
+                }
+                foreach key $keys {
+                    dict lappend times $key $time
+                    dict incr macros $key $macro
                 }
             }
         }
@@ -167,8 +201,8 @@ foreach corner {ss ff} {
         set high [tcl::mathfunc::max {*}$values]
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         set skew [expr {$high - $low}]
-        set line [format "%-6s %-8s %-16s %6d %9.1f %9.1f %9.1f %9.1f" $corner $clock $domain [llength $values] \
-            $low $mean $high $skew]
+        set line [format "%-6s %-8s %-16s %6d %6d %9.1f %9.1f %9.1f %9.1f" $corner $clock $domain [llength $values] \
+            [dict get $macros $key] $low $mean $high $skew]
         puts $report $line
         puts "clock_report: $line"
         if {$high > $::env(INSERTION_MAX)} {
@@ -187,4 +221,5 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
     exit 1
 }
-puts "clock_report: PASS $::env(MODE), insertion at most $::env(INSERTION_MAX) ps, skew at most $::env(SKEW_MAX) ps"
+puts "clock_report: PASS $::env(MODE), insertion at most $::env(INSERTION_MAX) ps, skew at most $::env(SKEW_MAX) ps,\
+ all [dict size $macro_pin_names] macro clock pins counted"

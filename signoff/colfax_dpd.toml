@@ -106,6 +106,13 @@ command = "make clock-switch"
 says = "both enables set"
 
 [[fault]]
+name = "write_clock_floating"
+build = "python3 tests/faults/float_write_clock.py build/colfax_dpd/final/colfax_dpd.def"
+command = "make check-clocks"
+says = "macro clock pins are in no domain"
+needs = ["build/colfax_dpd/final/colfax_dpd.def"]
+
+[[fault]]
 name = "bank_gate_wrong_bank"
 patch = "tests/faults/bank_gate_wrong_bank.patch"
 command = "make table-clocks"
