@@ -419,3 +419,14 @@ $(LATENCY_TABLES) &: $(LATENCY_FILES) scripts/clock_tables.py $(BUILD)/place/sca
 .PHONY: doc-images
 doc-images: $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png
 	cp $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png doc/images/
+
+# the views against those of release 1.1, which are built from its release commit (README, section Release 1.1)
+# Every Liberty value that moved beyond 1% or 0.5 ps is allowed only by a line of VIEW_CHANGES with its cause.
+RELEASED_VIEW_DIR =
+VIEW_CHANGES = doc/view_changes_2_0.txt
+.PHONY: compare-views
+compare-views:
+	@test -n "$(RELEASED_VIEW_DIR)" || { echo "compare-views: RELEASED_VIEW_DIR must name the 1.1 views: FAIL"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --before $(RELEASED_VIEW_DIR) --after $(VIEW_DIR) \
+	    --models $(VIEW_MODELS) --labels 1.1 2.0 --new-layout --allowances $(VIEW_CHANGES) > $(VIEW_DIR)/compare_with_1_1.txt 2>&1; \
+	    status=$$?; cat $(VIEW_DIR)/compare_with_1_1.txt; exit $$status

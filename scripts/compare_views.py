@@ -20,6 +20,8 @@ SHOWN = 20
 # The abstract writer stamps its version and input on this comment line, so it may differ between runs.
 LEF_STAMP = "# generated-by:"
 
+LABELS = ["before", "after"]
+
 TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0, "10ps": 10.0, "100ps": 100.0}
 
 
@@ -265,7 +267,7 @@ def compare_models(name, before, after, differences, counts):
                 continue
             absent.add(key[:length])
             label = " ".join(part for part in key[:length] if not part.startswith("cell "))
-            differences.append(Difference(name, key, (old or new)[1], f"{label}: only in {'1.1' if old is None else '1.0'}",
+            differences.append(Difference(name, key, (old or new)[1], f"{label}: only in {LABELS[1] if old is None else LABELS[0]}",
                                           None, None, None))
             continue
         subject = old[1]
@@ -355,7 +357,7 @@ def lef_sections(lines):
     return sections
 
 
-def compare_lef(before, after, failures, notes):
+def compare_lef(before, after, failures, notes, new_layout=False):
     first, second = pathlib.Path(before).read_bytes(), pathlib.Path(after).read_bytes()
     if first == second:
         notes.append(f"LEF: identical ({len(first)} bytes)")
@@ -365,29 +367,39 @@ def compare_lef(before, after, failures, notes):
     if [line for number, line in lines[0]] == [line for number, line in lines[1]]:
         notes.append(f"LEF: identical apart from the '{LEF_STAMP}' comment line")
         return
+    first_difference = None
     for (number, a), (_, b) in zip(lines[0] + [(0, "")] * len(lines[1]), lines[1] + [(0, "")] * len(lines[0])):
         if a != b:
-            failures.append(f"LEF: first difference at line {number}: 1.0 '{a.strip()}', 1.1 '{b.strip()}'")
+            first_difference = f"LEF: first difference at line {number}: {LABELS[0]} '{a.strip()}', {LABELS[1]} '{b.strip()}'"
             break
 
     # where the abstracts differ, by section, as lines found in one and not the other
+    # A new layout may change its obstructions, but never its size, header or pins.
     old, new = lef_sections(lines[0]), lef_sections(lines[1])
+    differing = []
     for name in sorted(set(old) | set(new)):
         first_lines, second_lines = Counter(old.get(name, [])), Counter(new.get(name, []))
+        found = notes if new_layout and name.startswith("obstruction") else failures
         if first_lines == second_lines:
             if old.get(name) != new.get(name):
-                failures.append(f"LEF {name}: same lines in another order")
+                found.append(f"LEF {name}: same lines in another order")
+                differing.append(found)
             continue
-        failures.append(f"LEF {name}: {sum((first_lines - second_lines).values())} lines only in 1.0, "
-                        f"{sum((second_lines - first_lines).values())} only in 1.1")
+        differing.append(found)
+        found.append(f"LEF {name}: {sum((first_lines - second_lines).values())} lines only in {LABELS[0]}, "
+                        f"{sum((second_lines - first_lines).values())} only in {LABELS[1]}")
         if name.startswith("obstruction "):
-            covered_area(name, old.get(name, []), new.get(name, []), failures)
+            covered_area(name, old.get(name, []), new.get(name, []), found)
+    if any(found is failures for found in differing):
+        failures.append(first_difference)
+    elif differing:
+        notes.append("LEF: size, header and every pin identical, obstructions differ")
 
 
 def covered_area(name, old_lines, new_lines, failures):
     """Where two abstracts' obstructions on a layer differ, the area that each covers and the other does not.
 
-    1.1 shapes that 1.0 does not cover would need the new abstract; shapes only in 1.0 leave the old one valid.
+    Shapes covered only by the later abstract need it at the top; shapes only in the earlier one leave that one valid.
     """
     try:
         import klayout.db as kdb
@@ -404,7 +416,7 @@ def covered_area(name, old_lines, new_lines, failures):
         regions.append(region.merged())
     only_old = (regions[0] - regions[1]).area() / 1e6
     only_new = (regions[1] - regions[0]).area() / 1e6
-    failures.append(f"LEF {name}: {only_old:.4f} um2 covered only by 1.0, {only_new:.4f} um2 only by 1.1")
+    failures.append(f"LEF {name}: {only_old:.4f} um2 covered only by {LABELS[0]}, {only_new:.4f} um2 only by {LABELS[1]}")
 
 
 def compare_pins(before, after, failures, notes):
@@ -414,9 +426,9 @@ def compare_pins(before, after, failures, notes):
         return
     for number, (a, b) in enumerate(zip(first, second), 1):
         if a != b:
-            failures.append(f"pins line {number}: 1.0 '{a}', 1.1 '{b}'")
+            failures.append(f"pins line {number}: {LABELS[0]} '{a}', {LABELS[1]} '{b}'")
             break
-    failures.append(f"pins: differ ({len(first)} lines in 1.0, {len(second)} in 1.1)")
+    failures.append(f"pins: differ ({len(first)} lines in {LABELS[0]}, {len(second)} in {LABELS[1]})")
 
 
 def show(value):
@@ -431,11 +443,15 @@ def main():
     parser.add_argument("--models", nargs="+", default=list(MODELS))
     parser.add_argument("--allowances", help="pins or arcs allowed to change, each with its reason")
     parser.add_argument("--shown", type=int, default=SHOWN, help="rows of the table of largest differences")
+    parser.add_argument("--labels", nargs=2, default=list(LABELS), help="names of the two releases")
+    parser.add_argument("--new-layout", action="store_true",
+                        help="the later views come from a new layout, so the abstract's obstructions may differ")
     args = parser.parse_args()
+    LABELS[:] = args.labels
 
     failures, notes = [], []
     before, after = pathlib.Path(args.before), pathlib.Path(args.after)
-    compare_lef(before / f"{args.design}.lef", after / f"{args.design}.lef", failures, notes)
+    compare_lef(before / f"{args.design}.lef", after / f"{args.design}.lef", failures, notes, args.new_layout)
     compare_pins(before / f"{args.design}.pins", after / f"{args.design}.pins", failures, notes)
 
     allowances = read_allowances(args.allowances) if args.allowances else []
@@ -464,7 +480,7 @@ def main():
     numeric = [difference for difference in differences if difference.limit is not None]
     ranked = sorted(numeric, key=lambda d: (-d.excess(), d.model, d.what))[:args.shown]
     if ranked:
-        print(f"{'model':<10} {'entry':<80} {'1.0':>10} {'1.1':>10} {'change':>10} {'limit':>8}  verdict")
+        print(f"{'model':<10} {'entry':<80} {LABELS[0]:>10} {LABELS[1]:>10} {'change':>10} {'limit':>8}  verdict")
         for difference in ranked:
             verdict = "within" if difference.within() else ("allowed: " + difference.reason if difference.reason else "FAIL")
             print(f"{difference.model:<10} {difference.what[:80]:<80} {show(difference.before):>10} "
