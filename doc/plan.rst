@@ -480,10 +480,11 @@ RTL until stitching.
 Floorplan
 ---------
 
-The die is twice as wide as it is tall, sized from the synthesized area for
-62% starting utilization of standard cells and macros over the core. From
-release 2.0 on, the die, core, rows, pins and macro places are fixed at those
-of release 1.1 (section Release 2.0).
+The die is twice as wide as it is tall. Releases 1.0 and 1.1 sized it from
+the synthesized area for 62% starting utilization of standard cells and
+macros over the core. From release 2.0 on, the die, core, rows, pins and
+macro places are fixed at those of release 1.1 (section Release 2.0), and
+the starting utilization is reported.
 
 =====================  ==========================================================================
 Region                 Contents
@@ -686,7 +687,8 @@ The floorplan sets the die, core, rows, pin places and macro places of
 release 1.1 (die 275.40 x 137.70 um, core 271.08 x 133.38 um) and no longer
 sizes the die from the synthesized area. A new synthesis moves the area by
 about one row, which would move every pin and macro. Utilization follows
-from the synthesis and is reported (68.2% in run r18). The release floorplan
+from the synthesis and is reported: the floorplan of the 2.0 netlist starts
+at 62.12% (62.00% for 1.1), and the final layout stands at 67.5% (run r19). The release floorplan
 check (``make check-release-floorplan``) compares the outline, pins, pin
 order and macro places of the 2.0 layout with a committed view of 1.1's.
 
