@@ -428,5 +428,5 @@ VIEW_CHANGES = doc/view_changes_2_0.txt
 compare-views:
 	@test -n "$(RELEASED_VIEW_DIR)" || { echo "compare-views: RELEASED_VIEW_DIR must name the 1.1 views: FAIL"; exit 1; }
 	$(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --before $(RELEASED_VIEW_DIR) --after $(VIEW_DIR) \
-	    --models $(VIEW_MODELS) --labels 1.1 2.0 --new-layout --allowances $(VIEW_CHANGES) > $(VIEW_DIR)/compare_with_1_1.txt 2>&1; \
+	    --models $(VIEW_MODELS) --labels 1.1 2.0 --new-layout --port-timing --allowances $(VIEW_CHANGES) > $(VIEW_DIR)/compare_with_1_1.txt 2>&1; \
 	    status=$$?; cat $(VIEW_DIR)/compare_with_1_1.txt; exit $$status

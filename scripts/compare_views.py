@@ -431,6 +431,45 @@ def compare_pins(before, after, failures, notes):
     failures.append(f"pins: differ ({len(first)} lines in {LABELS[0]}, {len(second)} in {LABELS[1]})")
 
 
+# the layout's own port timing, which check-views writes beside the views, summed up by interface
+
+INTERFACES = ("west_a", "west_b", "east_a", "east_b", "east_supply", "cfg_ack", "cfg_rdata", "cfg", "scan_out", "scan",
+              "rst")
+
+
+def port_timing(path):
+    figures = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) == 3 and words[0] == "period":
+            figures[("period", words[1])] = float(words[2])
+        elif len(words) == 4 and words[0] in ("setup", "hold", "output_max", "output_min"):
+            figures[(words[0], words[1], words[2])] = float(words[3])
+        else:
+            raise ViewError(f"{path}:{number}: unread line: {line}")
+    return figures
+
+
+def compare_port_timing(before, after, models, notes):
+    """Each port figure's change by model, kind and interface; the figures are the layout's own, as the models give them."""
+    print(f"{'model':<10} {'figure':<11} {'ports':<12} {'count':>5} {'least':>9} {'most':>9} {'mean':>9}")
+    for model in models:
+        first = port_timing(before / "work" / f"layout_{model}.txt")
+        second = port_timing(after / "work" / f"layout_{model}.txt")
+        for key in sorted(set(first) ^ set(second)):
+            notes.append(f"{model}: {' '.join(key)} only in {LABELS[0] if key in first else LABELS[1]}")
+        changes = {}
+        for key in sorted(set(first) & set(second)):
+            if key[0] == "period":
+                print(f"{model:<10} {'period':<11} {key[1]:<12} {1:>5} {first[key]:>9.1f} {second[key]:>9.1f}")
+                continue
+            interface = next((name for name in INTERFACES if key[1].startswith(name)), key[1])
+            changes.setdefault((key[0], interface), []).append(second[key] - first[key])
+        for (kind, interface), values in sorted(changes.items()):
+            print(f"{model:<10} {kind:<11} {interface:<12} {len(values):>5} {min(values):>+9.1f} {max(values):>+9.1f} "
+                  f"{sum(values) / len(values):>+9.1f}")
+
+
 def show(value):
     return "-" if value is None else f"{value:.4g}"
 
@@ -446,6 +485,8 @@ def main():
     parser.add_argument("--labels", nargs=2, default=list(LABELS), help="names of the two releases")
     parser.add_argument("--new-layout", action="store_true",
                         help="the later views come from a new layout, so the abstract's obstructions may differ")
+    parser.add_argument("--port-timing", action="store_true",
+                        help="also tabulate the change of the layouts' own port timing by interface (ps; periods as read)")
     args = parser.parse_args()
     LABELS[:] = args.labels
 
@@ -453,6 +494,9 @@ def main():
     before, after = pathlib.Path(args.before), pathlib.Path(args.after)
     compare_lef(before / f"{args.design}.lef", after / f"{args.design}.lef", failures, notes, args.new_layout)
     compare_pins(before / f"{args.design}.pins", after / f"{args.design}.pins", failures, notes)
+
+    if args.port_timing:
+        compare_port_timing(before, after, args.models, notes)
 
     allowances = read_allowances(args.allowances) if args.allowances else []
     differences = []
