@@ -65,7 +65,7 @@ proc tree_sinks {root_net} {
             set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
             if {[llength $clock_outputs] > 0} {
                 lappend nets {*}$clock_outputs
-            } elseif {[get_property $pin is_register_clock]} {
+            } elseif {[get_property $pin is_register_clock] || ([[$inst getMaster] isBlock] && [get_property $pin is_clock])} {
                 lappend sinks $pin
             }
         }
