@@ -159,25 +159,24 @@ Fourth review
 The fourth review read the constraints of release 1.1 and the plan of release
 2.0. Nothing was simulated, timed or laid out for it. The fixes are in the
 specification, section Release 2.0, and that of case 30 also in section Modes
-and in the constraints of mode ``shift``. Only the derivations that the last
-column names exist so far, and its runs are still to be made on the 2.0
-layout.
+and in the constraints of mode ``shift``. Every test in the last column
+passes on the 2.0 layout in the whole sign-off run r20.
 
 ==  ==========================================  ========  =========================================================  ==========================================
 #   Failing case                                Severity  Fix                                                        Covered by
 ==  ==========================================  ========  =========================================================  ==========================================
 30  ``scan_en`` was held by case analysis in    moderate  Mode ``shift`` leaves ``scan_en`` free and times it for    sign-off slack of mode ``shift`` at SS, TT
-    every sign-off mode, so its paths to the              setup and hold against ``scan_clk``, the capture cycles    and FF on the 2.0 layout (not run yet)
-    scan-enable pins of the flip-flops and the            included. The flow's hold false path on ``scan_en`` is
+    every sign-off mode, so its paths to the              setup and hold against ``scan_clk``, the capture cycles    and FF, passing in r20 (hold on ``scan_en``
+    scan-enable pins of the flip-flops and the            included. The flow's hold false path on ``scan_en`` is     +137.0, +84.5 and +55.9 ps, run r19)
     test-enable pins of the clock gates were              removed.
     never timed for hold, and the flow excused
     its hold with a reason that holds only for
     setup
 31  The planned saving of 120 mW assumed that   serious   The saving is derived from the 1.1 instance power report,  the derivation in the specification,
     every gain read clock runs for the whole              the write clocks are gated as well (11.0 mW), and the      section Release 2.0, and the 2.0 sign-off
-    workload, but the workload clears tap                 goal is the derived figure plus 5%, at most 225 mW.        power against its goal (not run yet)
-    enables for part of the run, so the bank
-    gates save about 105 mW and the 220 mW
+    workload, but the workload clears tap                 goal is the derived figure plus 5%, at most 225 mW.        power against its goal: 204.3 mW against
+    enables for part of the run, so the bank                                                                         216.7 mW, register files 156.4 mW against
+    gates save about 105 mW and the 220 mW                                                                           164.3 mW (r20)
     target kept no margin
 32  The leakage target was set against the      serious   Leakage recovery is dropped from release 2.0.              the leakage by cell class in the
     6.0 mW that the power report gives, but                                                                          specification, section Release 2.0, from
@@ -187,11 +186,12 @@ layout.
     spends setup margin
 33  With each gain macro behind its own bank    moderate  Each tap gate and its four bank gates hang under one       hold at FF on the gain read addresses in
     gate and its address flip-flops behind the            clock buffer and are placed together near their macros.    the 2.0 sign-off run, with the worst hold
-    tap gate, the read-address hold condition             Hold buffers on the gain read addresses are budgeted.      paths in its run record (not run yet)
-    of the delay lines would reach 280 pins
-    instead of 18
+    tap gate, the read-address hold condition             Hold buffers on the gain read addresses are budgeted.      paths in its run record: worst gain read
+    of the delay lines would reach 280 pins                                                                          address +16.5 ps at FF, not among the
+    instead of 18                                                                                                    worst paths (r19, r20)
 34  The floorplan sizes the die from the        moderate  The die, core, rows, pins and macro places are taken from  ``make check-release-floorplan``, which
     synthesized area, which moves by about a              release 1.1.                                               compares the outline, pins, pin order and
     row with every new synthesis and would                                                                           macros of the 2.0 layout with a committed
-    move every pin and macro                                                                                         view of 1.1's (not run yet)
+    move every pin and macro                                                                                         view of 1.1's: passes, 262 pins and 44
+                                                                                                                     macros (r20)
 ==  ==========================================  ========  =========================================================  ==========================================
