@@ -32,16 +32,22 @@ r17  ae1e26e  1.1 ECO in abstract (SS)        +30.5     0         +31.8      -- 
 r17  ae1e26e  1.1 ECO in abstract (FF)        +204.5    0         +8.7       --        0    82,687  12,208
 r18  4557a6d  release 1.1, clone (SS)         +30.5     0         +31.8      --        0    82,687  12,208
 r18  4557a6d  release 1.1, clone (FF)         +204.5    0         +8.7       --        0    82,687  12,208
+r19  6815f96  2.0 run 1, final (SS)           +28.3     0         +33.4      0         0    90,748  --
+r19  af89b82  2.0 run 2, final (SS)           +25.5     0         +33.9      0         0    90,641  12,194
+r19  af89b82  2.0 run 2, final (FF)           +188.7    0         +11.8      0         0    90,641  12,194
+r20  d26b337  2.0 sign-off (SS)               +28.5     0         +33.4      0         0    83,045  12,194
+r20  d26b337  2.0 sign-off (FF)               +203.4    0         +10.8      0         0    83,045  12,194
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
 tree; r07 is on extracted parasitics of the final layout with the tree built.
 Rows r08 and r09 are the sign-off command's figures over all three modes; the
 r08 slack misses were on the scan ports and in mode shift (see its record). ``signoff.csv`` is
-written by the sign-off command's ``--record`` option from run r14. The r13 rows are the sign-off
+written by the sign-off command's ``--record`` option, now from run r20. The r13 rows are the sign-off
 command's slack group alone, with hold the worst of the three modes; their DRC is the router's
 count, and their cell count and area are read from the final DEF. Rows from r16 on are the
-sign-off command's figures on the 1.1 layout; an ECO has no global-route overflow of its own.
+sign-off command's figures on the 1.1 layout; an ECO has no global-route overflow of its own. The r19 rows are the flow's own timing on extracted
+parasitics, with the tap cells counted; the r20 rows are the sign-off command's.
 
 Records
 -------
@@ -67,4 +73,6 @@ Record                                    Subject
 ``r16_release_1_1_eco.rst``               release 1.1 as an ECO: tests on 1.0, netlist change, sign-off groups
 ``r17_eco_inside_abstract.rst``           the change routed inside the 1.0 abstract, whole sign-off of 1.1
 ``r18_release_1_1.rst``                   release 1.1 from a fresh clone: make signoff and the release run
+``r19_release_2_0_layout.rst``            the first layouts of release 2.0: fixed outline, clock gates, trees
+``r20_release_2_0_signoff.rst``           whole sign-off of the 2.0 layout, power and views against 1.1
 ========================================  ===============================================================
