@@ -304,7 +304,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) final
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-release-floorplan
 	$(MAKE) flow-gate
 	$(MAKE) equiv
 
