@@ -167,7 +167,7 @@ passes on the 2.0 layout in the whole sign-off run r20.
 ==  ==========================================  ========  =========================================================  ==========================================
 30  ``scan_en`` was held by case analysis in    moderate  Mode ``shift`` leaves ``scan_en`` free and times it for    sign-off slack of mode ``shift`` at SS, TT
     every sign-off mode, so its paths to the              setup and hold against ``scan_clk``, the capture cycles    and FF, passing in r20 (hold on ``scan_en``
-    scan-enable pins of the flip-flops and the            included. The flow's hold false path on ``scan_en`` is     +137.0, +84.5 and +55.9 ps, run r19)
+    scan-enable pins of the flip-flops and the            included. The flow's hold false path on ``scan_en`` is     +128.1, +81.3 and +52.9 ps, run r20)
     test-enable pins of the clock gates were              removed.
     never timed for hold, and the flow excused
     its hold with a reason that holds only for
@@ -187,8 +187,8 @@ passes on the 2.0 layout in the whole sign-off run r20.
 33  With each gain macro behind its own bank    moderate  Each tap gate and its four bank gates hang under one       hold at FF on the gain read addresses in
     gate and its address flip-flops behind the            clock buffer and are placed together near their macros.    the 2.0 sign-off run, with the worst hold
     tap gate, the read-address hold condition             Hold buffers on the gain read addresses are budgeted.      paths in its run record: worst gain read
-    of the delay lines would reach 280 pins                                                                          address +16.5 ps at FF, not among the
-    instead of 18                                                                                                    worst paths (r19, r20)
+    of the delay lines would reach 280 pins                                                                          address +15.4 ps at FF, not among the
+    instead of 18                                                                                                    worst paths (r20)
 34  The floorplan sizes the die from the        moderate  The die, core, rows, pins and macro places are taken from  ``make check-release-floorplan``, which
     synthesized area, which moves by about a              release 1.1.                                               compares the outline, pins, pin order and
     row with every new synthesis and would                                                                           macros of the 2.0 layout with a committed

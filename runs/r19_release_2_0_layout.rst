@@ -88,16 +88,16 @@ Run 2 read at sign-off's timing groups: setup +28.5 ps in wide at SS,
 TT and +10.8 ps at FF. Its SLVT share is 17.6% and ``make equiv`` proved its
 final netlist equal to the RTL in 46 s.
 
-In mode shift, ``scan_en`` has +4,218 ps of setup and +137.0 ps, +84.5 ps
-and +55.9 ps of hold at SS, TT and FF. Its buffer tree has 592 buffers in 14
-levels. The flow's constraints time its hold too (+47.6 ps at FF), so no
-repair was needed.
+In mode shift, ``scan_en`` has +4,240.8 ps of setup and +128.1 ps, +81.3 ps
+and +52.9 ps of hold at SS, TT and FF (sign-off timing of run r20 on this
+layout). Its buffer tree has 592 buffers in 14 levels. The flow's
+constraints time its hold too (+47.6 ps at FF), so no repair was needed.
 
 Between the 10 taps' ``read_address`` flip-flops and the 280 read-address
 pins of the gain macros stand 366 cells, 276 of them buffers, 1 to 5 per path
 (169 paths with 3), and 352 of them in the rows of the pin channels. Release
-1.1 had 288 such cells. The worst hold on a gain read address is +16.5 ps at
-FF, and no gain macro path is among the worst hold paths, which are the
+1.1 had 288 such cells. The worst hold on a gain read address is +15.4 ps at
+FF (``g_tap_a[3].u_tap.u_bank2``, ``raddr_in[2]``, run r20), and no gain macro path is among the worst hold paths, which are the
 delay lines' as in 1.1::
 
     hold/wide/FF  +10.8 ps  u_delay_a.data_out[31] to u_delay_a.data_out[19]/SI (capture clock 33 ps late)
