@@ -691,6 +691,11 @@ from the synthesis and is reported: the floorplan of the 2.0 netlist starts
 at 62.12% (62.00% for 1.1), and the final layout stands at 67.5% (run r19). The release floorplan
 check (``make check-release-floorplan``) compares the outline, pins, pin
 order and macro places of the 2.0 layout with a committed view of 1.1's.
+The view is generated from the 1.1 final DEF and committed with its
+generator. The sign-off command's frozen check would need that DEF as its
+start, which only a rebuild of the 1.1 commit gives (the 1.0 flow and the 1.1
+change, in a second clone), while the view is a short text file that is read
+and compared in a second and is also checked in CI.
 
 Power of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
