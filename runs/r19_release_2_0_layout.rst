@@ -6,6 +6,21 @@ macros' clocks (specification, section Release 2.0). These are the first two
 flows from synthesis of the 2.0 sources, each to the final GDS, on the
 outline of release 1.1.
 
+Sources
+-------
+
+The first commit of 2.0 (790756c) applied the RTL, bench and check patches of
+release 1.1 to the sources. Every merged file equalled, byte for byte, the
+patched copy that the last 1.1 build had made (``design.json`` once that
+copy's path prefix was removed), the sign-off lock check passed again, and
+the twelve bench runs passed in Verilator (11.9 s in all) and in the
+simulator. The RTL of the new gates (1a7717a) then passed the bench, the
+four-state reset and clock-switching simulations and the sign-off command's
+function groups (coverage 99.5% of lines and 99.4% of branches; mutants 28 of
+30 and 15 of 20). Its commit message puts the read-edge saving at 59 mW,
+counting one edge of each clock cycle; the macros' Liberty charges both
+edges, and the specification's derivation (104.8 mW) counts both.
+
 Floorplan
 ---------
 
