@@ -297,15 +297,15 @@ pass a macro, are estimates.
 Status
 ------
 
-Release 2.0 is commit 73efd7a. The whole sign-off run r20 on its final
-layout passed every check that applies except the fault check, which stopped
-on one of its twelve planted faults because that fault's patch did not yet
-say that it is a deliberate test bug. The verdict of that sign-off was
-therefore a fail. With the patch labelled, in a commit that the release
-includes, the fault check alone passed all twelve faults on the same build
-(run r20). The project's own checks passed in the same run, and the 2.0
-views pass ``make check-views`` and ``make compare-views``. Release run r21
-repeats the whole sign-off from a fresh clone of commit 73efd7a. The README
+Release 2.0 is commit 73efd7a, and it is signed off. The release run r21
+rebuilt it from a fresh clone and ended ``SIGNOFF PASS`` under the release
+bars with nothing open, with every own check passing and the views built and
+checked. Its final layout is identical to that of the whole sign-off run r20,
+whose figures these notes give. In run r20 every check that applies passed
+but the fault check, which stopped on a planted fault whose patch did not yet
+say that it is a deliberate test bug, and which passed all twelve faults once
+that line was added. The 2.0 views pass ``make check-views`` and
+``make compare-views`` against those of 1.1. The README
 gives each target with its figure.
 
 Sign-off slack, from run r20 (5% OCV on cells and wires, 10% on the register

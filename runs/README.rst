@@ -37,6 +37,8 @@ r19  af89b82  2.0 run 2, final (SS)           +25.5     0         +33.9      0  
 r19  af89b82  2.0 run 2, final (FF)           +188.7    0         +11.8      0         0    90,641  12,194
 r20  d26b337  2.0 sign-off (SS)               +28.5     0         +33.4      0         0    83,045  12,194
 r20  d26b337  2.0 sign-off (FF)               +203.4    0         +10.8      0         0    83,045  12,194
+r21  73efd7a  release 2.0, clone (SS)         +28.5     0         +33.4      0         0    83,045  12,194
+r21  73efd7a  release 2.0, clone (FF)         +203.4    0         +10.8      0         0    83,045  12,194
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -47,7 +49,7 @@ written by the sign-off command's ``--record`` option, now from run r20. The r13
 command's slack group alone, with hold the worst of the three modes; their DRC is the router's
 count, and their cell count and area are read from the final DEF. Rows from r16 on are the
 sign-off command's figures on the 1.1 layout; an ECO has no global-route overflow of its own. The r19 rows are the flow's own timing on extracted
-parasitics, with the tap cells counted; the r20 rows are the sign-off command's.
+parasitics, with the tap cells counted; the r20 and r21 rows are the sign-off command's.
 
 Records
 -------
@@ -75,4 +77,5 @@ Record                                    Subject
 ``r18_release_1_1.rst``                   release 1.1 from a fresh clone: make signoff and the release run
 ``r19_release_2_0_layout.rst``            the first layouts of release 2.0: fixed outline, clock gates, trees
 ``r20_release_2_0_signoff.rst``           whole sign-off of the 2.0 layout, power and views against 1.1
+``r21_release_2_0.rst``                   release 2.0 from a fresh clone: make signoff with the release bars
 ========================================  ===============================================================

@@ -7,31 +7,107 @@ of both band magnitudes, sends it east as a 12-bit supply-modulator drive, and
 multiplies each band's samples, tap by tap, by gains looked up from that level
 and from the band's own magnitude. It runs at 1474.56 MHz in wide mode and
 983.04 MHz in narrow mode (SS, 0.63 V, 100 C), with five memory taps per band,
-about 82,000 placed cells and 44 register-file macros, in a 275.4 x 137.7 um
-outline.
+about 83,000 placed cells and 44 register-file macros, in a 275.4 x 137.7 um
+outline. Each gain macro's read clock and each table macro's write clock has
+its own clock gate, so a macro is clocked only when it is read or written.
 
-![Final layout of release 1.1](doc/images/colfax_dpd_eco1_final.png)
+![Final layout of release 2.0](doc/images/colfax_dpd_final.png)
+
+## Release 2.0
+
+Release 2.0 is commit 73efd7a, the next base layout of the block. It has the
+function, latency, registers, outline, pins and pin order of release 1.1,
+whose changes are now part of the sources, and gates the clocks of the table
+macros: a read gate on each of the 40 gain macros and a write gate on each of
+the 41 table macros (specification, section Release 2.0). The layout is new,
+with the die, rows, pins and macro places of 1.1 set in the floorplan.
+`scan_en` is now timed for setup and hold in mode shift (design review,
+case 30).
+
+From a fresh clone of commit 73efd7a, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt the layout from synthesis and ended `SIGNOFF PASS` (30 checks
+passed, four not applicable) under the release bars, with nothing open,
+every own check passing and the views built and checked (run r21). The
+clone's final DEF, netlist and abstract are identical to those of the whole
+sign-off run r20, whose figures the table gives. The register files have a
+typical-only timing view and no power model of their own, so figures on
+paths through them, the power and the IR drop are estimates, as the sign-off
+command notes. `signoff/pending` lists no open item. Every figure below is
+from run r20 on the layout of commit 73efd7a, which run r21 rebuilt
+identically.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, wide (SS, 5% OCV, 20 ps) | slack >= +25 ps (release 2.0) | +28.5 ps (TT +144.9, FF +203.4) | r20, sign-off |
+| Setup, narrow (30 ps) | slack >= 0 | +224.1 ps at SS | r20, sign-off |
+| Setup, shift (30 ps), `scan_en` free | slack >= 0 | +522.5 ps at SS | r20, sign-off |
+| Hold, every mode (8 ps) | slack >= 6 ps, kept for the top | +10.8 ps at FF, +19.2 ps at TT, +33.4 ps at SS | r20, sign-off |
+| Hold of `scan_en` in shift | slack >= 6 ps | +52.9 ps at FF, +81.3 ps at TT, +128.1 ps at SS | r20, sign-off |
+| Power at the workload (TT) | <= 216.7 mW, the derived 206.4 mW plus 5% | 204.3 mW, estimate (1.1: 321.8 mW) | r20, sign-off |
+| Register-file power at the workload | <= 164.3 mW | 156.4 mW, estimate (1.1: 272.3 mW) | r20, sign-off |
+| Table macro clocks | each bank clocked exactly when its word is selected, each write clock exactly at its writes | all 41 table macros in all 12 bench runs; a gain macro's read clock runs in 21.9% of the workload's cycles on the average | r20, table clock check |
+| Throughput | 1474.56 MS/s per band | 1.0 sample per cycle, 1474.56 MS/s | r20, bench workload |
+| Latency west to east | <= 40 cycles, equal at both rates | 37 wide, 37 narrow | r20, bench |
+| West input, east output delay | 40% in; 340 ps and 510 ps out | in the mode constraints, met | r20, sign-off sdc and slack |
+| Port registers near the mean arrival | within 30 ps of the mean | the sign-off check of port registers passes (port skew 55.5 ps) | r20, sign-off clocks |
+| Insertion delay | <= 380 ps | 370.0 ps wide, 373.4 ps narrow at SS | r20, clock report |
+| Skew per domain, datapath with egress | <= 60 ps | 55.9 ps wide, 55.7 ps narrow at SS; 24.3 ps on `clk_cfg` | r20, clock report |
+| Clock switching | no pulse < 339.084 ps, done in 8 `clk_nb` cycles; east valids low within 50 ns of both pins low | 339.1 ps, 5.9 ns; 38.9 ns; 0 hung overlaps | r20, clock-switching simulation |
+| SLVT share | <= 35% | 17.6% of cells | r20, SLVT script |
+| Outline, pins, pin order, macros | equal to 1.1's | 275.40 x 137.70 um; 262 pins, pin order and 44 macro places identical to 1.1's | r20, floorplan against 1.1 and view comparison |
+| Floorplan | 2:1, keep-outs, pin sides, macro orientation, layers M2-M7 and M8-M9 | floorplan check passes (1,247 checks); starting utilization 62.12% | r20, floorplan check |
+| Static IR drop | <= 2% per rail at 2.0 mW a macro | 1.75% (12.3 mV), estimate | r20, sign-off |
+| Scan | 12 chains, full scan | 12 chains, shift simulation passes | r20, scan shift simulation |
+| Clock gates | per tap and per band | 10 tap, 2 band, 40 read and 41 write gates | specification, section Release 2.0 |
+| Cells | about 82,000 placed | 83,045 placed, 70,952 synthesized | r20, sign-off |
+| Equivalence | final netlist equal to the RTL | proved (sign-off equiv; own check in 48 s) | r20 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 18 of 18 runs; 99.5% lines, 99.4% branches; 28 of 30 and 15 of 20 | r20, sign-off |
+| DRC, LVS, routing | clean | 0 violations beyond the markers that stock blocks show | r20, sign-off |
+
+For integration, 2.0 changes no pin, no pin order and not the outline: the
+abstract has 1.1's size and every one of its pins, and only its obstructions
+differ, so the top must take the 2.0 abstract. Every timing model moved,
+since the layout and its clock trees are new. In wide mode at SS the west
+inputs' setup constraints fell by about 45 ps and their hold constraints rose
+by about the same, the east outputs' clock-to-output rose by about 25 ps, and
+the register port's arcs moved by up to 144 ps on single bits. The list of
+view changes (`doc/view_changes_2_0.txt`) gives the cause of each
+interface's change, and the integration notes give the figures. The shift
+models now carry setup and hold arcs for `scan_en`. The function, the
+register map and every rule for the reset pins and clocks are those of 1.1.
+
+Mutant survivors of 2.0 (run r20, with the power-only ones read by hand in
+the RTL commit): all-draw 10 (the shaping table's write gate held open) and
+23 and control 95 (a read gate's tap enable held at 1) change only when a
+macro is clocked, which no port shows; the table clock check catches both
+kinds, but the sign-off command's mutant run uses the bench only. Control 90,
+94, 97 and 106 are the survivors of 1.1 (90, 94, 96 and 105 there).
+
+What is open for 2.0: the register-file paths, the power and the IR drop rest
+on the macros' typical-only views and are estimates. The margins are thin:
+3.5 ps of setup above the +25 ps goal, 4.1 ps of skew and 6.6 ps of insertion.
+If a core reset finds a tap disabled, the first word that its gain register
+takes after the reset comes from a bank that was not clocked; the word is
+never used, because the tap adds zero until an update, and no bench run
+reaches the case, so the table clock check does not judge it. The views have
+not been timed flat inside a top. The items that stay open for 1.1 below
+stay open for 2.0, but for the equivalence time, which is 48 s on the 2.0
+netlist.
 
 ## Release 1.1
 
-Release 1.1 is commit 4557a6d, tagged `v1.1`. It mends the four faults of the
-review of release 1.0 (design review, cases 26 to 29) as a functional ECO on
-the routed 1.0 layout. The changes are patches in `eco/release_1_1/`, applied
-to a copy of the sources; `rtl/`, `tb/` and the 1.0 flow stay as they were.
-`make eco1` makes the change on the 1.0 final database in about six minutes:
-8 gates on the sites of 24 filler cells, 9 pins reconnected, 20 nets routed
-inside the obstructions of the 1.0 abstract, no other cell moved.
-
-From a fresh clone (run r18 gives the steps), `make signoff` rebuilt 1.0 and the ECO and
-ended `SIGNOFF PASS` on both configurations, with every own check passing on
-both layouts and the 1.1 views built, checked and compared with 1.0's; then
-`signoff run signoff/colfax_dpd_eco1.toml --release` ended `SIGNOFF PASS`
-with nothing open (run r18). In that clone the 1.0 final DEF and netlist are
-identical, byte for byte, to those of run r15, so 1.0 still rebuilds. The
-register files have a typical-only timing view and no power model of their
-own, so figures on paths through them, the power and the IR drop are
-estimates, as the sign-off command notes. Every figure below is from run r18
-on commit 4557a6d.
+Release 1.1 is commit 4557a6d. It mends the four faults of the review of
+release 1.0 (design review, cases 26 to 29) as a functional ECO on the routed
+1.0 layout, made by patches to a copy of the sources. Release 2.0 has merged
+those patches into the sources and removed the ECO stage, so the main line
+does not build 1.1. To rebuild it, check out its commit in a clone of its
+own, link `build/` to an empty folder and run `make signoff` there, which
+builds 1.0 and the 1.1 change and signs off both (run r18 gives the steps).
+Note that the sign-off command's lock check at that commit now compares its
+sources with the testbench as merged for 2.0, which that commit holds only
+as patches, so the lock check fails there and the run ends `SIGNOFF FAIL`
+for that reason alone; every other check is as run r18 recorded. Every figure
+below is from run r18 on commit 4557a6d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,7 +126,7 @@ on commit 4557a6d.
 | SLVT share | <= 35% | 32.4% of cells | r18, SLVT script |
 | Outline, pins, pin order | unchanged from 1.0 | 0 changes; 275.40 x 137.70 um; floorplan check passes (1,247 checks) | r18, sign-off frozen, floorplan check |
 | Change bounds | cells added <= 100, removed <= 60, moved 0, nets rerouted <= 300 | 8, 0, 0, 20; clock tree and placement of 1.0 unchanged | r18, sign-off frozen and goals |
-| Equivalence | the 1.1 netlist equals a synthesis of the patched RTL | 12,398 of 12,398 registers proved | r18, sign-off equiv; eqcheck |
+| Equivalence | the 1.1 netlist equals a synthesis of the patched RTL | 12,398 of 12,398 registers proved | r18, sign-off equiv and the own equivalence check |
 | Static IR drop | <= 2% per rail at 2.0 mW a macro | 1.75% (12.3 mV) | r18, sign-off |
 | Power at the workload | estimate | 321.8 mW, 272.3 mW of it the sign-off estimate for the register files | r18, sign-off |
 | Scan | 12 chains, full scan | 12 chains, shift simulation passes | r18, scan shift simulation |
@@ -70,7 +146,7 @@ east valids fall and `east_supply` is zero within 50 ns of the later pin
 falling, so `clk_wb` and `clk_nb` must run while both pins are low. The
 abstract and the pin order are identical to 1.0's. Every Liberty arc agrees
 with 1.0's within 1% or 0.5 ps except those listed with their cause in
-`eco/release_1_1/view_changes.txt` (the setup and hold of `cfg_req`, whose
+`eco/release_1_1/view_changes.txt` of that commit (the setup and hold of `cfg_req`, whose
 hold constraint is 68.5 ps lower at SS, a few `cfg_wdata` bits by up to
 1.6 ps, and the minimum period of `clk_wb` in narrow mode); the integration
 notes give the details.
@@ -92,15 +168,17 @@ wide enable unknown during the controller's reset. The equivalence check of
 
 ## Release 1.0
 
-Release 1.0 is commit 2ff8665, tagged `v1.0`. From a fresh clone of it,
-`make signoff` ended `SIGNOFF PASS` (30 checks passed, four not applicable)
-with every own check passing and the views built and checked, and
+Release 1.0 is commit 2ff8665. It rebuilds from that commit in the same way
+as 1.1, with `make signoff` in a clone of its own, and its lock check fails
+there for the same reason. From a fresh clone of it, `make signoff` ended
+`SIGNOFF PASS` (30 checks passed, four not applicable) with every own check
+passing and the views built and checked, and
 `signoff run signoff/colfax_dpd.toml --release` then ended `SIGNOFF PASS`
 with nothing open (run r15). The clone's final layout is identical to that
 of run r14, whose figures the table gives. The register files have a
 typical-only timing view and no power model of their own, so figures on
 paths through them, the power and the IR drop are estimates, as the sign-off
-command notes. `signoff/pending` lists no open item.
+command notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -167,16 +245,15 @@ Verilator, OpenROAD and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan check, the flow gate and the equivalence check; then the 1.1 change through detailed routing, its equivalence, and the 1.1 configuration's lock, design and bench checks |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan checks (against the targets and against 1.1), the flow gate and the equivalence check |
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make place`, `make final` | the flow to placement, or to the final GDS; a stage is redone only when its inputs' content changes |
-| `make signoff` | the whole sign-off command on the 1.0 and 1.1 layouts, then the project's own checks on both, the hand-off views with their checks, and the comparison of the 1.1 views with 1.0's |
+| `make signoff` | the whole sign-off command on the final layout, the project's own checks, and the hand-off views with their checks and clock tables |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, a Liberty model of wide and narrow mode at SS, TT and FF and of shift mode at SS and FF, netlist, SPEF, mode SDCs, pin order) and their checks against the layout's own timing |
-| `make clock-latency` | tables of the clock latency of every tree per mode and corner, and of the scan chains, for the integration notes |
-| `make doc-tables` | copies those two tables into `doc/tables/`, which the integration notes include |
-| `make eco1`, `make eco1-equiv`, `make eco1-own-checks`, `make eco1-views`, `make eco1-compare-views` | release 1.1: the change on the 1.0 database, its equivalence, own checks and views, and their comparison with 1.0's |
+| `make compare-views RELEASED_VIEW_DIR=DIR` | the views against those of release 1.1, built from its commit: abstract size and pins, pin order, and every Liberty value that moved, each with its cause |
+| `make clock-latency`, `make doc-tables` | tables of the clock latency of every tree per mode and corner and of the scan chains, and their copies in `doc/tables/` for the integration notes |
 | `make doc-images` | copies the layout pictures from the build into `doc/images/` |
-| `make clock-switch`, `make xcheck`, `make scan-sim`, `make check-clocks`, `make check-slvt`, `make check-floorplan`, `make equiv` | the project's own checks of what the sign-off command does not measure |
+| `make clock-switch`, `make xcheck`, `make table-clocks`, `make scan-sim`, `make check-clocks`, `make check-slvt`, `make check-floorplan`, `make check-release-floorplan`, `make equiv` | the project's own checks of what the sign-off command does not measure |
 
 Only `SIGNOFF PASS` from `make signoff` signs the block off. A flat single
 level has no hierarchy, so no flat-timing script across levels is needed.
