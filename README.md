@@ -108,8 +108,8 @@ own, link `build/` to an empty folder and run `make signoff` there, which
 builds 1.0 and the 1.1 change and signs off both (run r18 gives the steps).
 Note that the sign-off command's lock check at that commit now compares its
 sources with the testbench as merged for 2.0, which that commit holds only
-as patches, so the lock check fails there and the run ends `SIGNOFF FAIL`
-for that reason alone; every other check is as run r18 recorded. Every figure
+as patches, so the lock check fails there and such a run cannot end
+`SIGNOFF PASS`. No rebuild of 1.1 was run after the merge. Every figure
 below is from run r18 on commit 4557a6d.
 
 | Target | Limit | Measured | Run |
@@ -173,7 +173,7 @@ wide enable unknown during the controller's reset. The equivalence check of
 
 Release 1.0 is commit 2ff8665. It rebuilds from that commit in the same way
 as 1.1, with `make signoff` in a clone of its own, and its lock check fails
-there for the same reason. From a fresh clone of it, `make signoff` ended
+there for the same reason (not run after the merge either). From a fresh clone of it, `make signoff` ended
 `SIGNOFF PASS` (30 checks passed, four not applicable) with every own check
 passing and the views built and checked, and
 `signoff run signoff/colfax_dpd.toml --release` then ended `SIGNOFF PASS`
