@@ -109,7 +109,8 @@ builds 1.0 and the 1.1 change and signs off both (run r18 gives the steps).
 Note that the sign-off command's lock check at that commit now compares its
 sources with the testbench as merged for 2.0, which that commit holds only
 as patches, so the lock check fails there and such a run cannot end
-`SIGNOFF PASS`. No rebuild of 1.1 was run after the merge. Every figure
+`SIGNOFF PASS` (`signoff lock` at 4557a6d: 4 of 7 locked files changed).
+No rebuild of 1.1 was run after the merge. Every figure
 below is from run r18 on commit 4557a6d.
 
 | Target | Limit | Measured | Run |
