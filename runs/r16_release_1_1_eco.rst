@@ -74,7 +74,7 @@ logic, which already increments when its enable is forced high. The gates
 stand 0.1 to 4.0 um from their loads, on 24 filler cells that were taken out
 by query; no other cell moved and no filler was added. 20 nets were routed
 incrementally, with 0 router violations. The change takes about 4 minutes
-(change, route, repair, final). eqcheck proves the 1.1 netlist equal to a
+(change, route, repair, final). the equivalence checker proves the 1.1 netlist equal to a
 synthesis of the patched RTL (exit 0, 145 s), and proves the 1.0 netlist
 unequal to it (exit 1).
 
@@ -155,7 +155,7 @@ changed the netlist everywhere (70,389, 70,286 and 69,382 cells against
 1.0's 70,638; all three together 70,032), while the 1.0 RTL reproduced 1.0's
 netlist, and the order of the files changed nothing. The command proved
 every other register, output, clock, reset and macro input, and left 99
-partial-product registers of one tap undecided. eqcheck proves the same two
+partial-product registers of one tap undecided. the equivalence checker proves the same two
 netlists equal. The item stands in the open-items list with a reason that
 starts with ``tool:``, and ``make eco1-equiv`` stands in for it.
 

@@ -178,5 +178,5 @@ checks), clock report PASS in both modes and ``compare_clocks: PASS``
 scan shift simulation PASS (12 chains, 1,288 cycles), clock-switching
 simulation PASS (every seed: 0 hung, hold 32 cycles, shortest pulse
 339.1 ps, slowest east clear 38.9 ns), four-state reset simulation PASS (0
-unknown outputs, 0 register misses), eqcheck ``EQUIVALENT (exit 0)`` in
+unknown outputs, 0 register misses), the equivalence checker ``EQUIVALENT (exit 0)`` in
 198 s, flow gate PASS.

@@ -50,7 +50,7 @@ narrow at SS, datapath and egress skew 41.9 and 42.2 ps), ``compare_clocks:
 PASS`` (1.1 within 2.0 ps of 1.0), SLVT 32.4%, scan shift simulation (12
 chains), clock-switching simulation (every seed: shortest pulse 339.1 ps,
 slowest switch 5.9 ns, 0 hung overlaps, 1.1's east valids low within 38.9 ns
-of both pins low), four-state reset simulation, eqcheck (``EQUIVALENT``,
+of both pins low), four-state reset simulation, the equivalence checker (``EQUIVALENT``,
 exit 0, on both netlists) and the flow gate. The views of both layouts were
 built and passed ``check_views``, and the comparison of 1.1's with 1.0's
 passed::
