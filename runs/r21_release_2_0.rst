@@ -65,3 +65,14 @@ since the table script took only register clocks; it now takes every macro
 clock pin, as the clock report does, and the tables in the integration notes
 were made with it from the same layout (306 sinks). No other file that
 ``make signoff`` builds from changed.
+
+CI
+--
+
+``.ci/run`` ran on a fresh clone of commit d826550 with an empty ``HOME``
+and an empty ``build/`` after the release run, with no other run beside it.
+It passed in 881 s (14.7 minutes): the function checks (mutants in 297 s),
+the early run on the placed DEF (518 s, most of it in mode shift, which now
+times the capture cycles), the flow to the final GDS, both floorplan checks,
+the flow gate and the equivalence check (31 s). The later commits change
+documents and run records only.
