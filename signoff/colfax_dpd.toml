@@ -118,6 +118,13 @@ patch = "tests/faults/bank_gate_wrong_bank.patch"
 command = "make table-clocks"
 says = "read edge not followed by its selection"
 
+# the bench passes with this fault, since the bank mux never selects the extra reads
+[[fault]]
+name = "read_gate_ignores_tap_enable"
+patch = "tests/faults/read_gate_ignores_tap_enable.patch"
+command = "make table-clocks"
+says = "selected after"
+
 # the bench passes with this fault, since the macro still takes its write enable
 [[fault]]
 name = "write_gate_always_open"
