@@ -79,12 +79,17 @@ register map and every rule for the reset pins and clocks are those of 1.1.
 Mutant survivors of 2.0 (run r20, with the power-only ones read by hand in
 the RTL commit): all-draw 10 (the shaping table's write gate held open) and
 23 and control 95 (a read gate's tap enable held at 1) change only when a
-macro is clocked, which no port shows. The table clock check fails on a
-write gate held open (fault `write_gate_always_open`), but it passed when the
-tap enable of every tap's bank-1 read gate was held at 1, because no bench
-run disables a tap while its registered bank selects that gate. That gap is
-open, since the locked bench gives the check its stimulus. Control 90,
-94, 97 and 106 are the survivors of 1.1 (90, 94, 96 and 105 there).
+macro is clocked, which no port shows. The table clock check catches 10 and
+95: it fails on a write gate held open (fault `write_gate_always_open`) and
+on a bank-0 read gate that ignores its tap enable (fault
+`read_gate_ignores_tap_enable`, the class of 95, caught in the workload and
+enables runs). Mutant 23 holds the enable of tap B0's bank-1 gate, and no
+reachable state shows it: a tap is disabled only by an update, which acts
+with transmit off, at least 128 cycles after the level reached zero, and
+clears the level, and the core reset clears it too, so a disabled tap's
+registered bank is always 0. The check passed with that enable held on every
+tap's bank-1 gate, as this predicts. Control 90, 94, 97 and 106 are the
+survivors of 1.1 (90, 94, 96 and 105 there).
 
 What is open for 2.0: the register-file paths, the power and the IR drop rest
 on the macros' typical-only views and are estimates. The margins are thin:
