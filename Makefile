@@ -230,7 +230,7 @@ define check_equiv
 	    scripts/equiv_check.sh $(1) $(2) $(4)
 endef
 
-# own simulations: the bench in both simulators, clock switching, four-state reset, table macro clocks
+# own simulations: the bench in both simulators, clock switching, four-state reset, table macro clocks, seeds
 .PHONY: bench clock-switch xcheck table-clocks
 bench:
 	scripts/run_bench.sh
@@ -243,6 +243,17 @@ xcheck:
 
 table-clocks:
 	scripts/table_clock_check.sh build/checks/table_clocks
+
+# every bench run at seeds other than its default, as locked and with its event windows on the models' count
+BENCH_SEEDS_FIRST = 0
+BENCH_SEEDS_LAST = 60
+.PHONY: bench-seeds bench-seeds-realigned
+bench-seeds:
+	scripts/bench_seeds.sh build/checks/bench_seeds $(BENCH_SEEDS_FIRST) $(BENCH_SEEDS_LAST)
+
+bench-seeds-realigned:
+	scripts/bench_seeds.sh build/checks/bench_seeds_realigned $(BENCH_SEEDS_FIRST) $(BENCH_SEEDS_LAST) \
+	    tests/bench/edge_count_realign.patch
 
 # the reset list that the four-state check holds the RTL to, rewritten after a reviewed RTL change
 .PHONY: reset-list
@@ -264,7 +275,7 @@ signoff-early: $(BUILD)/place/5_place.odb
 
 # the targets that the sign-off command does not measure
 own-checks: final
-	$(MAKE) check-floorplan check-release-floorplan check-clocks check-slvt scan-sim clock-switch xcheck table-clocks equiv flow-gate
+	$(MAKE) check-floorplan check-release-floorplan check-clocks check-slvt scan-sim clock-switch xcheck table-clocks bench-seeds-realigned equiv flow-gate
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.

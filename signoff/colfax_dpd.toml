@@ -138,6 +138,12 @@ patch = "tests/faults/transmit_flag_early.patch"
 fails = "bench"
 
 [[fault]]
+name = "transmit_flag_early_seeds"
+patch = "tests/faults/transmit_flag_early.patch"
+command = "make bench-seeds-realigned BENCH_SEEDS_LAST=1"
+says = "bench seeds: FAIL"
+
+[[fault]]
 name = "west_pins_swapped"
 build = "python3 tests/faults/swap_west_pins.py build/colfax_dpd/place/5_place.def"
 command = "make check-floorplan"
