@@ -91,6 +91,16 @@ registered bank is always 0. The check passed with that enable held on every
 tap's bank-1 gate, as this predicts. Control 90, 94, 97 and 106 are the
 survivors of 1.1 (90, 94, 96 and 105 there).
 
+The bench passes every run at its default seed, as sign-off runs it, but
+fails 64 of 732 runs at seeds 0 to 60 (`make bench-seeds`, run r22, a listed
+miss). The fault is the bench's: its event windows are placed on a count of
+rising edges that a rate switch can put one or two edges out of step with its
+models' own count. With a one-line correction to a copy of the bench
+(`tests/bench/edge_count_realign.patch`), all 732 runs pass on the 2.0 RTL
+(`make bench-seeds-realigned`, one of the own checks of `make signoff`). The
+1.1 RTL fails the same runs at the same seeds. The correction belongs in the
+bench itself, which the project may not change.
+
 What is open for 2.0: the register-file paths, the power and the IR drop rest
 on the macros' typical-only views and are estimates. The margins are thin:
 3.5 ps of setup above the +25 ps goal, 4.1 ps of skew and 6.6 ps of insertion.
