@@ -98,7 +98,7 @@ rising edges that a rate switch can put one or two edges out of step with its
 models' own count. With a one-line correction to a copy of the bench
 (`tests/bench/edge_count_realign.patch`), all 732 runs pass on the 2.0 RTL
 (`make bench-seeds-realigned`, one of the own checks of `make signoff`). The
-1.1 RTL fails the same runs at the same seeds. The correction belongs in the
+1.1 RTL failed the same runs at the eight seeds tried. The correction belongs in the
 bench itself, which the project may not change.
 
 What is open for 2.0: the register-file paths, the power and the IR drop rest
