@@ -22,10 +22,10 @@ through seeds 0 to 60 in the simulator, on the RTL of release 2.0 (commit
     bench seeds: FAIL 64 of 732 runs over seeds 0 to 60
 
 Seed 1 passes every run, as in sign-off. Failures are of three kinds. In
-the rates runs, and in seed 5 of the reset runs, the design shows east valid
+the rates runs, and in seeds 5 and 38 of the reset runs, the design shows east valid
 data where every remaining model candidate expects none. In the transmit and
 narrow runs the update-overtaken case (design review, case 26) fails the
-same way. In 28 of the reset runs the bench stops on an empty list of model
+same way. In the other 27 reset runs the bench stops on an empty list of model
 candidates ("access through a null handle") instead of reporting a mismatch.
 The same 63 runs fail in the second simulator (Verilator, one build of the
 bench run at each seed), and narrow seed 10 passes there. A spot check of seeds 2 to 5 and
@@ -43,7 +43,8 @@ step on the falling edges of the same clock and keep their own count. The
 two counts agree until the rate flag changes between a rising and a falling
 edge, at a live rate switch, an update that switches, a reset of both sides
 or a settling of the models. One edge is then counted by one side only, and
-the difference stays at -1, +1 or +2 for the rest of the run, which shifts
+the difference stays for the rest of the run and adds up over such events
+(from -3 to +2 edges in the runs traced), which shifts
 every later window by that much:
 
 * Update overtaken (transmit and narrow runs). The window for the
@@ -51,7 +52,7 @@ every later window by that much:
   only when the difference is 0. Of the 177 instances of the case in seeds 0
   to 60, the seven with a difference of 2 fail and the 170 with a difference
   of 1 or less pass. The design keeps transmit off until the acknowledge has
-  fallen, as the specification (section Transmit) requires, and the last
+  fallen, as the specification (section Transmit, updates and rate) requires, and the last
   ``UPDATE`` read of 1 comes before the first east valid.
 * Rates, early failures (model edges 4,675 to 5,784). With a difference of
   -1 after the live switch to narrow, the first ``clk_cfg`` edge after the
@@ -60,12 +61,14 @@ every later window by that much:
   that edge less than half a narrow period after the acknowledge fail, and
   those with more pass. With +2 after the switch back to wide, the windows
   fall two edges early.
-* Rates late failures and the reset runs. With a difference of +1, a reset
+* Rates, late failures, and the reset runs. With a difference of +1, a reset
   of both sides whose pins rise in the low half of ``clk_wb`` asks for a
   release window of one edge that the models have already passed, and the
   list of candidates is emptied without a report. The next start of the
   models restarts one at edge 0, thousands of edges behind, and the first
   east valid of the design then fails, or the bench stops on the empty list.
+  In reset seeds 5 and 38 the difference reaches -3, and the last
+  transmit-enable window starts three edges after the design's edge.
 
 Check
 -----
