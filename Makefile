@@ -283,7 +283,7 @@ signoff: final
 	@mkdir -p build/signoff
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
 	$(MAKE) own-checks
-	$(MAKE) views check-views clock-latency
+	$(MAKE) views check-views flat-top clock-latency
 	@grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || \
 	    { echo "sign-off: $(DESIGN) not signed off, see build/signoff/$(DESIGN).log"; exit 1; }
 
@@ -393,6 +393,55 @@ check-views-only:
 	    --liberty $(foreach m,$(VIEW_MODELS),$(m)=$(VIEW_DIR)/$(DESIGN)_$(m).lib) \
 	    --layout-timing $(foreach m,$(VIEW_MODELS),$(m)=$(VIEW_DIR)/work/layout_$(m).txt) \
 	    --work $(VIEW_DIR)/work/check --report $(VIEW_DIR)/check.txt
+
+# flat timing of the block inside a test top with a kit flip-flop on every bit of the west, east and register ports,
+# in one session a mode and corner on the routed netlist with its wires and in another on the timing model
+# A port's setup or hold slack on the model may differ from the flat one by 3 ps, the absolute bound of check-views,
+# because the top is timed alike in both sessions and only the model's arcs stand between them.
+FLAT_LAYOUT = $(VIEW_LAYOUT)
+FLAT_VIEWS = $(VIEW_DIR)
+FLAT_OUT = $(VIEW_DIR)
+FLAT_WORK = $(FLAT_OUT)/work/flat_top
+FLAT_CASES = $(foreach m,wide narrow,$(VIEW_CORNERS:%=$(m)_%))
+FLAT_THREADS = 2
+FLAT_FLOP = DFFHQNx1_ASAP7_75t_$(PRIMARY_VT)
+FLAT_TOLERANCE = 3
+FLAT_SIGNOFF_REPORT = build/signoff/$(DESIGN)/report.json
+# FLAT_VIEW_MODE_CORNER names another model for that session, such as FLAT_VIEW_wide_ss
+flat_view = $(or $(FLAT_VIEW_$(1)),$(FLAT_VIEWS)/$(DESIGN)_$(1).lib)
+.PHONY: flat-top flat-top-only
+
+flat-top: $(FLAT_LAYOUT)/$(DESIGN).odb $(foreach c,$(FLAT_CASES),$(call flat_view,$(c)))
+	$(MAKE) flat-top-only
+
+# A session that fails leaves its report short, and the comparison fails on it.
+define run_flat_top
+	@env PNR_THREADS=$(FLAT_THREADS) FLAT_LIBS='$(VIEW_LIBS_$(call view_corner,$(1)))' FLAT_TOP=$(@D)/top.v \
+	    FLAT_FLOPS=$(@D)/flops.txt FLAT_SDC=constraints/$(DESIGN)_flat_top_$(call view_mode,$(1)).sdc FLAT_REPORT=$@ $(3) \
+	    /usr/bin/time -f 'flat top $(1) $(2): %e s' $(PNR_RUN) scripts/flat_top.tcl > $(@D)/$(2).log 2>&1 \
+	    || { tail -5 $(@D)/$(2).log; true; }
+	@grep -E '^flat top $(1) $(2):' $(@D)/$(2).log || true
+endef
+
+.PRECIOUS: $(FLAT_WORK)/%/top.v
+$(FLAT_WORK)/%/top.v:
+	@mkdir -p $(@D)
+	python3 scripts/flat_top.py top --design $(DESIGN) --netlist $(FLAT_LAYOUT)/$(DESIGN).v --mode $(call view_mode,$*) \
+	    --flop $(FLAT_FLOP) --output $@ --flops $(@D)/flops.txt
+
+$(FLAT_WORK)/%/flat.txt: $(FLAT_WORK)/%/top.v
+	$(call run_flat_top,$*,flat,FLAT_NETLIST=$(FLAT_LAYOUT)/$(DESIGN).v FLAT_SPEF=$(FLAT_LAYOUT)/$(DESIGN).spef)
+
+$(FLAT_WORK)/%/view.txt: $(FLAT_WORK)/%/top.v
+	$(call run_flat_top,$*,view,FLAT_MODEL=$(call flat_view,$*))
+
+# The check itself has no prerequisites, so that it can be run on views made elsewhere or damaged on purpose.
+flat-top-only:
+	@rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
+	-@$(MAKE) --no-print-directory -k -j2 $(foreach c,$(FLAT_CASES),$(FLAT_WORK)/$(c)/flat.txt $(FLAT_WORK)/$(c)/view.txt)
+	python3 scripts/flat_top.py check --work $(FLAT_WORK) --cases $(FLAT_CASES) --tolerance $(FLAT_TOLERANCE) \
+	    $(foreach c,$(FLAT_CASES),--model $(c)=$(call flat_view,$(c))) \
+	    $(if $(FLAT_SIGNOFF_REPORT),--signoff $(FLAT_SIGNOFF_REPORT)) --report $(FLAT_OUT)/flat_top.txt
 
 # clock latency of every tree at each mode and corner, and the scan chains, as tables for the integration notes
 # The chains are traced once, in the shift session at SS, since they do not change with mode or corner.
