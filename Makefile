@@ -279,11 +279,13 @@ own-checks: final
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.
+# They are made before the run, because the planted fault of the flat top replaces one of them.
 signoff: final
 	@mkdir -p build/signoff
+	$(MAKE) views
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
 	$(MAKE) own-checks
-	$(MAKE) views check-views flat-top clock-latency
+	$(MAKE) check-views flat-top clock-latency
 	@grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || \
 	    { echo "sign-off: $(DESIGN) not signed off, see build/signoff/$(DESIGN).log"; exit 1; }
 

@@ -170,3 +170,11 @@ build = "python3 tests/faults/invert_output.py build/colfax_dpd/final/colfax_dpd
 command = "make equiv"
 says = "equivalence: FAIL, exit 1"
 needs = ["build/colfax_dpd/final/colfax_dpd.v", "build/colfax_dpd/synth/stages/*"]
+
+# The sign-off report is left out, since a whole run empties its folder before the faults are planted.
+[[fault]]
+name = "flat_top_wrong_corner_view"
+build = "python3 tests/faults/wrong_corner_view.py build/colfax_dpd/views"
+command = "make flat-top-only FLAT_CASES=wide_ss FLAT_SIGNOFF_REPORT="
+says = "flat top: FAIL"
+needs = ["build/colfax_dpd/final/colfax_dpd.v", "build/colfax_dpd/final/colfax_dpd.spef", "build/colfax_dpd/views/colfax_dpd_wide_ss.lib", "build/colfax_dpd/views/colfax_dpd_wide_ff.lib"]
