@@ -78,6 +78,41 @@ or ``-through``, so they can be tighter than the block's own constraints.
 The area in the models covers the cells and macros (24,164.3 um2, run r20),
 not the outline (37,922.6 um2).
 
+Flat timing in a top
+~~~~~~~~~~~~~~~~~~~~
+
+``make flat-top`` times the wide and narrow models at SS, TT and FF inside a
+test top, against the routed netlist timed flat in the same top. The top is
+generated for each mode. It holds the block as ``u_block`` with a
+``DFFHQNx1_ASAP7_75t_L`` on every bit of the west, east and register ports,
+clocked from the top's clock ports, which also drive the block's clock pins.
+The west and east flip-flops run on ``clk_wb`` in wide mode and on ``clk_nb``
+in narrow mode, and those of the register port on ``clk_cfg``. The reset and
+scan pins come straight from the top's ports, and ``scan_mode`` and
+``scan_en`` are held at 0.
+
+Each mode and corner is timed in two sessions with one corner loaded, one on
+the routed netlist with its extracted wires read under ``u_block`` and one on
+the timing model. Both read the top's constraints of the mode
+(``constraints/colfax_dpd_flat_top_wide.sdc`` and ``_narrow.sdc``), which
+give the block's periods, uncertainty, derates and crossings on propagated
+clocks. The top's flip-flops are clocked with no tree, so the hold slack of
+an input and the setup slack of an output are short by the block's
+insertion delay. These figures serve the comparison and are no budget of a
+real top.
+
+For every port bit the check takes the worst setup and hold slack of the
+paths from its flip-flop into the block, or from the block to its flip-flop,
+launched and captured by that flip-flop's clock. The two sessions must agree
+within 3 ps on every bit. That is the absolute bound of ``make
+check-views``, and it is enough here because the top is timed alike in both
+sessions, so a slack can differ only by the error of the model's arc. A bit
+that is missing from either session, a session that stops early and a line
+that cannot be read each fail the check. It also prints the worst hold slack
+inside the block in the flat session beside the block's own figure at
+sign-off. Its findings are written to ``flat_top.txt`` beside the views, one
+table of ports for each mode and corner.
+
 Outline and pins
 ----------------
 
@@ -348,7 +383,8 @@ fixed 2.0 mW a macro (88.0 mW). The standard cells take the remaining
 1.75% (12.3 mV) on ``VDD`` and 1.41% on ``VSS`` against the 2% budget, also
 an estimate.
 
-The views have not been checked against flat timing of a top.
+``make flat-top`` times the views flat inside a test top (section Flat timing
+in a top). No run of it is recorded yet.
 
 Release 2.0
 -----------

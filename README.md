@@ -107,10 +107,11 @@ on the macros' typical-only views and are estimates. The margins are thin:
 If a core reset finds a tap disabled, the first word that its gain register
 takes after the reset comes from a bank that was not clocked; the word is
 never used, because the tap adds zero until an update, and no bench run
-reaches the case, so the table clock check does not judge it. The views have
-not been timed flat inside a top. The items that stay open for 1.1 below
-stay open for 2.0, but for the equivalence time, which is 48 s on the 2.0
-netlist.
+reaches the case, so the table clock check does not judge it. `make flat-top`
+times the views flat inside a test top (integration notes, section Flat timing
+in a top), but no run of it is recorded yet. The items that stay open for 1.1
+below stay open for 2.0, but for the equivalence time, which is 48 s on the
+2.0 netlist.
 
 ## Release 1.1
 
@@ -267,8 +268,9 @@ Verilator, OpenROAD and KLayout.
 | `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan checks (against the targets and against 1.1), the flow gate and the equivalence check |
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make place`, `make final` | the flow to placement, or to the final GDS; a stage is redone only when its inputs' content changes |
-| `make signoff` | the whole sign-off command on the final layout, the project's own checks, and the hand-off views with their checks and clock tables |
+| `make signoff` | the hand-off views, the whole sign-off command on the final layout, the project's own checks, and the views' checks, flat top and clock tables |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, a Liberty model of wide and narrow mode at SS, TT and FF and of shift mode at SS and FF, netlist, SPEF, mode SDCs, pin order) and their checks against the layout's own timing |
+| `make flat-top` | the wide and narrow models at SS, TT and FF timed inside a test top against the routed netlist timed flat in it; every port bit's setup and hold slack must agree within 3 ps |
 | `make compare-views RELEASED_VIEW_DIR=DIR` | the views against those of release 1.1, built from its commit: abstract size and pins, pin order, and every Liberty value that moved, each with its cause |
 | `make clock-latency`, `make doc-tables` | tables of the clock latency of every tree per mode and corner and of the scan chains, and their copies in `doc/tables/` for the integration notes |
 | `make doc-images` | copies the layout pictures from the build into `doc/images/` |
