@@ -65,11 +65,17 @@ close $flops
 
 # worst hold from register to register inside the block
 if {$::flat_block eq "netlist"} {
-    set inside [lsearch -all -inline -glob [lmap cell [all_registers] {get_full_name $cell}] u_block/*]
+    set inside {}
+    foreach cell [all_registers] {
+        if {[string match u_block/* [get_full_name $cell]]} {
+            lappend inside $cell
+        }
+    }
     if {![llength $inside]} {
         fail "no registers found inside u_block"
     }
-    set paths [find_timing_paths -path_delay min -from [get_cells $inside] -to [get_cells $inside] -sort_by_slack]
+    puts "flat_top: [llength $inside] registers and macros inside u_block"
+    set paths [find_timing_paths -path_delay min -from $inside -to $inside -sort_by_slack]
     if {![llength $paths]} {
         fail "no hold path found inside u_block"
     }
