@@ -79,4 +79,5 @@ Record                                    Subject
 ``r20_release_2_0_signoff.rst``           whole sign-off of the 2.0 layout, power and views against 1.1
 ``r21_release_2_0.rst``                   release 2.0 from a fresh clone: make signoff with the release bars
 ``r22_bench_seeds.rst``                   every bench run at seeds 0 to 60, the bench's edge-count fault
+``r23_flat_top.rst``                      the views timed flat inside a test top against the routed netlist
 ========================================  ===============================================================

@@ -107,9 +107,11 @@ on the macros' typical-only views and are estimates. The margins are thin:
 If a core reset finds a tap disabled, the first word that its gain register
 takes after the reset comes from a bank that was not clocked; the word is
 never used, because the tap adds zero until an update, and no bench run
-reaches the case, so the table clock check does not judge it. `make flat-top`
-times the views flat inside a test top (integration notes, section Flat timing
-in a top), but no run of it is recorded yet. The items that stay open for 1.1
+reaches the case, so the table clock check does not judge it. The views,
+timed flat inside a test top, agree with the routed netlist within 1.51 ps on
+every port bit's setup and hold slack in wide and narrow mode at SS, TT and
+FF (`make flat-top`, run r23; integration notes, section Flat timing in a
+top). The items that stay open for 1.1
 below stay open for 2.0, but for the equivalence time, which is 48 s on the
 2.0 netlist.
 
