@@ -269,6 +269,7 @@ Verilator, OpenROAD and KLayout.
 |---|---|
 | `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan checks (against the targets and against 1.1), the flow gate and the equivalence check |
 | `make bench` | every bench run in Verilator and in the simulator |
+| `make bench-seeds`, `make bench-seeds-realigned` | every bench run at seeds 0 to 60 in the simulator, with the bench as it stands (64 of 732 runs fail, run r22) and with its edge count corrected in a copy (one of the own checks) |
 | `make place`, `make final` | the flow to placement, or to the final GDS; a stage is redone only when its inputs' content changes |
 | `make signoff` | the hand-off views, the whole sign-off command on the final layout, the project's own checks, and the views' checks, flat top and clock tables |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, a Liberty model of wide and narrow mode at SS, TT and FF and of shift mode at SS and FF, netlist, SPEF, mode SDCs, pin order) and their checks against the layout's own timing |
