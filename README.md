@@ -101,6 +101,12 @@ models' own count. With a one-line correction to a copy of the bench
 1.1 RTL failed the same runs at the eight seeds tried. The correction belongs in the
 bench itself, which the project may not change.
 
+The main line after 2.0 adds these seed runs, the flat top check and three
+faults, and changes no RTL, constraint or flow script. From a fresh clone of
+commit 8f7c443, `make signoff` ended `SIGNOFF PASS` (30 checks passed, 15 of
+15 faults) with every own check passing, on a layout identical to 2.0's
+(run r24).
+
 What is open for 2.0: the register-file paths, the power and the IR drop rest
 on the macros' typical-only views and are estimates. The margins are thin:
 3.5 ps of setup above the +25 ps goal, 4.1 ps of skew and 6.6 ps of insertion.
