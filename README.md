@@ -94,8 +94,8 @@ survivors of 1.1 (90, 94, 96 and 105 there).
 The bench passes every run at its default seed, as sign-off runs it, but
 fails 64 of 732 runs at seeds 0 to 60 (`make bench-seeds`, run r22, a listed
 miss). The fault is the bench's: its event windows are placed on a count of
-rising edges that a rate switch can put one or two edges out of step with its
-models' own count. With a one-line correction to a copy of the bench
+rising edges that a change of rate between a rising and a falling edge puts
+out of step with its models' own count, by up to three edges. With a one-line correction to a copy of the bench
 (`tests/bench/edge_count_realign.patch`), all 732 runs pass on the 2.0 RTL
 (`make bench-seeds-realigned`, one of the own checks of `make signoff`). The
 1.1 RTL failed the same runs at the eight seeds tried. The correction belongs in the
@@ -105,7 +105,10 @@ The main line after 2.0 adds these seed runs, the flat top check and three
 faults, and changes no RTL, constraint or flow script. From a fresh clone of
 commit 8f7c443, `make signoff` ended `SIGNOFF PASS` (30 checks passed, 15 of
 15 faults) with every own check passing, on a layout identical to 2.0's
-(run r24).
+(run r24). The views, timed flat inside a test top, agree with the routed
+netlist within 1.51 ps on every port bit's setup and hold slack in wide and
+narrow mode at SS, TT and FF (`make flat-top`, run r23; integration notes,
+section Flat timing in a top).
 
 What is open for 2.0: the register-file paths, the power and the IR drop rest
 on the macros' typical-only views and are estimates. The margins are thin:
@@ -113,11 +116,7 @@ on the macros' typical-only views and are estimates. The margins are thin:
 If a core reset finds a tap disabled, the first word that its gain register
 takes after the reset comes from a bank that was not clocked; the word is
 never used, because the tap adds zero until an update, and no bench run
-reaches the case, so the table clock check does not judge it. The views,
-timed flat inside a test top, agree with the routed netlist within 1.51 ps on
-every port bit's setup and hold slack in wide and narrow mode at SS, TT and
-FF (`make flat-top`, run r23; integration notes, section Flat timing in a
-top). The items that stay open for 1.1
+reaches the case, so the table clock check does not judge it. The items that stay open for 1.1
 below stay open for 2.0, but for the equivalence time, which is 48 s on the
 2.0 netlist.
 
