@@ -125,6 +125,13 @@ patch = "tests/faults/read_gate_ignores_tap_enable.patch"
 command = "make table-clocks"
 says = "selected after"
 
+# the bench passes with this fault, since a disabled tap adds zero however it is clocked
+[[fault]]
+name = "tap_gate_always_open"
+patch = "tests/faults/tap_gate_always_open.patch"
+command = "make table-clocks"
+says = "selected without a read edge"
+
 # the bench passes with this fault, since the macro still takes its write enable
 [[fault]]
 name = "write_gate_always_open"

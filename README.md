@@ -89,7 +89,12 @@ with transmit off, at least 128 cycles after the level reached zero, and
 clears the level, and the core reset clears it too, so a disabled tap's
 registered bank is always 0. The check passed with that enable held on every
 tap's bank-1 gate, as this predicts. Control 90, 94, 97 and 106 are the
-survivors of 1.1 (90, 94, 96 and 105 there).
+survivors of 1.1 (90, 94, 96 and 105 there). Of these, 106 (tap B3's gate
+held open) is caught by the table clock check too, since a disabled tap that
+is clocked selects a bank that was not read (fault `tap_gate_always_open`,
+workload and enables runs). Mutant 94 keeps tap A0's gate shut during a core
+reset, which matters only if A0 is disabled across the reset; no bench run
+does that, and the table clock check passed with it.
 
 The bench passes every run at its default seed, as sign-off runs it, but
 fails 64 of 732 runs at seeds 0 to 60 (`make bench-seeds`, run r22, a listed
