@@ -244,6 +244,12 @@ xcheck:
 table-clocks:
 	scripts/table_clock_check.sh build/checks/table_clocks
 
+# every run again and the bench's own sequences joined, so that a core reset finds taps disabled
+# This fails on the present RTL, whose bank gates stay shut in a core reset (run r25).
+.PHONY: table-clocks-reset
+table-clocks-reset:
+	TABLE_CLOCK_RUNS='+test=enables,reset_core' scripts/table_clock_check.sh build/checks/table_clocks_reset
+
 # every bench run at seeds other than its default, as locked and with its event windows on the models' count
 BENCH_SEEDS_FIRST = 0
 BENCH_SEEDS_LAST = 60

@@ -647,7 +647,7 @@ Clock gates of the table macros
 Gate               Instance                                        Count     Clock input      Enable
 =================  ==============================================  ========  ===============  ==========================================
 tap gate (1.1)     ``g_tap_a[t].u_gate``, ``g_tap_b[t].u_gate``    10        datapath tree    tap and band enable, open in a core reset
-bank read gate     ``g_tap_a[t].u_tap.u_read_gate<b>``, likewise   40        datapath tree    the tap gate's enable and bank ``b``
+bank read gate     ``g_tap_a[t].u_tap.u_read_gate<b>``, likewise   40        datapath tree    tap and band enable and bank ``b``
                    for band B                                                                 decoded from the tap's ``address_bank``
 table write gate   ``u_write_gate`` in the ``table_ram`` wrapper   41        ``clk_cfg``      the macro's registered write strobe
                    of every gain and shaping macro                           tree
@@ -658,10 +658,20 @@ from the ungated datapath tree at the level of the tap gates, so every branch
 still has one gate level and the insertion budget is unchanged. The
 decoded bank comes from the registered ``address_bank``, so the gate passes
 exactly the edge at which that bank captures ``read_address``, and every
-tap-clock edge reaches one bank of the four. The bank mux and ``read_bank``
+tap-clock edge outside a core reset reaches one bank of the four. The bank mux and ``read_bank``
 are unchanged. A bank that is not selected keeps its last word, which the mux
 does not pass. A write gate passes only the ``clk_cfg`` edge at which its
 macro writes.
+
+The bank read gates are not open in a core reset, while the tap gates are.
+A core reset that finds a tap disabled therefore clocks the tap's gain
+register while none of its banks has a read edge, so in the reset the
+register takes words from banks that were not clocked, and in this case a
+tap-clock edge reaches no bank. The words are never used: a disabled tap
+adds zero, and the core transmits only after an update, by which time an
+enabled tap's gain register has taken words from clocked banks. The
+table clock check shows the case in a run that joins the bench's sequences
+``enables`` and ``reset_core`` (run r25).
 
 The shaping table's read clock and the delay lines' read and write clocks
 stay ungated, because every cycle reads and writes them. Every new gate takes

@@ -41,6 +41,8 @@ r21  73efd7a  release 2.0, clone (SS)         +28.5     0         +33.4      0  
 r21  73efd7a  release 2.0, clone (FF)         +203.4    0         +10.8      0         0    83,045  12,194
 r24  8f7c443  main after 2.0, clone (SS)      +28.5     0         +33.4      0         0    83,045  12,194
 r24  8f7c443  main after 2.0, clone (FF)      +203.4    0         +10.8      0         0    83,045  12,194
+r25  --       trial 1, final (SS)             +27.0     0         +34.4      0         0    90,522  --
+r25  --       trial 2, final (SS)             +23.6     0         +33.8      0         0    90,256  --
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -51,7 +53,7 @@ written by the sign-off command's ``--record`` option, now from run r20. The r13
 command's slack group alone, with hold the worst of the three modes; their DRC is the router's
 count, and their cell count and area are read from the final DEF. Rows from r16 on are the
 sign-off command's figures on the 1.1 layout; an ECO has no global-route overflow of its own. The r19 rows are the flow's own timing on extracted
-parasitics, with the tap cells counted; the r20, r21 and r24 rows are the sign-off command's.
+parasitics, with the tap cells counted, as are the r25 rows of two trial layouts that were not committed; the r20, r21 and r24 rows are the sign-off command's.
 
 Records
 -------
@@ -83,4 +85,5 @@ Record                                    Subject
 ``r22_bench_seeds.rst``                   every bench run at seeds 0 to 60, the bench's edge-count fault
 ``r23_flat_top.rst``                      the views timed flat inside a test top against the routed netlist
 ``r24_main_after_2_0.rst``                make signoff of the main line after 2.0 from a fresh clone
+``r25_bank_gates_in_reset.rst``           a core reset with taps disabled, and two trial layouts that were stopped
 ========================================  ===============================================================

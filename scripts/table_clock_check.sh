@@ -26,11 +26,15 @@ then
 fi
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-# every bench run of design.json
+# every bench run of design.json, then the extra runs given in TABLE_CLOCK_RUNS, one a line
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 if [ "${#runs[@]}" -eq 0 ]; then
   echo "table clocks: FAIL (design.json lists no bench run)"
   exit 1
+fi
+if [ -n "${TABLE_CLOCK_RUNS:-}" ]; then
+  mapfile -t extra_runs <<< "$TABLE_CLOCK_RUNS"
+  runs+=("${extra_runs[@]}")
 fi
 failures=""
 for plusargs in "${runs[@]}"; do

@@ -118,10 +118,14 @@ section Flat timing in a top).
 What is open for 2.0: the register-file paths, the power and the IR drop rest
 on the macros' typical-only views and are estimates. The margins are thin:
 3.5 ps of setup above the +25 ps goal, 4.1 ps of skew and 6.6 ps of insertion.
-If a core reset finds a tap disabled, the first word that its gain register
-takes after the reset comes from a bank that was not clocked; the word is
-never used, because the tap adds zero until an update, and no bench run
-reaches the case, so the table clock check does not judge it. The items that stay open for 1.1
+If a core reset finds a tap disabled, the tap's gain register takes words
+in the reset from banks that were not clocked, because the bank gates, unlike
+the tap gate, are not open in a core reset. The words are never used, but
+the table clock check fails on it in a run that joins the bench's sequences
+`enables` and `reset_core` (`make table-clocks-reset`, 77 errors, run r25, a
+listed miss). Giving the bank gates the reset term mends it, but the two
+layouts built with that change missed the clock insertion and skew targets
+(384.6 and 388.0 ps, 61.2 and 77.8 ps), so it was not taken. The items that stay open for 1.1
 below stay open for 2.0, but for the equivalence time, which is 48 s on the
 2.0 netlist.
 
@@ -287,6 +291,7 @@ Verilator, OpenROAD and KLayout.
 | `make compare-views RELEASED_VIEW_DIR=DIR` | the views against those of release 1.1, built from its commit: abstract size and pins, pin order, and every Liberty value that moved, each with its cause |
 | `make clock-latency`, `make doc-tables` | tables of the clock latency of every tree per mode and corner and of the scan chains, and their copies in `doc/tables/` for the integration notes |
 | `make doc-images` | copies the layout pictures from the build into `doc/images/` |
+| `make table-clocks-reset` | the table clock check with one more run, in which a core reset finds taps disabled; fails (run r25) |
 | `make clock-switch`, `make xcheck`, `make table-clocks`, `make scan-sim`, `make check-clocks`, `make check-slvt`, `make check-floorplan`, `make check-release-floorplan`, `make equiv` | the project's own checks of what the sign-off command does not measure |
 
 Only `SIGNOFF PASS` from `make signoff` signs the block off. A flat single
