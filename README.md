@@ -94,7 +94,8 @@ held open) is caught by the table clock check too, since a disabled tap that
 is clocked selects a bank that was not read (fault `tap_gate_always_open`,
 workload and enables runs). Mutant 94 keeps tap A0's gate shut during a core
 reset, which matters only if A0 is disabled across the reset; no bench run
-does that, and the table clock check passed with it.
+does that (the joined run of run r25 disables other taps), and the table
+clock check passed with it.
 
 The bench passes every run at its default seed, as sign-off runs it, but
 fails 64 of 732 runs at seeds 0 to 60 (`make bench-seeds`, run r22, a listed
@@ -106,9 +107,10 @@ out of step with its models' own count, by up to three edges. With a one-line co
 1.1 RTL failed the same runs at the eight seeds tried. The correction belongs in the
 bench itself, which the project may not change.
 
-The main line after 2.0 adds these seed runs, the flat top check and three
-faults, and changes no RTL, constraint or flow script. From a fresh clone of
-commit 8f7c443, `make signoff` ended `SIGNOFF PASS` (30 checks passed, 15 of
+The main line after 2.0 adds these seed runs, the flat top check, the run of
+the table clock check below and four faults, and changes no RTL, constraint
+or flow script. From a fresh clone of commit 8f7c443, before the last of
+those faults and that run, `make signoff` ended `SIGNOFF PASS` (30 checks passed, 15 of
 15 faults) with every own check passing, on a layout identical to 2.0's
 (run r24). The views, timed flat inside a test top, agree with the routed
 netlist within 1.51 ps on every port bit's setup and hold slack in wide and
