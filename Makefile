@@ -7,6 +7,7 @@ export DESIGN
 
 include flow/config.mk
 include tools/tools.mk
+include tools/eco.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FLOW_SDC = constraints/$(DESIGN)_flow.sdc
@@ -244,22 +245,17 @@ xcheck:
 table-clocks:
 	scripts/table_clock_check.sh build/checks/table_clocks
 
-# every run again and the bench's own sequences joined, so that a core reset finds taps disabled
-# This fails on the present RTL, whose bank gates stay shut in a core reset (run r25).
-.PHONY: table-clocks-reset
-table-clocks-reset:
-	TABLE_CLOCK_RUNS='+test=enables,reset_core' scripts/table_clock_check.sh build/checks/table_clocks_reset
-
-# every bench run at seeds other than its default, as locked and with its event windows on the models' count
+# every bench run at seeds other than its default, in both simulators
 BENCH_SEEDS_FIRST = 0
 BENCH_SEEDS_LAST = 60
-.PHONY: bench-seeds bench-seeds-realigned
+.PHONY: bench-seeds
 bench-seeds:
 	scripts/bench_seeds.sh build/checks/bench_seeds $(BENCH_SEEDS_FIRST) $(BENCH_SEEDS_LAST)
 
-bench-seeds-realigned:
-	scripts/bench_seeds.sh build/checks/bench_seeds_realigned $(BENCH_SEEDS_FIRST) $(BENCH_SEEDS_LAST) \
-	    tests/bench/edge_count_realign.patch
+# formal proof of the clock-switch controller and its two muxes at RTL, and the miters of its fault classes
+.PHONY: clock-switch-proof
+clock-switch-proof:
+	scripts/clock_switch_proof.sh build/checks/clock_switch_proof
 
 # the reset list that the four-state check holds the RTL to, rewritten after a reviewed RTL change
 .PHONY: reset-list
@@ -281,19 +277,39 @@ signoff-early: $(BUILD)/place/5_place.odb
 
 # the targets that the sign-off command does not measure
 own-checks: final
-	$(MAKE) check-floorplan check-release-floorplan check-clocks check-slvt scan-sim clock-switch xcheck table-clocks bench-seeds-realigned equiv flow-gate
+	$(MAKE) check-floorplan check-release-floorplan check-clocks check-slvt scan-sim clock-switch clock-switch-proof xcheck \
+	    table-clocks bench-seeds equiv flow-gate
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.
 # They are made before the run, because the planted fault of the flat top replaces one of them.
+# Release 2.1 is signed off after 2.0, one run at a time for memory, and its views are compared with 2.0's.
+# Every part runs even where one before it failed; each log ends with its exit status, and the verdict reads them all.
+SIGNOFF_PARTS = $(DESIGN)_own_checks $(DESIGN)_views $(ECO21)_own_checks $(ECO21)_views
+define logged
+	@{ $(2); echo "exit $$?"; } 2>&1 | tee build/signoff/$(1).log
+endef
+
 signoff: final
 	@mkdir -p build/signoff
 	$(MAKE) views
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
-	$(MAKE) own-checks
-	$(MAKE) check-views flat-top clock-latency
-	@grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || \
-	    { echo "sign-off: $(DESIGN) not signed off, see build/signoff/$(DESIGN).log"; exit 1; }
+	$(call logged,$(DESIGN)_own_checks,$(MAKE) own-checks)
+	$(call logged,$(DESIGN)_views,$(MAKE) check-views flat-top clock-latency)
+	$(MAKE) eco21 eco21-synth
+	$(MAKE) eco21-views
+	-$(ECO21_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO21) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(ECO21).log
+	$(call logged,$(ECO21)_own_checks,$(MAKE) -k eco21-own-checks)
+	$(call logged,$(ECO21)_views,$(MAKE) eco21-check-views eco21-compare-views)
+	@status=0; \
+	for name in $(DESIGN) $(ECO21); do \
+	    grep -q "^SIGNOFF PASS" build/signoff/$$name.log || { echo "sign-off: $$name not signed off, see build/signoff/$$name.log"; status=1; }; \
+	done; \
+	for part in $(SIGNOFF_PARTS); do \
+	    [ "$$(tail -n 1 build/signoff/$$part.log)" = "exit 0" ] || { echo "sign-off: $$part failed, see build/signoff/$$part.log"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "sign-off: $(DESIGN) and $(ECO21) signed off, every own check passed"; \
+	exit $$status
 
 # The final database's placement, supplies and routing, and its router
 # violations and slack against the open-items list.
@@ -498,3 +514,200 @@ compare-views:
 	$(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --before $(RELEASED_VIEW_DIR) --after $(VIEW_DIR) \
 	    --models $(VIEW_MODELS) --labels 1.1 2.0 --new-layout --port-timing --allowances $(VIEW_CHANGES) > $(VIEW_DIR)/compare_with_1_1.txt 2>&1; \
 	    status=$$?; cat $(VIEW_DIR)/compare_with_1_1.txt; exit $$status
+
+# release 2.1: a functional change made on the routed 2.0 layout
+# The 2.1 RTL and bench are patches, applied in this order to a copy of the sources under build/.
+ECO21 = $(DESIGN)_eco21
+ECO21_BUILD = build/$(ECO21)
+ECO21_SRC = $(ECO21_BUILD)/src
+ECO21_PATCHES := $(wildcard $(foreach part,rtl tb,eco/release_2_1/$(part).patch))
+ECO21_COPIED = rtl tb macros design.json
+ECO21_SOURCES := design.json $(sort $(wildcard rtl/* tb/* macros/*))
+ECO21_RTL_FILES = $(addprefix $(ECO21_SRC)/,$(RTL_FILES))
+.PHONY: eco21-src eco21-synth eco21 eco21-route
+
+$(ECO21_SRC)/inputs.sha: FORCE
+	$(call stamp,$(ECO21_SOURCES) $(ECO21_PATCHES),ECO21_PATCHES)
+
+# The copy's design.json names its files from the repository root, so a sign-off configuration can use it.
+$(ECO21_SRC)/design.json: $(ECO21_SRC)/inputs.sha
+	@find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
+	@cp -r $(ECO21_COPIED) $(@D)/
+	@for patch in $(ECO21_PATCHES); do \
+	    echo "eco21-src: $$patch"; patch -s -p1 --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
+	done
+	@python3 -c 'import json, os, sys; \
+	    folder = sys.argv[1]; path = os.path.join(folder, "design.json"); design = json.load(open(path)); \
+	    moved = lambda name: os.path.join(folder, name) if os.path.exists(os.path.join(folder, name)) else name; \
+	    design["files"] = [moved(name) for name in design["files"]]; \
+	    design["inc"] = [moved(name) for name in design["inc"]]; \
+	    design["model"] = moved(design["model"]); \
+	    design["bench"].update({key: [moved(name) for name in design["bench"][key]] for key in ("files", "inc", "data")}); \
+	    json.dump(design, open(path, "w"), indent=2)' $(@D)
+	@echo "eco21-src: $(@D), $(words $(ECO21_PATCHES)) patches"
+
+eco21-src: $(ECO21_SRC)/design.json
+
+# synthesis of the patched RTL, the reference for equivalence and the sign-off's netlist
+$(ECO21_BUILD)/synth/inputs.sha: $(ECO21_SRC)/design.json FORCE
+	$(call stamp,$(ECO21_SRC)/design.json $(ECO21_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VARS))
+
+$(ECO21_BUILD)/synth/$(DESIGN).v: $(ECO21_BUILD)/synth/inputs.sha
+	$(call synthesize,$(ECO21_RTL_FILES))
+
+eco21-synth: $(ECO21_BUILD)/synth/$(DESIGN).v
+
+# the change on the 2.0 layout, a step a database, so that a failed step starts again from the one before
+# The 2.0 final database is only read. New cells and nets would be named with ECO21_PREFIX.
+ECO21_PREFIX = eco21_
+ECO21_CHANGE_TCL = eco/release_2_1/netlist_change.tcl
+ECO21_MODES = wide narrow shift
+ECO21_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN \
+             HOLD_PAD_BUFFER FILL_CELLS PNR_DONT_USE PNR_THREADS ECO21_PREFIX
+ECO21_FILES = $(ECO21_CHANGE_TCL) flow/functional_eco.tcl $(ECO_ROUTE_TCL) tools/eco.mk $(LAYOUT_FILES) \
+              $(ECO21_MODES:%=constraints/$(DESIGN)_%.sdc)
+
+# The change is routed inside the obstructions of the 2.0 abstract, so that the abstract stays as integration
+# holds it. The keepout is made from that abstract, with the spacing that the router keeps on each layer.
+ECO21_KEEPOUT = $(ECO21_BUILD)/eco/keepout.txt
+RELEASED_ABSTRACT = $(BUILD)/views/$(DESIGN).lef
+ECO21_KEEPOUT_LAYERS = M2=0.036 M3=0.036 M4=0.048 M5=0.048 M6=0.064 M7=0.064
+DBU_PER_MICRON = 1000
+
+# where the views of another layout are being made, the 2.0 abstract is made by a make of its own
+ifneq ($(VIEW_DIR),$(BUILD)/views)
+$(RELEASED_ABSTRACT): $(BUILD)/final/$(DESIGN).odb
+	$(MAKE) $@
+endif
+
+$(ECO21_BUILD)/eco/keepout.sha: $(RELEASED_ABSTRACT) FORCE
+	$(call stamp,$(RELEASED_ABSTRACT) scripts/abstract_keepout.py,ECO21_KEEPOUT_LAYERS DBU_PER_MICRON PYTHON_EXE)
+
+$(ECO21_KEEPOUT): $(ECO21_BUILD)/eco/keepout.sha
+	$(PYTHON_EXE) scripts/abstract_keepout.py $(RELEASED_ABSTRACT) --dbu $(DBU_PER_MICRON) $(ECO21_KEEPOUT_LAYERS:%=--layer %) -o $@
+
+define run_eco21
+	@echo "eco21 $(1): $(@D)/$(1).log"
+	@env ECO_STEP=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) CLOCK_TREE_BUILT=1 ECO_PREFIX=$(ECO21_PREFIX) \
+	    ECO_LABEL=eco21 ECO_CHANGE_TCL=$(ECO21_CHANGE_TCL) ECO_CHANGES=$(ECO21_BUILD)/eco/changes.txt \
+	    ECO_KEEPOUT=$(ECO21_KEEPOUT) \
+	    /usr/bin/time -f 'eco21 $(1): %e s' $(PNR_RUN) flow/functional_eco.tcl > $(@D)/$(1).log 2>&1 \
+	    || { tail -30 $(@D)/$(1).log; exit 1; }
+	@grep -E '^eco21 $(1):' $(@D)/$(1).log
+endef
+
+$(ECO21_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).odb $(ECO21_KEEPOUT) FORCE
+	$(call stamp,$< $(ECO21_KEEPOUT) $(ECO21_FILES),$(ECO21_VARS))
+
+$(ECO21_BUILD)/eco/1_change.odb: $(ECO21_BUILD)/eco/inputs.sha
+	$(call run_eco21,change,$(BUILD)/final/$(DESIGN).odb)
+
+$(ECO21_BUILD)/eco/2_route.odb: $(ECO21_BUILD)/eco/1_change.odb
+	$(call run_eco21,route,$<)
+
+$(ECO21_BUILD)/eco/3_repair.odb: $(ECO21_BUILD)/eco/2_route.odb
+	$(call run_eco21,repair,$<)
+
+eco21-route: $(ECO21_BUILD)/eco/2_route.odb
+
+$(ECO21_BUILD)/final/$(DESIGN).odb: $(ECO21_BUILD)/eco/3_repair.odb
+	@mkdir -p $(@D)
+	$(call run_eco21,final,$<)
+	@grep -E '^eco21:' $(@D)/final.log
+	$(call merge_gds,$(@D))
+
+# The change leaves every scan connection as it was, so the 2.1 chains are those stitched for 2.0.
+$(ECO21_BUILD)/final/scan_chains.rpt: $(ECO21_BUILD)/final/$(DESIGN).odb $(BUILD)/place/scan_chains.rpt
+	cp $(BUILD)/place/scan_chains.rpt $@
+
+$(ECO21_BUILD)/final/$(DESIGN)_final.png: $(ECO21_BUILD)/final/$(DESIGN).odb flow/image.tcl
+	$(call draw_picture,$(ECO21_BUILD)/final/$(DESIGN).def)
+
+eco21: $(ECO21_BUILD)/final/$(DESIGN).odb $(ECO21_BUILD)/final/scan_chains.rpt $(ECO21_BUILD)/final/$(DESIGN)_final.png
+
+# equivalence of the 2.1 netlist with the patched RTL, its own synthesis guiding the proof
+ECO21_EQUIV_NETLIST = $(ECO21_BUILD)/final/$(DESIGN).v
+ECO21_EQUIV_DIR = $(ECO21_BUILD)/equiv
+.PHONY: eco21-equiv
+eco21-equiv:
+	$(call check_equiv,$(ECO21_EQUIV_DIR),$(ECO21_EQUIV_NETLIST),$(ECO21_RTL_FILES),$(ECO21_BUILD)/synth/stages)
+
+# own checks on the 2.1 layout and sources; like the 2.0 ones they rebuild none of their inputs
+# The simulations take the patched copy as their source folder, which the scripts must accept.
+ECO21_CHECKS = eco21-check-floorplan eco21-check-release-floorplan eco21-check-clocks eco21-check-slvt eco21-scan-sim \
+               eco21-clock-switch eco21-xcheck eco21-table-clocks eco21-equiv eco21-enable-slack eco21-flow-gate
+ECO21_SOURCE_HOOK = SOURCE_DIR
+.PHONY: eco21-own-checks $(ECO21_CHECKS)
+
+eco21-own-checks: eco21
+	$(MAKE) $(ECO21_CHECKS)
+
+eco21-check-floorplan:
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+	    --floorplan $(BUILD)/floorplan/2_floorplan.def --placed $(ECO21_BUILD)/final/$(DESIGN).def \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
+eco21-check-release-floorplan:
+	python3 scripts/compare_floorplan.py $(RELEASE_FLOORPLAN) $(ECO21_BUILD)/final/$(DESIGN).def --release 1.1 \
+	    --macro-masters $(MACRO_NAMES) --write $(ECO21_BUILD)/final/floorplan_view.txt
+
+# insertion and skew of every tree against 2.0's, from both layouts' clock reports
+eco21-check-clocks:
+	$(call report_clocks,$(ECO21_BUILD)/final)
+	python3 scripts/compare_clocks.py --before $(BUILD)/final --after $(ECO21_BUILD)/final --labels 2.0 2.1
+
+eco21-check-slvt:
+	python3 scripts/slvt_share.py --netlist $(ECO21_BUILD)/final/$(DESIGN).v --max $(SLVT_SHARE_MAX)
+
+eco21-scan-sim:
+	$(call simulate_scan,$(ECO21_BUILD)/checks/scan_sim,$(ECO21_BUILD)/final/$(DESIGN).odb,$(ECO21_BUILD)/final/scan_chains.rpt)
+
+define check_sources
+	@grep -q '$(ECO21_SOURCE_HOOK)' $(1) || { echo "$(1) takes no source folder ($(ECO21_SOURCE_HOOK)): FAIL"; exit 1; }
+	$(ECO21_SOURCE_HOOK)=$(ECO21_SRC) $(1) $(2)
+endef
+
+eco21-clock-switch:
+	$(call check_sources,scripts/clock_switch_sim.sh,$(ECO21_BUILD)/checks/clock_switch)
+
+eco21-xcheck:
+	$(call check_sources,scripts/reset_xcheck.sh,$(ECO21_BUILD)/checks/reset_xcheck)
+
+# every bench run of the 2.1 copy, and the 2.0 runs that its list joins, so that all thirteen are judged
+eco21-table-clocks:
+	TABLE_CLOCK_RUNS='$(ECO21_TABLE_CLOCK_RUNS)' $(call check_sources,scripts/table_clock_check.sh,$(ECO21_BUILD)/checks/table_clocks)
+
+# The bank-gate enables, which now carry the core reset, keep this much setup slack (specification, section Release 2.1).
+ECO21_ENABLE_SLACK_MIN = 100
+eco21-enable-slack:
+	python3 scripts/enable_slack.py --log $(ECO21_BUILD)/final/final.log --label eco21 \
+	    --pattern 'u_read_gate[0-3]' --count 40 --min $(ECO21_ENABLE_SLACK_MIN)
+
+eco21-flow-gate:
+	$(call gate_flow,$(ECO21_BUILD)/final,$(ECO21_BUILD)/eco/repair.log)
+
+# hand-off views of the 2.1 layout, by the 2.0 rules, and their comparison with the 2.0 views
+ECO21_VIEW_DIR = $(ECO21_BUILD)/views
+ECO21_VIEWS = VIEW_DIR=$(ECO21_VIEW_DIR) VIEW_LAYOUT=$(ECO21_BUILD)/final VIEW_STAGE=eco21
+ECO21_COMPARE_REPORT = $(ECO21_VIEW_DIR)/compare_with_2_0.txt
+.PHONY: eco21-views eco21-check-views eco21-compare-views
+
+eco21-views:
+	$(MAKE) views $(ECO21_VIEWS)
+
+eco21-check-views:
+	$(MAKE) check-views $(ECO21_VIEWS)
+
+# Arcs that may differ beyond the comparison's limits are listed, each with its cause, in ECO21_VIEW_ALLOWANCES.
+ECO21_VIEW_ALLOWANCES = eco/release_2_1/view_changes.txt
+eco21-compare-views:
+	$(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --before $(VIEW_DIR) --after $(ECO21_VIEW_DIR) --models $(VIEW_MODELS) \
+	    --labels 2.0 2.1 $(if $(wildcard $(ECO21_VIEW_ALLOWANCES)),--allowances $(ECO21_VIEW_ALLOWANCES)) > $(ECO21_COMPARE_REPORT) 2>&1; \
+	    status=$$?; cat $(ECO21_COMPARE_REPORT); exit $$status
+
+# sign-off of release 2.1, whose configuration names the files above
+ECO21_SIGNOFF_RUN = signoff run signoff/$(ECO21).toml
+.PHONY: eco21-signoff-function
+
+eco21-signoff-function: eco21-src
+	$(ECO21_SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO21)_function -j $(SIGNOFF_JOBS)
