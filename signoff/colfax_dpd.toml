@@ -147,8 +147,14 @@ fails = "bench"
 [[fault]]
 name = "transmit_flag_early_seeds"
 patch = "tests/faults/transmit_flag_early.patch"
-command = "make bench-seeds-realigned BENCH_SEEDS_LAST=1"
+command = "make bench-seeds BENCH_SEEDS_LAST=1"
 says = "bench seeds: FAIL"
+
+# caught by the rates run alone, whose sequence switch_at_drain places a switch's start just before a clk_cfg edge
+[[fault]]
+name = "update_ack_early"
+patch = "tests/faults/update_ack_early.patch"
+fails = "bench"
 
 [[fault]]
 name = "west_pins_swapped"

@@ -877,6 +877,36 @@ module colfax_dpd_tb;
     end
   endfunction
 
+  // a rate switch that a candidate started at this edge completes at one edge of its window
+  function automatic void branch_switches();
+    colfax_core next[$];
+    bit started;
+    started = 0;
+    foreach (candidates[i])
+      if (candidates[i].switching && candidates[i].switch_edge == candidates[i].now) started = 1;
+    if (!started) return;
+    foreach (candidates[i]) begin
+      colfax_core model;
+      model = candidates[i];
+      if (model.switching && model.switch_edge == model.now)
+        for (int k = switch_first(); k <= switch_last(); k++) begin
+          colfax_core other;
+          other = model.copy();
+          other.schedule(model.now + k, EVENT_SWITCHED, 1'b1, other.settings);
+          next.push_back(other);
+        end
+      else next.push_back(model);
+    end
+    candidates = next;
+    if (candidates.size() > MAXIMUM_CANDIDATES) begin
+      merge();
+      if (candidates.size() > MAXIMUM_CANDIDATES) begin
+        fail($sformatf("%0d candidate models, more than the bench can follow", candidates.size()));
+        finish_run();
+      end
+    end
+  endfunction
+
   // each candidate either with or without an event at one edge
   function automatic void branch_either(event_kind_t kind, longint at, settings_t update);
     colfax_core next[$];
@@ -1009,6 +1039,9 @@ module colfax_dpd_tb;
     ticks++;
     foreach (candidates[i])
       candidates[i].step(west_a_data, west_a_valid, west_b_data, west_b_valid);
+    // event windows follow the models' edge count, which a rate change between edges keeps whole
+    if (candidates.size() > 0) dp_edges = candidates[0].now;
+    branch_switches();
     watch_ramp();
 
     if (compare_on && !finished) begin
@@ -1069,9 +1102,17 @@ module colfax_dpd_tb;
     return step_narrow ? 10 : 15;
   endfunction
 
-  // a switch completes within eight clk_nb cycles, then the core sees the new rate
-  function automatic int switch_edges();
-    return step_narrow ? 8 + 4 : 12 + 4;
+  // A rate switch completes, and the core raises its acknowledge, within eight clk_nb cycles of
+  // the edge at which it starts (twelve clk_wb cycles). The old enable falls after the request
+  // has crossed into the old clock's domain, the new one rises after that fall has crossed into
+  // the new clock's domain, and the core then sees the new rate through its own synchronizer,
+  // which takes at least five clk_nb cycles (nine clk_wb cycles) in all.
+  function automatic int switch_first();
+    return step_narrow ? 5 : 9;
+  endfunction
+
+  function automatic int switch_last();
+    return step_narrow ? 8 : 12;
   endfunction
 
   // register port
@@ -1180,10 +1221,7 @@ module colfax_dpd_tb;
           int window;
           window = 6 + cfg_edges();
           // the core transmits only on the new clock, so the bench follows it from the request on
-          if (live_switch) begin
-            step_narrow = shadow_rate;
-            window = 6 + cfg_edges() + switch_edges();
-          end
+          if (live_switch) step_narrow = shadow_rate;
           branch(EVENT_UPDATE, now_edge + 1, now_edge + window, 1'b1, shadow_settings());
           update_busy = 1;
         end

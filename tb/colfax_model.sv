@@ -170,7 +170,8 @@ package colfax_model;
     EVENT_RESET,
     EVENT_RELEASE,
     EVENT_REQUEST,
-    EVENT_ACKNOWLEDGE_FALL
+    EVENT_ACKNOWLEDGE_FALL,
+    EVENT_SWITCHED
   } event_kind_t;
 
   localparam int EVENTS = 8;
@@ -189,7 +190,13 @@ package colfax_model;
     settings_t update_settings;
     int drain;
 
-    // update acknowledge: raised when the core acts, lowered after the port has seen it
+    // a rate switch in progress, from the edge at which the core acts on the update until the
+    // core sees the new rate; no transmission then, and the acknowledge waits for its end
+    bit switching;
+    longint switch_edge;
+
+    // update acknowledge: raised when the update completes, at the core's action or, for a rate
+    // switch, once the switch has completed; lowered after the port has seen it
     bit acknowledge;
     longint acknowledge_edge;
     int acknowledge_seen;
@@ -247,6 +254,8 @@ package colfax_model;
       other.rate_armed = rate_armed;
       other.update_pending = update_pending;
       other.update_settings = update_settings;
+      other.switching = switching;
+      other.switch_edge = switch_edge;
       other.drain = drain;
       other.acknowledge = acknowledge;
       other.acknowledge_edge = acknowledge_edge;
@@ -285,8 +294,10 @@ package colfax_model;
           update_pending != other.update_pending || drain != other.drain ||
           level != other.level || supply_valid != other.supply_valid ||
           event_count != other.event_count || now != other.now ||
-          acknowledge != other.acknowledge || fall_scheduled != other.fall_scheduled)
+          acknowledge != other.acknowledge || fall_scheduled != other.fall_scheduled ||
+          switching != other.switching)
         return 0;
+      if (switching && switch_edge != other.switch_edge) return 0;
       if (acknowledge && !fall_scheduled && (acknowledge_seen != other.acknowledge_seen ||
                                              acknowledge_edge != other.acknowledge_edge))
         return 0;
@@ -327,6 +338,7 @@ package colfax_model;
     function void clear_state();
       configured = 0;
       transmitting = 0;
+      switching = 0;
       acknowledge = 0;
       acknowledge_seen = 0;
       fall_scheduled = 0;
@@ -378,6 +390,14 @@ package colfax_model;
             EVENT_RESET: in_reset = 1;
             EVENT_RELEASE: in_reset = 0;
             EVENT_ACKNOWLEDGE_FALL: acknowledge = 0;
+            // the core sees the new rate: the switch has completed and the update with it
+            EVENT_SWITCHED: if (switching) begin
+              switching = 0;
+              acknowledge = 1;
+              acknowledge_edge = now;
+              acknowledge_seen = 0;
+              fall_scheduled = 0;
+            end
             default: ;
           endcase
         end else begin
@@ -471,6 +491,8 @@ package colfax_model;
         // update: settings, flush, level clear, configured
         if (update_pending && drain >= DRAIN_CYCLES) begin
           bit narrow;
+          bit previous_narrow;
+          previous_narrow = settings.narrow;
           narrow = rate_armed ? update_settings.narrow : settings.narrow;
           settings = update_settings;
           settings.narrow = narrow;
@@ -486,10 +508,16 @@ package colfax_model;
           next_supply_valid = any_valid;
           configured = 1;
           update_pending = 0;
-          acknowledge = 1;
-          acknowledge_edge = now;
-          acknowledge_seen = 0;
-          fall_scheduled = 0;
+          // a rate switch starts here and acknowledges when it completes
+          if (narrow != previous_narrow) begin
+            switching = 1;
+            switch_edge = now;
+          end else begin
+            acknowledge = 1;
+            acknowledge_edge = now;
+            acknowledge_seen = 0;
+            fall_scheduled = 0;
+          end
         end
       end
 
@@ -506,8 +534,10 @@ package colfax_model;
       supply_valid = next_supply_valid;
       if (!update_pending) rate_armed = 1;
 
-      // once stopped, the core stays off while an update is in flight, until its acknowledge falls
-      transmitting = enable_sync && configured && (transmitting || !(update_pending || acknowledge));
+      // no transmission during a rate switch; once stopped, the core stays off while an update is
+      // in flight, until its acknowledge falls
+      transmitting = enable_sync && configured && !switching &&
+                     (transmitting || !(update_pending || acknowledge));
       if (transmitting || level != 0) drain = 0;
       else if (drain < DRAIN_CYCLES) drain++;
       transmit_history[slot] = transmitting;
@@ -581,6 +611,7 @@ package colfax_model;
       in_reset = 0;
       rate_armed = 1;
       update_pending = 0;
+      switching = 0;
       acknowledge = 0;
       event_count = 0;
     endfunction
