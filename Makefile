@@ -332,6 +332,7 @@ CI_SIGNOFF_JOBS = 6
 ci:
 	$(MAKE) place
 	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-eco21-function ci-eco21-flow
 
 ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(CI_SIGNOFF_JOBS)
@@ -342,6 +343,16 @@ ci-flow:
 	$(MAKE) check-floorplan check-release-floorplan
 	$(MAKE) flow-gate
 	$(MAKE) equiv
+
+# release 2.1: the change through detailed routing and its equivalence, beside the sign-off's function checks
+.PHONY: ci-eco21-function ci-eco21-flow
+
+ci-eco21-function: eco21-src
+	$(ECO21_SIGNOFF_RUN) --only lock,design,bench --out build/signoff/$(ECO21)_ci -j $(CI_SIGNOFF_JOBS)
+
+ci-eco21-flow: eco21-synth
+	$(MAKE) eco21-route
+	$(MAKE) eco21-equiv ECO21_EQUIV_NETLIST=$(ECO21_BUILD)/eco/2_route.v ECO21_EQUIV_DIR=$(ECO21_BUILD)/equiv_route
 
 # hand-off views of the final layout
 # Each timing model is written in a session with one corner loaded, so that no other corner's figures reach it,
@@ -662,20 +673,21 @@ eco21-check-slvt:
 eco21-scan-sim:
 	$(call simulate_scan,$(ECO21_BUILD)/checks/scan_sim,$(ECO21_BUILD)/final/$(DESIGN).odb,$(ECO21_BUILD)/final/scan_chains.rpt)
 
-define check_sources
-	@grep -q '$(ECO21_SOURCE_HOOK)' $(1) || { echo "$(1) takes no source folder ($(ECO21_SOURCE_HOOK)): FAIL"; exit 1; }
-	$(ECO21_SOURCE_HOOK)=$(ECO21_SRC) $(1) $(2)
-endef
-
 eco21-clock-switch:
 	$(call check_sources,scripts/clock_switch_sim.sh,$(ECO21_BUILD)/checks/clock_switch)
 
 eco21-xcheck:
 	$(call check_sources,scripts/reset_xcheck.sh,$(ECO21_BUILD)/checks/reset_xcheck)
 
-# every bench run of the 2.1 copy, and the 2.0 runs that its list joins, so that all thirteen are judged
+# every bench run of the 2.1 copy, and apart the two 2.0 runs that its list joins, so that all thirteen are judged
+ECO21_TABLE_CLOCK_RUNS = +test=gaps;+test=delays
 eco21-table-clocks:
-	TABLE_CLOCK_RUNS='$(ECO21_TABLE_CLOCK_RUNS)' $(call check_sources,scripts/table_clock_check.sh,$(ECO21_BUILD)/checks/table_clocks)
+	$(call check_sources,scripts/table_clock_check.sh,$(ECO21_BUILD)/checks/table_clocks,TABLE_CLOCK_RUNS='$(ECO21_TABLE_CLOCK_RUNS)')
+
+define check_sources
+	@grep -q '$(ECO21_SOURCE_HOOK)' $(1) || { echo "$(1) takes no source folder ($(ECO21_SOURCE_HOOK)): FAIL"; exit 1; }
+	$(3) $(ECO21_SOURCE_HOOK)=$(ECO21_SRC) $(1) $(2)
+endef
 
 # The bank-gate enables, which now carry the core reset, keep this much setup slack (specification, section Release 2.1).
 ECO21_ENABLE_SLACK_MIN = 100

@@ -5,7 +5,7 @@ import argparse
 import pathlib
 import sys
 
-COLUMNS = ("corner", "clock", "domain", "sinks", "min_ps", "mean_ps", "max_ps", "skew_ps")
+COLUMNS = ("corner", "clock", "domain", "sinks", "macros", "min_ps", "mean_ps", "max_ps", "skew_ps")
 FIGURES = ("min_ps", "mean_ps", "max_ps", "skew_ps")
 LIMIT_PS = 2.0
 
@@ -27,7 +27,8 @@ def read_report(path):
         if key in rows:
             raise ReportError(f"{path}:{number}: {' '.join(key)} listed twice")
         try:
-            rows[key] = {"sinks": int(words[3]), **{name: float(word) for name, word in zip(FIGURES, words[4:])}}
+            rows[key] = {"sinks": int(words[3]), "macros": int(words[4]),
+                         **{name: float(word) for name, word in zip(FIGURES, words[5:])}}
         except ValueError:
             raise ReportError(f"{path}:{number}: unparsed line: {line}")
     if not rows:
@@ -59,6 +60,9 @@ def main():
             over = [name for name in FIGURES if abs(new[name] - old[name]) > args.limit + 1e-9]
             if over:
                 failures.append(f"{mode} {' '.join(key)}: {', '.join(over)} changed by more than {args.limit} ps")
+            if old["macros"] != new["macros"]:
+                failures.append(f"{mode} {' '.join(key)}: {old['macros']} macro clock pins in {args.labels[0]}, "
+                                f"{new['macros']} in {args.labels[1]}")
             if old["sinks"] != new["sinks"]:
                 notes.append(f"{mode} {' '.join(key)}: {old['sinks']} sinks in {args.labels[0]}, "
                              f"{new['sinks']} in {args.labels[1]}")

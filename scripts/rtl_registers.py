@@ -344,17 +344,43 @@ def branch_assignments(statements):
     return fixed, held
 
 
+def port_reaches_reset_branch(modules, kind, port, depth=0):
+    """Whether a port of a module is read in a reset condition of it, or of an instance below it."""
+    if kind not in modules or depth > 16:
+        return kind in modules
+    module = modules[kind]
+    word = re.compile(r"\b%s\b" % re.escape(port))
+    for block in module.reset_blocks:
+        if word.search(block["condition"]):
+            return True
+    names = {port}
+    for name, expression in module.assigns.items():
+        if word.search(expression):
+            names.add(name)
+    for instance in module.instances:
+        for inner_port, net in instance["connections"].items():
+            if any(re.search(r"\b%s\b" % re.escape(name), net) for name in names):
+                if port_reaches_reset_branch(modules, instance["kind"], inner_port, depth + 1):
+                    return True
+    for name in names - {port}:
+        named = re.compile(r"\b%s\b" % re.escape(name))
+        if any(named.search(block["condition"]) for block in module.reset_blocks):
+            return True
+    return False
+
+
 def reset_registers(root):
     top, modules = read_design(root)
     paths, parents, looped = elaborate(top, modules)
     resolver = Resolver(paths, parents, modules)
 
-    # instances inside generate loops are not expanded, so none of them may receive a reset
+    # Instances inside generate loops are not expanded, so no reset that they receive may reach a reset
+    # branch. A reset that only opens a clock gate, say, is allowed.
     for path, instance in looped:
         if not subtree_has_registers(modules, instance["kind"]):
             continue
         for port, net in instance["connections"].items():
-            if resolver.expression(path, net, 0):
+            if resolver.expression(path, net, 0) and port_reaches_reset_branch(modules, instance["kind"], port):
                 raise ReadError("%s in a generate loop of %s gets a reset on %s, which this reader does not expand"
                                 % (instance["name"], path or "the top", port))
 

@@ -111,3 +111,40 @@ reason = "both reset pins are asynchronous and reach each domain only through it
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the shift data for half a cycle where a scan chain passes from one clock tree to another"
+
+# faults of the 2.1 own checks
+# The copy of the sources is made again over a fault that changes how it is made.
+[[fault]]
+name = "eco21_without_rtl_change"
+patch = "tests/faults/eco21_without_rtl_change.patch"
+build = "make eco21-src"
+command = "make eco21-table-clocks"
+says = "selected without a read edge"
+
+[[fault]]
+name = "eco21_clock_report_moved"
+build = "python3 tests/faults/shift_clock_report.py build/colfax_dpd/final/clocks_wide.txt"
+command = "make eco21-check-clocks"
+says = "compare_clocks: FAIL"
+needs = ["build/colfax_dpd/final/clocks_wide.txt", "build/colfax_dpd/final/clocks_narrow.txt", "build/colfax_dpd_eco21/final/colfax_dpd.def", "build/colfax_dpd_eco21/final/colfax_dpd.odb"]
+
+[[fault]]
+name = "eco21_enable_slack_low"
+build = "python3 tests/faults/lower_enable_slack.py build/colfax_dpd_eco21/final/final.log"
+command = "make eco21-enable-slack"
+says = "enable slack: FAIL"
+needs = ["build/colfax_dpd_eco21/final/final.log"]
+
+[[fault]]
+name = "eco21_release_pins_swapped"
+build = "python3 tests/faults/swap_west_pins.py build/colfax_dpd_eco21/final/colfax_dpd.def"
+command = "make eco21-check-release-floorplan"
+says = "FAIL"
+needs = ["build/colfax_dpd_eco21/final/colfax_dpd.def"]
+
+[[fault]]
+name = "eco21_output_inverted"
+build = "python3 tests/faults/invert_output.py build/colfax_dpd_eco21/final/colfax_dpd.v"
+command = "make eco21-equiv"
+says = "equivalence: FAIL, exit 1"
+needs = ["build/colfax_dpd_eco21/final/colfax_dpd.v", "build/colfax_dpd_eco21/synth/stages/*", "build/colfax_dpd_eco21/src/*"]
