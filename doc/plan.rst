@@ -647,8 +647,9 @@ Clock gates of the table macros
 Gate               Instance                                        Count     Clock input      Enable
 =================  ==============================================  ========  ===============  ==========================================
 tap gate (1.1)     ``g_tap_a[t].u_gate``, ``g_tap_b[t].u_gate``    10        datapath tree    tap and band enable, open in a core reset
-bank read gate     ``g_tap_a[t].u_tap.u_read_gate<b>``, likewise   40        datapath tree    tap and band enable and bank ``b``
-                   for band B                                                                 decoded from the tap's ``address_bank``
+bank read gate     ``g_tap_a[t].u_tap.u_read_gate<b>``, likewise   40        datapath tree    2.0: tap and band enable; 2.1: the tap
+                   for band B                                                                 gate's enable; each with bank ``b``
+                                                                                              decoded from the tap's ``address_bank``
 table write gate   ``u_write_gate`` in the ``table_ram`` wrapper   41        ``clk_cfg``      the macro's registered write strobe
                    of every gain and shaping macro                           tree
 =================  ==============================================  ========  ===============  ==========================================
@@ -663,15 +664,18 @@ are unchanged. A bank that is not selected keeps its last word, which the mux
 does not pass. A write gate passes only the ``clk_cfg`` edge at which its
 macro writes.
 
-The bank read gates are not open in a core reset, while the tap gates are.
-A core reset that finds a tap disabled therefore clocks the tap's gain
+In release 2.0 the bank read gates are not open in a core reset, while the
+tap gates are. A core reset that finds a tap disabled therefore clocks the tap's gain
 register while none of its banks has a read edge, so in the reset the
 register takes words from banks that were not clocked, and in this case a
 tap-clock edge reaches no bank. The words are never used: a disabled tap
 adds zero, and the core transmits only after an update, by which time an
 enabled tap's gain register has taken words from clocked banks. The
 table clock check shows the case in a run that joins the bench's sequences
-``enables`` and ``reset_core`` (run r25).
+``enables`` and ``reset_core`` with tap A0 among the disabled taps: on the
+2.0 RTL it finds 88 gain-register captures without a read edge, in three
+core resets on eight taps. Release 2.1 gives the bank read gates the tap
+gate's enable (section Release 2.1).
 
 The shaping table's read clock and the delay lines' read and write clocks
 stay ungated, because every cycle reads and writes them. Every new gate takes
@@ -822,3 +826,93 @@ setup, wide, SS                            slack of +25 ps at least
 hold, every mode and corner                slack of 6 ps at least, mode ``shift`` with ``scan_en`` free
 outline, pins, pin order                   equal to release 1.1's
 =========================================  ==============================================================
+
+Release 2.1
+-----------
+
+Release 2.1 mends the core-reset case of the bank read gates without a new
+layout, so that integration keeps the 2.0 abstract, pins, pin order, clock
+trees and timing models. Function, registers, latency, outline and macro
+places are those of 2.0.
+
+Each bank read gate takes the tap gate's own enable (tap and band enable, or
+the core reset) with its decoded bank, so every edge of a tap clock reaches
+exactly the one bank whose word it selects, in a core reset too, and the
+gain register of a disabled tap takes only words read from a clocked bank.
+The addend of a tap still uses the tap and band enable alone, so a disabled
+tap adds zero as before. The bank decode is unchanged. In the 2.0 netlist
+each bank gate's enable is an AND of the tap enable with the two decoded
+bank bits, and the tap gate's enable is an OR of the tap enable with the
+core reset, so the change moves one input of each of the 40 ANDs from the
+tap enable to the net on its tap gate's enable pin, and adds no cell.
+
+ECO plan of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made as release 1.1 was made on 1.0 (section ECO plan). The
+2.0 RTL, testbench and flow stay as they are, and make rebuilds the 2.0
+layout from them. The RTL change and the bench run that shows it are
+patches in ``eco/release_2_1``, applied by make to a copy of the sources.
+The change script finds each tap gate and its four bank gates by instance
+name and the AND input that carries the tap enable by tracing the inputs of
+the tap gate's OR and of the four ANDs through buffers to their common
+source. It reconnects those inputs and routes the touched nets
+incrementally inside the obstructions of the 2.0 abstract, with the keepout
+of section ECO plan. A tap gate's enable net only gains loads, so it keeps
+its 2.0 wiring and the router adds the new branches. The clock tree and the
+placement are not touched.
+
+==================  ==========  ======================================================
+Figure              Bound       Basis
+==================  ==========  ======================================================
+``cells_added``     40          one gate a bank enable, should a rewire not serve
+``cells_removed``   40          filler cells under such gates only
+``cells_moved``     0           no existing cell moves
+``nets_rerouted``   120         the ten tap enables, the ten tap-gate enables and the
+                                router's neighbours
+==================  ==========  ======================================================
+
+The core reset already reaches the ten tap gates' enables, so the new paths
+to the 40 bank-gate enables are the reset net one AND further. The bank
+gates' clock pins sit at the level of the tap gates on the ungated tree, so
+the enables are timed against an early clock. 2.0 gave them more than
+200 ps of setup slack, and the reset term must keep at least 100 ps.
+
+Targets of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of release 2.0 still holds. Release 2.1 adds these:
+
+==========================================  ==============================================================
+Target                                      Limit
+==========================================  ==============================================================
+change bounds                               the table above, against the 2.0 final layout
+setup slack of the 40 bank-gate enables     100 ps at least, mode wide, SS
+clock insertion and skew                    within 2 ps of 2.0's, every tree, mode and corner
+pins, pin order, outline, clock tree,       equal to 2.0's
+placement
+abstract and pin order                      identical to 2.0's views
+timing models                               every value within 1% or 0.5 ps of 2.0's, or listed with its
+                                            cause
+equivalence                                 the 2.1 netlist equals a synthesis of the patched RTL
+==========================================  ==============================================================
+
+Verification of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 copy's bench list adds a run that joins the sequences ``enables``
+and ``reset_core`` and clears tap A0's enable in every update of
+``enables`` (plusarg ``+enables_off``). The bench allows twelve runs, so the
+2.0 runs ``gaps`` and ``delays`` are joined in one run of the 2.1 list; in
+it the delays part draws a different random stream from the 2.0 run. The
+table clock check of 2.1 judges the twelve runs of the 2.1 list and the two
+joined 2.0 runs apart, so every 2.0 run and the new one are judged. The 2.0
+level keeps its own twelve runs.
+
+Control mutant 94 holds ``rst_core`` at 0 in tap A0's gate enable. In 2.1
+the tap gate and its four bank gates share that enable, so the mutant shuts
+all five together in a core reset. No register behind a tap gate has a
+reset and a disabled tap adds zero, so no port changes: over the joined run
+every change of the east outputs, ``cfg_ack`` and ``cfg_rdata`` equals that
+of 2.1, and tap A0's bank 0 has 11 fewer read edges.
+
