@@ -140,12 +140,11 @@ those patches into the sources and removed the ECO stage, so the main line
 does not build 1.1. To rebuild it, check out its commit in a clone of its
 own, link `build/` to an empty folder and run `make signoff` there, which
 builds 1.0 and the 1.1 change and signs off both (run r18 gives the steps).
-Note that the sign-off command's lock check at that commit now compares its
-sources with the testbench as merged for 2.0, which that commit holds only
-as patches, so the lock check fails there and such a run cannot end
-`SIGNOFF PASS` (`signoff lock` at 4557a6d: 4 of 7 locked files changed).
-No rebuild of 1.1 was run after the merge. Every figure
-below is from run r18 on commit 4557a6d.
+The sign-off command's lock now holds the limits alone, and `signoff lock`
+in fresh clones at 2ff8665, 4557a6d and 73efd7a gives `LOCK PASS` at each
+(0 of 1 locked files changed). No rebuild of 1.1 itself was run after the
+merge, so whether it still ends `SIGNOFF PASS` there is not shown. Every
+figure below is from run r18 on commit 4557a6d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -207,8 +206,8 @@ wide enable unknown during the controller's reset. The equivalence check of
 ## Release 1.0
 
 Release 1.0 is commit 2ff8665. It rebuilds from that commit in the same way
-as 1.1, with `make signoff` in a clone of its own, and its lock check fails
-there for the same reason (not run after the merge either). From a fresh clone of it, `make signoff` ended
+as 1.1, with `make signoff` in a clone of its own, and its lock check
+passes there (no rebuild of 1.0 was run after the merge either). From a fresh clone of it, `make signoff` ended
 `SIGNOFF PASS` (30 checks passed, four not applicable) with every own check
 passing and the views built and checked, and
 `signoff run signoff/colfax_dpd.toml --release` then ended `SIGNOFF PASS`
