@@ -573,9 +573,11 @@ eco21-synth: $(ECO21_BUILD)/synth/$(DESIGN).v
 ECO21_PREFIX = eco21_
 ECO21_CHANGE_TCL = eco/release_2_1/netlist_change.tcl
 ECO21_MODES = wide narrow shift
+# Wire pieces of nets that lost loads are given back unless they lie this close (database units) to a pin that left.
+ECO21_PIN_WINDOW = 0
 ECO21_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN \
-             HOLD_PAD_BUFFER FILL_CELLS PNR_DONT_USE PNR_THREADS ECO21_PREFIX
-ECO21_FILES = $(ECO21_CHANGE_TCL) flow/functional_eco.tcl $(ECO_ROUTE_TCL) tools/eco.mk $(LAYOUT_FILES) \
+             HOLD_PAD_BUFFER FILL_CELLS PNR_DONT_USE PNR_THREADS ECO21_PREFIX ECO21_PIN_WINDOW
+ECO21_FILES = $(ECO21_CHANGE_TCL) flow/functional_eco.tcl scripts/restore_wires.py $(ECO_ROUTE_TCL) tools/eco.mk $(LAYOUT_FILES) \
               $(ECO21_MODES:%=constraints/$(DESIGN)_%.sdc)
 
 # The change is routed inside the obstructions of the 2.0 abstract, so that the abstract stays as integration
@@ -601,7 +603,7 @@ define run_eco21
 	@echo "eco21 $(1): $(@D)/$(1).log"
 	@env ECO_STEP=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) CLOCK_TREE_BUILT=1 ECO_PREFIX=$(ECO21_PREFIX) \
 	    ECO_LABEL=eco21 ECO_CHANGE_TCL=$(ECO21_CHANGE_TCL) ECO_CHANGES=$(ECO21_BUILD)/eco/changes.txt \
-	    ECO_KEEPOUT=$(ECO21_KEEPOUT) \
+	    ECO_KEEPOUT=$(ECO21_KEEPOUT) ECO_START_DEF=$(BUILD)/final/$(DESIGN).def ECO_PIN_WINDOW=$(ECO21_PIN_WINDOW) \
 	    /usr/bin/time -f 'eco21 $(1): %e s' $(PNR_RUN) flow/functional_eco.tcl > $(@D)/$(1).log 2>&1 \
 	    || { tail -30 $(@D)/$(1).log; exit 1; }
 	@grep -E '^eco21 $(1):' $(@D)/$(1).log

@@ -346,6 +346,18 @@ proc gaining_nets {} {
     return [lsort -unique $nets]
 }
 
+# nets of the start layout that the change takes loads from and gives none
+proc losing_nets {} {
+    set gained [recorded gained]
+    set nets {}
+    foreach name [recorded touched] {
+        if {$name ni $gained && $name ni [recorded net]} {
+            lappend nets [net_named $name]
+        }
+    }
+    return $nets
+}
+
 # nets whose pins the change altered, the new ones included
 proc touched_nets {} {
     set nets {}
@@ -365,6 +377,112 @@ proc touched_nets {} {
         }
     }
     return [lsort -unique $nets]
+}
+
+# rewrite_pieces NET PIECES: the net's wire written anew from the pieces
+proc rewrite_pieces {name pieces} {
+    set net [net_named $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbWire_create $net
+    set ::checking_boxes 0
+    restore_pieces $name $pieces 0
+}
+
+# restore_pieces NET {{LAYER {X Y ...} via|rect|none ARGUMENT} ...}: wire pieces appended to a net's wire
+proc restore_pieces {name pieces {counted 1}} {
+    # first pass: only the box around the pieces, grown by a micron, for the rule check
+    if {$::checking_boxes} {
+        set xs {}
+        set ys {}
+        foreach piece $pieces {
+            foreach {x y} [lindex $piece 1] {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set micron [$::block getDbUnitsPerMicron]
+        lappend ::restore_boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $micron}] \
+            [expr {[tcl::mathfunc::min {*}$ys] - $micron}] [expr {[tcl::mathfunc::max {*}$xs] + $micron}] \
+            [expr {[tcl::mathfunc::max {*}$ys] + $micron}]]
+        return
+    }
+    set tech [$::db getTech]
+    set wire [[net_named $name] getWire]
+    if {$wire eq "NULL"} {
+        error "$name has no wire to give pieces back to"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder append $wire
+    foreach piece $pieces {
+        lassign $piece layer_name points kind argument
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "no layer $layer_name"
+        }
+        $encoder newPath $layer ROUTED
+        foreach {x y} $points {
+            $encoder addPoint $x $y
+        }
+        switch $kind {
+            via {
+                set via [$tech findVia $argument]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } else {
+                    set via [$::block findVia $argument]
+                    if {$via eq "NULL"} {
+                        error "no via $argument"
+                    }
+                    $encoder addVia $via
+                }
+            }
+            rect {
+                $encoder addRect {*}$argument
+            }
+            none {}
+            default {
+                error "unknown piece $kind"
+            }
+        }
+    }
+    $encoder end
+    if {$counted} {
+        lappend ::restored_nets $name
+    }
+}
+
+# rule markers in the boxes of the pieces to give back, one 'NET LAYER X1 Y1 X2 Y2' a net and marker,
+# in database units and grown by a tenth of a micron
+proc boxes_markers {prefix} {
+    set micron [$::block getDbUnitsPerMicron]
+    set markers {}
+    set index 0
+    foreach box $::restore_boxes {
+        set report ${prefix}_$index.rpt
+        drt::check_drc -output_file $report -box $box
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        set found 0
+        foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline \
+                {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+            incr found
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend markers [list $name $layer [expr {round($x1 * $micron) - $micron / 10}] \
+                        [expr {round($y1 * $micron) - $micron / 10}] [expr {round($x2 * $micron) + $micron / 10}] \
+                        [expr {round($y2 * $micron) + $micron / 10}]]
+                }
+            }
+        }
+        if {$found != [route_violations $report]} {
+            error "$report: [route_violations $report] markers, $found read"
+        }
+        incr index
+    }
+    return [lsort -unique $markers]
 }
 
 proc route_violations {file} {
@@ -547,9 +665,11 @@ switch $step {
         source $::env(ECO_CHANGE_TCL)
         place_new_cells $new_cells
         global_connect
-        # A net that only gains loads keeps its 1.0 wiring, and the router adds the new branches to it.
+        # A net that only gains loads keeps its wiring, and the router adds the new branches to it.
+        # A net that only loses loads keeps it too, and the router cuts it back at the pins that left it,
+        # so that metal which the released abstract rests on is not routed anew.
         set kept_wires {}
-        foreach net [gaining_nets] {
+        foreach net [concat [gaining_nets] [losing_nets]] {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 $wire detach
@@ -570,6 +690,61 @@ switch $step {
     }
     route {
         set violations [route_detailed ${::label}_route]
+
+        # pieces cut from nets that only lost loads are given back, away from the pins that left them
+        set losing [lmap net [losing_nets] {$net getName}]
+        if {[llength $losing]} {
+            set routed_def $stage_dir/${::label}_routed.def
+            write_def $routed_def
+            set windows {}
+            set margin $::env(ECO_PIN_WINDOW)
+            foreach name [recorded reconnected] {
+                set box [[$block findInst [file dirname $name]] getBBox]
+                lappend windows --window [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+            }
+            # The router prunes pieces that end nowhere, so they are given back after its last run. The rule
+            # check around them must find no marker that it did not find before; pieces at a new marker are
+            # left out and the rest tried again, at most ten times, else the router's wiring stays.
+            set drop_file $stage_dir/${::label}_restore_drop.txt
+            close [open $drop_file w]
+            set pieces_tcl $stage_dir/${::label}_restore.tcl
+            set revert_tcl $stage_dir/${::label}_revert.tcl
+            set ::restore_boxes {}
+            set restored 0
+            for {set attempt 1} {$attempt <= 10 && !$restored} {incr attempt} {
+                puts [exec python3 scripts/restore_wires.py --start $::env(ECO_START_DEF) --routed $routed_def \
+                          --nets {*}$losing {*}$windows --drop $drop_file --tcl $pieces_tcl --revert-tcl $revert_tcl]
+                if {![llength $::restore_boxes]} {
+                    set ::checking_boxes 1
+                    source $pieces_tcl
+                    set before [boxes_markers $stage_dir/${::label}_before_restore]
+                }
+                set ::checking_boxes 0
+                set ::restored_nets {}
+                source $pieces_tcl
+                set after [boxes_markers $stage_dir/${::label}_after_restore]
+                set added [lmap marker $after {expr {$marker in $before ? [continue] : $marker}}]
+                puts "$::label route: attempt $attempt, [llength $::restored_nets] nets given pieces back,\
+                    rule markers around them [llength $before] before and [llength $after] after"
+                if {![llength $added]} {
+                    set restored 1
+                    foreach name $::restored_nets {
+                        record restored $name
+                    }
+                } else {
+                    source $revert_tcl
+                    set channel [open $drop_file a]
+                    foreach marker $added {
+                        puts $channel $marker
+                    }
+                    close $channel
+                }
+            }
+            if {!$restored} {
+                puts "$::label route: the router's wiring kept, pieces not given back"
+            }
+        }
         save_step
         puts "route: $violations router violations"
         puts "$::label route: [llength [touched_nets]] nets routed, $violations router violations"

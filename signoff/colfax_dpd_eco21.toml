@@ -36,7 +36,7 @@ max = 120
 
 # timing and power stay within the goals of release 2.0
 [[goal]]
-figure = "setup_slack_wide_ss_ns"
+figure = "setup_slack_wide_SS_ns"
 min = 0.025
 
 [[goal]]
