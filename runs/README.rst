@@ -86,4 +86,6 @@ Record                                    Subject
 ``r23_flat_top.rst``                      the views timed flat inside a test top against the routed netlist
 ``r24_main_after_2_0.rst``                make signoff of the main line after 2.0 from a fresh clone
 ``r25_bank_gates_in_reset.rst``           a core reset with taps disabled, and two trial layouts that were stopped
+``r26_bench_after_correction.rst``        the bench on the models' edge count at seeds 0 to 60, the acknowledge at completion
+``r27_release_2_1_eco.rst``               release 2.1 as an ECO on the 2.0 layout: rewiring, routing inside the abstract, views
 ========================================  ===============================================================
