@@ -512,8 +512,9 @@ $(LATENCY_TABLES) &: $(LATENCY_FILES) scripts/clock_tables.py $(BUILD)/place/sca
 
 # pictures of the layouts for the documents
 .PHONY: doc-images
-doc-images: $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png
+doc-images: $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png $(ECO21_BUILD)/final/$(DESIGN)_final.png
 	cp $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png doc/images/
+	cp $(ECO21_BUILD)/final/$(DESIGN)_final.png doc/images/$(ECO21)_final.png
 
 # the views against those of release 1.1, which are built from its release commit (README, section Release 1.1)
 # Every Liberty value that moved beyond 1% or 0.5 ps is allowed only by a line of VIEW_CHANGES with its cause.
