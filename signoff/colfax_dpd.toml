@@ -105,6 +105,13 @@ patch = "tests/faults/clock_switch_no_wait.patch"
 command = "make clock-switch"
 says = "both enables set"
 
+# the formal proof of the controller fails on the same fault, in the overlap and whole-pulse properties
+[[fault]]
+name = "clock_switch_no_wait_proof"
+patch = "tests/faults/clock_switch_no_wait.patch"
+command = "make clock-switch-proof"
+says = "clock-switch proof: FAIL"
+
 [[fault]]
 name = "write_clock_floating"
 build = "python3 tests/faults/float_write_clock.py build/colfax_dpd/final/colfax_dpd.def"
