@@ -436,6 +436,73 @@ the chains may leave any state in the controller.
 Each side's reset reaches the other through a status synchronizer, so no
 reset creates or drops an update request.
 
+Proof of the clock switch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller and both glitch-free muxes are proved at RTL by
+``make clock-switch-proof`` (PDR on the model checker). The integrated clock
+gate is modelled as a latch that is open while its clock is low and an AND
+after it, and the other kit cells as their logic functions. Time is one
+global step. ``clk_wb`` has a half period of one or two steps and ``clk_nb``
+of two, so the ``clk_nb`` period is one to two times that of ``clk_wb`` at
+any phase between them, and ``clk_cfg`` is slower than both. Reset pins,
+rate request and ``scan_clk`` are free in every step. The proof assumes what
+this section requires of the clocks: all three run, asynchronously, with
+those ratios.
+
+=====================================================  ==================================================
+Property                                               Start
+=====================================================  ==================================================
+the two enables, and the two latched enables of each   any state with ``scan_mode`` 0, checked once a
+mux, are never both set                                controller reset that the pins started has ended
+every high phase of a mux output is one whole high     as above
+phase of one source
+a started switch (the old enable falls outside the     as above; the bound found is four edges
+reset) passes both muxes within eight ``clk_nb``
+edges
+no overlap from the narrow half's first reset that     any state at scan exit, both pins low until eight
+the pins started                                       ``clk_cfg`` edges have sampled them
+the reset ends with ``en_wb_q`` set, ``en_nb_q``       as above, ``clk_cfg`` half period at least five
+clear, ``nb_wait_rise`` set, the wide wait flag and    steps
+own counts clear, the core hold set and its count
+clear
+``clk_wb`` runs both trees before the pins may rise    as above, ``clk_cfg`` half period at least ten steps
+=====================================================  ==================================================
+
+The last two need ``clk_cfg`` well below the sources, not only slower: the
+end state fails with a ``clk_cfg`` half period of three steps and ``clk_wb``
+before the pins rise fails at eight, because the stretched reset then ends
+before the wide half's count of 16 narrow-enable-low cycles. At the
+specified periods the ratio is about twenty. A reset shorter than that count
+leaves ``en_wb_q`` clear, and the core hold after it lasts less than 32
+cycles. A 1 that the chains leave in the narrow half's reset synchronizer
+pulses ``rst_nb`` before the controller's reset arrives, and a stale
+``wb_seen`` can then raise both enables, so overlap is excluded only from the
+first narrow-half reset that the pins started, which the short pulses allowed
+above cover. The setup and hold of the enables at the gates are the
+clock-gating checks of modes ``wide`` and ``narrow``. The proof leaves out
+metastability, every delay (clock to output, gates, insertion and skew),
+scan shift itself and the core, whose rate request is free.
+
+The proof fails on a wide half that takes the clock without waiting for the
+narrow enable to fall (the whole-pulse and overlap properties). Three other
+versions of the controller are compared with it by miters of both mux
+outputs and ``rate_narrow``:
+
+====================================  =========================================================================
+Version                               Outcome
+====================================  =========================================================================
+the wide half keeps its enable in     fails no property; equal from one state at the end of the controller's
+its reset while the narrow enable is  reset, so it acts only inside that reset, where both versions meet the
+seen (planted in release 1.1)         rows of section Resets; not equal from every state
+``core_hold_q`` read as 0 in the      fails the overlap and whole-pulse properties when the core asks for
+wide enable's next state (control     narrow during the hold, since the next controller reset resumes its count
+mutant 90)                            from where the hold stopped it; equal from the reset's end while the core's
+                                      request stays wide during the hold
+bit 2 of the stretch count read       fails no property; equal from every state in which both counts have the
+inverted (control mutant 97)          same number of steps left, a load of 7 among them
+====================================  =========================================================================
+
 ``scan_mode`` may change only while both reset pins are low, and both must
 stay low for at least 80 ns after it falls, so that the controller's reset is
 detected on ``clk_cfg`` whatever the chains left in the controller. Until
