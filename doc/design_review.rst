@@ -195,3 +195,43 @@ passes on the 2.0 layout in the whole sign-off run r20.
     move every pin and macro                                                                                         view of 1.1's: passes, 262 pins and 44
                                                                                                                      macros (r20)
 ==  ==========================================  ========  =========================================================  ==========================================
+
+Fifth review
+------------
+
+The fifth review read the plan of release 2.1 with the specification's
+section on the clock gates of the table macros, the gain tap, top, clock
+switch, clock mux and clock gate RTL, and the run records of the seed runs,
+the 2.0 sign-off and the core-reset trial. Nothing was simulated, timed or
+laid out for it. It found the bank gate on the tap gate's enable sound at
+both rates and in reset, and no failing case in its timing, the clock tree,
+the power or the change bounds. The faults were in the verification plan.
+The fixes are in the specification, sections Release 2.1 and Proof of the
+clock switch.
+
+==  ==========================================  ========  =========================================================  ==========================================
+#   Failing case                                Severity  Fix                                                        Covered by
+==  ==========================================  ========  =========================================================  ==========================================
+35  A bench run that joins the ``enables`` and  serious   The joined run, with tap A0 disabled, comes with the 2.1   2.1 table clock check passes all runs
+    ``reset_core`` sequences, put in the main             bench patch and is judged on the 2.1 RTL; the 2.0 level    judged; on the 2.0 RTL the joined run
+    line's bench list, makes the 2.0 level                keeps its twelve runs. Control mutant 94 shuts the tap     fails it with 88 captures without a read
+    fail its own table clock check in every               gate and its four bank gates together in 2.1 and changes   edge (fault ``eco21_without_rtl_change``);
+    sign-off, and cannot catch control mutant             no port, since no register behind a tap gate has a reset.  mutant 94 by hand: no port change (r26,
+    94 in 2.1                                                                                                        r27)
+36  A clock-switch proof with free clocks       serious   The proof assumes the clocks that the specification        ``make clock-switch-proof``: passes, and
+    fails on the correct controller: with only            requires (all three run, the ``clk_nb`` period one to two  fails on ``clock_switch_no_wait`` (r28)
+    ``clk_wb`` running in the controller's                times that of ``clk_wb``, ``clk_cfg`` slower), and states
+    reset the narrow half is never reset and              overlap freedom after a completed reset and, from scan
+    both enables rise                                     exit, only after the narrow half's first reset from the
+                                                          pins.
+37  "Each source's enable changes only while    moderate  The property is put on each gate's latched enable and on   ``make clock-switch-proof``, whole-pulse
+    that source is low" is false here:                    whole high phases of the mux outputs; the enables' setup   property on both muxes (r28); sign-off
+    ``en_wb_q`` is a rising-edge flip-flop                and hold at the gates stay with the clock-gating checks    gating slack of modes ``wide`` and
+    feeding an integrated clock gate, and it              of modes ``wide`` and ``narrow``.                          ``narrow`` (r28)
+    falls while ``clk_wb`` is high in a switch
+38  The planted clock-switch fault of 1.1       moderate  A miter of the two versions from one state at the end of   ``make clock-switch-proof``: miter passes
+    fails no property and is equal to the                 the controller's reset; the record states that the fault   from the reset's end and fails from any
+    design from no arbitrary state: it changes            acts only inside that reset.                               state (r28)
+    the mux outputs for about 12 ns inside the
+    controller's reset only
+==  ==========================================  ========  =========================================================  ==========================================
