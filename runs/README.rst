@@ -88,4 +88,5 @@ Record                                    Subject
 ``r25_bank_gates_in_reset.rst``           a core reset with taps disabled, and two trial layouts that were stopped
 ``r26_bench_after_correction.rst``        the bench on the models' edge count at seeds 0 to 60, the acknowledge at completion
 ``r27_release_2_1_eco.rst``               release 2.1 as an ECO on the 2.0 layout: rewiring, routing inside the abstract, views
+``r28_clock_switch_proof.rst``            formal proof of the clock switch, its clock model and the three controller versions
 ========================================  ===============================================================
