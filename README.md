@@ -282,17 +282,18 @@ Verilator, OpenROAD and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan checks (against the targets and against 1.1), the flow gate and the equivalence check |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size to the final GDS, the early sign-off run on the placed layout, the floorplan checks (against the targets and against 1.1), the flow gate and the equivalence check; then the 2.1 change through detailed routing, its equivalence, and the 2.1 configuration's lock, design and bench checks |
 | `make bench` | every bench run in Verilator and in the simulator |
-| `make bench-seeds`, `make bench-seeds-realigned` | every bench run at seeds 0 to 60 in the simulator, with the bench as it stands (64 of 732 runs fail, run r22) and with its edge count corrected in a copy (one of the own checks) |
+| `make bench-seeds` | every bench run at seeds 0 to 60 in the simulator and in Verilator (1,464 runs, one of the own checks) |
 | `make place`, `make final` | the flow to placement, or to the final GDS; a stage is redone only when its inputs' content changes |
-| `make signoff` | the hand-off views, the whole sign-off command on the final layout, the project's own checks, and the views' checks, flat top and clock tables |
+| `make signoff` | the 2.0 hand-off views, the whole sign-off command on the 2.0 layout, its own checks, the views' checks, flat top and clock tables; then the 2.1 change, its views, the whole sign-off command on it, its own checks and the comparison of its views with 2.0's; it passes only if both runs end `SIGNOFF PASS` and every part exits 0 |
+| `make eco21`, `make eco21-own-checks`, `make eco21-views`, `make eco21-compare-views` | the 2.1 change on the routed 2.0 layout, its own checks (among them the clock comparison with 2.0 and the bank-gate enable slack), its views and their comparison with 2.0's |
+| `make clock-switch-proof` | the formal proof of the clock-switch controller and its two muxes at RTL, and the miters of its fault classes |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, a Liberty model of wide and narrow mode at SS, TT and FF and of shift mode at SS and FF, netlist, SPEF, mode SDCs, pin order) and their checks against the layout's own timing |
 | `make flat-top` | the wide and narrow models at SS, TT and FF timed inside a test top against the routed netlist timed flat in it; every port bit's setup and hold slack must agree within 3 ps |
 | `make compare-views RELEASED_VIEW_DIR=DIR` | the views against those of release 1.1, built from its commit: abstract size and pins, pin order, and every Liberty value that moved, each with its cause |
 | `make clock-latency`, `make doc-tables` | tables of the clock latency of every tree per mode and corner and of the scan chains, and their copies in `doc/tables/` for the integration notes |
 | `make doc-images` | copies the layout pictures from the build into `doc/images/` |
-| `make table-clocks-reset` | the table clock check with one more run, in which a core reset finds taps disabled; fails (run r25) |
 | `make clock-switch`, `make xcheck`, `make table-clocks`, `make scan-sim`, `make check-clocks`, `make check-slvt`, `make check-floorplan`, `make check-release-floorplan`, `make equiv` | the project's own checks of what the sign-off command does not measure |
 
 Only `SIGNOFF PASS` from `make signoff` signs the block off. A flat single
