@@ -43,6 +43,10 @@ r24  8f7c443  main after 2.0, clone (SS)      +28.5     0         +33.4      0  
 r24  8f7c443  main after 2.0, clone (FF)      +203.4    0         +10.8      0         0    83,045  12,194
 r25  --       trial 1, final (SS)             +27.0     0         +34.4      0         0    90,522  --
 r25  --       trial 2, final (SS)             +23.6     0         +33.8      0         0    90,256  --
+r27  a64cfd0  2.1 ECO, flow timing (SS)       +25.5     0         +33.9      --        0    83,045  12,194
+r27  a64cfd0  2.1 ECO, flow timing (FF)       +188.7    0         +11.8      --        0    83,045  12,194
+r29  2dca7c9  2.1 sign-off (SS)               +28.5     0         +33.4      --        0    83,045  12,194
+r29  2dca7c9  2.1 sign-off (FF)               +203.2    0         +10.8      --        0    83,045  12,194
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -89,4 +93,5 @@ Record                                    Subject
 ``r26_bench_after_correction.rst``        the bench on the models' edge count at seeds 0 to 60, the acknowledge at completion
 ``r27_release_2_1_eco.rst``               release 2.1 as an ECO on the 2.0 layout: rewiring, routing inside the abstract, views
 ``r28_clock_switch_proof.rst``            formal proof of the clock switch, its clock model and the three controller versions
+``r29_release_2_1_signoff.rst``           whole sign-off of the 2.1 layout, its figures against 2.0's, mutant survivors
 ========================================  ===============================================================
