@@ -45,8 +45,8 @@ r25  --       trial 1, final (SS)             +27.0     0         +34.4      0  
 r25  --       trial 2, final (SS)             +23.6     0         +33.8      0         0    90,256  --
 r27  a64cfd0  2.1 ECO, flow timing (SS)       +25.5     0         +33.9      --        0    83,045  12,194
 r27  a64cfd0  2.1 ECO, flow timing (FF)       +188.7    0         +11.8      --        0    83,045  12,194
-r29  2dca7c9  2.1 sign-off (SS)               +28.5     0         +33.4      --        0    83,045  12,194
-r29  2dca7c9  2.1 sign-off (FF)               +203.2    0         +10.8      --        0    83,045  12,194
+r29  a64cfd0  2.1 sign-off (SS)               +28.5     0         +33.4      --        0    83,045  12,194
+r29  a64cfd0  2.1 sign-off (FF)               +203.2    0         +10.8      --        0    83,045  12,194
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
