@@ -7,6 +7,14 @@ die edge, and its supplies are the M9 straps of its own grid. Every timing
 figure below was measured on the final layout of release 2.0 with extracted
 wires, in run r20 unless another run is named.
 
+Release 2.1 is a functional change made on that layout, and changes nothing
+that a top reads. Its abstract is identical to 2.0's, byte for byte, its pin
+order is 2.0's, and every value of its eight timing models lies within 1% or
+0.5 ps of 2.0's (run r27), so the top keeps the 2.0 abstract, models and
+pin order and the figures below hold for both releases. ``make eco21-views``
+writes the 2.1 views into ``build/colfax_dpd_eco21/views/``, and ``make
+eco21-compare-views`` compares them with 2.0's.
+
 The port list, the register-port protocol and the register map are in the
 interface description, sections Ports, Register-port protocol and Register
 map. The arithmetic, latency, clocking and resets are in the specification.
