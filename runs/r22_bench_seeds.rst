@@ -90,3 +90,9 @@ The bench is locked, so it still fails at those seeds, and ``make
 bench-seeds`` stays failing as a listed miss. The correction belongs in the
 bench itself. ``make bench-seeds-realigned`` is one of the project's own
 checks in ``make signoff``; it is not part of continuous integration.
+
+Later
+-----
+
+The correction was made in the bench itself and the copy, its patch and
+``make bench-seeds-realigned`` were removed (run r26).

@@ -70,3 +70,11 @@ The RTL, the flow and the layout stay those of release 2.0. ``make
 table-clocks-reset`` stays failing as a listed miss, and is not one of the
 own checks of ``make signoff``. The change and the per-group buffer copy of
 the tree script were not committed to the main line.
+
+Later
+-----
+
+Release 2.1 makes the change as an ECO on the 2.0 layout, with the clock
+trees untouched (run r27). ``make table-clocks-reset`` was removed; the
+joined run, with tap A0 disabled, is part of the 2.1 bench list and of
+``make eco21-table-clocks``.
