@@ -47,6 +47,8 @@ r27  a64cfd0  2.1 ECO, flow timing (SS)       +25.5     0         +33.9      -- 
 r27  a64cfd0  2.1 ECO, flow timing (FF)       +188.7    0         +11.8      --        0    83,045  12,194
 r29  a64cfd0  2.1 sign-off (SS)               +28.5     0         +33.4      --        0    83,045  12,194
 r29  a64cfd0  2.1 sign-off (FF)               +203.2    0         +10.8      --        0    83,045  12,194
+r30  2dca7c9  release 2.1, clone (SS)         +28.5     0         +33.4      --        0    83,045  12,194
+r30  2dca7c9  release 2.1, clone (FF)         +203.2    0         +10.8      --        0    83,045  12,194
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -94,4 +96,5 @@ Record                                    Subject
 ``r27_release_2_1_eco.rst``               release 2.1 as an ECO on the 2.0 layout: rewiring, routing inside the abstract, views
 ``r28_clock_switch_proof.rst``            formal proof of the clock switch, its clock model and the three controller versions
 ``r29_release_2_1_signoff.rst``           whole sign-off of the 2.1 layout, its figures against 2.0's, mutant survivors
+``r30_release_2_1.rst``                   release 2.1 from a fresh clone: make signoff under the release bars, CI
 ========================================  ===============================================================
