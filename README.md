@@ -11,7 +11,85 @@ about 83,000 placed cells and 44 register-file macros, in a 275.4 x 137.7 um
 outline. Each gain macro's read clock and each table macro's write clock has
 its own clock gate, so a macro is clocked only when it is read or written.
 
-![Final layout of release 2.0](doc/images/colfax_dpd_final.png)
+![Final layout of release 2.1](doc/images/colfax_dpd_eco21_final.png)
+
+## Release 2.1
+
+Release 2.1 mends a core reset that finds a tap disabled: each bank read gate
+now takes the tap gate's enable, which is also open in a core reset, so
+every edge of a tap clock reaches exactly the bank whose word it selects
+(specification, section Release 2.1). It is a functional ECO on the routed
+2.0 layout. The 2.0 sources and flow stay as they are and `make` rebuilds
+2.0 from them; the RTL change and the bench run that shows it are patches
+in `eco/release_2_1/`, applied to a copy of the sources. The change moves
+one input of each of the 40 bank-enable gates to the tap gate's enable net,
+adds, removes and moves no cell, leaves the clock trees as they were, and
+routes 26 nets inside the 2.0 abstract (run r27). The 2.1 netlist is proved
+equal to a synthesis of the patched RTL.
+
+Release 2.1 is commit 2dca7c9. From a fresh clone of it, with `build/`
+linked to an empty folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+the 2.0 layout (final DEF, netlist and abstract identical to those of
+73efd7a) and the 2.1 change, and ended `SIGNOFF PASS` on both configurations
+under the release bars (2.0: 30 checks passed, 18 of 18 faults; 2.1: 31
+passed, 5 of 5 faults), with every own check of both passing, the views
+built and checked, and nothing in `signoff/pending` (run r30). The register
+files have a typical-only timing view and no power model of their own, so
+figures on paths through them, the power and the IR drop are estimates, as
+the sign-off command notes. The figures below are those of run r30, which
+equal those of the whole 2.1 run r29, on the layout of commit 2dca7c9.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, wide (SS, 5% OCV, 20 ps) | slack >= +25 ps | +28.5 ps (TT +145.2, FF +203.2) | r30, sign-off |
+| Setup, narrow and shift | slack >= 0 | +223.9 ps and +522.5 ps at SS | r30, sign-off |
+| Hold, every mode | slack >= 6 ps | +10.8 ps at FF, +19.2 ps at TT, +33.4 ps at SS | r30, sign-off |
+| Bank-gate enables | setup slack >= 100 ps | 107.8 ps at worst, 40 enables (hold 103.9 ps) | r27, r30, enable slack |
+| Change bounds | cells added <= 40, removed <= 40, moved 0, nets rerouted <= 120 | 0, 0, 0, 26 | r30, sign-off frozen and goals |
+| Pins, pin order, outline, clock tree, placement | equal to 2.0's | unchanged | r30, sign-off frozen |
+| Insertion and skew | within 2 ps of 2.0's | within 0.3 ps in every tree, mode and corner; 370.0 ps and 55.9 ps wide at SS | r27, r30, clock comparison |
+| Power at the workload (TT) | <= 216.7 mW | 204.3 mW, estimate; register files 156.4 mW | r30, sign-off |
+| Static IR drop | <= 2% per rail | 1.75% (12.3 mV), estimate | r30, sign-off |
+| Table macro clocks | each bank clocked exactly when its word is selected | all 12 runs of the 2.1 list and the two 2.0 runs that it joins; the 2.0 RTL fails the joined run with 88 errors | r27, r30, table clock check |
+| Equivalence | the 2.1 netlist equals a synthesis of the patched RTL | proved (sign-off equiv; own check in 61 s) | r27, r30 |
+| Views | LEF and pin order identical to 2.0's; Liberty within 1% or 0.5 ps or listed | LEF and 260 pins identical; every Liberty value within the limits, none listed | r27, r30, view comparison |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 18 of 18; 99.5% lines, 99.4% branches; 29 of 30 and 17 of 20 | r30, sign-off |
+| Throughput, latency | 1474.56 MS/s per band; <= 40 cycles, equal at both rates | 1474.56 MS/s; 37 wide, 37 narrow | r30, bench |
+| DRC, LVS, routing | clean | 0 violations beyond the markers that stock blocks show | r30, sign-off |
+
+For integration, 2.1 changes nothing at the pins: the abstract is byte for
+byte 2.0's, the pin order is 2.0's, and every Liberty value of the eight
+timing models lies within 1% or 0.5 ps of 2.0's, so the top keeps the 2.0
+abstract and models. Function, register map and the rules for the reset
+pins and clocks are those of 2.0.
+
+The main line after 2.0 also closes its verification items. The bench takes
+its event windows from its models' edge count, so all 1,464 runs at seeds 0
+to 60 pass in the simulator and in Verilator (`make bench-seeds`, run r26).
+The reference model raises the update acknowledge when the update
+completes, also for a rate switch. A formal proof of the clock-switch
+controller with both muxes passes in 111 s and fails on the fault
+`clock_switch_no_wait` (`make clock-switch-proof`, run r28; specification,
+section Proof of the clock switch). In it control survivor 90 fails the
+overlap and whole-pulse properties and so is a caught fault, while the
+planted clock-switch fault of 1.1 and survivor 97 are proved equal to the
+design by miters from the states their arguments need; the 1.1 fault acts
+only inside the controller's reset. The fifth review's cases are in the
+design review, cases 35 to 38.
+
+What is open for 2.1: the register-file paths, the power and the IR drop rest
+on the macros' typical-only views and are estimates, and the margins of 2.0
+stand (3.5 ps of setup above the goal, 4.1 ps of skew, 6.6 ps of insertion).
+An early update acknowledge is seen by comparing outputs only in the
+sequence `switch_at_drain`: fault `update_ack_early` fails the rates run,
+but without that sequence every run passes on it, because every other
+compared switch starts and ends between the same two `clk_cfg` edges (run
+r26). Control survivor 109 of the 2.1 draw (the settings block's switching
+flag never set) is of that class and has no test. The clock-switch proof
+leaves out metastability and delays, and it needs `clk_cfg` well below the
+sources for the reset's end state (a ratio of about 2.5 in its model; the
+specified periods give about 20). No compared sequence writes the 2.0 delays
+run's stimulus in 2.1, whose list joins it with `gaps`.
 
 ## Release 2.0
 
@@ -97,19 +175,15 @@ reset, which matters only if A0 is disabled across the reset; no bench run
 does that (the joined run of run r25 disables other taps), and the table
 clock check passed with it.
 
-The bench passes every run at its default seed, as sign-off runs it, but
-fails 64 of 732 runs at seeds 0 to 60 (`make bench-seeds`, run r22, a listed
-miss). The fault is the bench's: its event windows are placed on a count of
-rising edges that a change of rate between a rising and a falling edge puts
-out of step with its models' own count, by up to three edges. With a one-line correction to a copy of the bench
-(`tests/bench/edge_count_realign.patch`), all 732 runs pass on the 2.0 RTL
-(`make bench-seeds-realigned`, one of the own checks of `make signoff`). The
-1.1 RTL failed the same runs at the eight seeds tried. The correction belongs in the
-bench itself, which the project may not change.
+At the release the bench passed every run at its default seed, as sign-off
+runs it, but failed 64 of 732 runs at seeds 0 to 60 (run r22): its event
+windows were placed on a count of rising edges that a change of rate between
+a rising and a falling edge put out of step with its models' own count. The
+bench has since been corrected (run r26, section Release 2.1).
 
-The main line after 2.0 adds these seed runs, the flat top check, the run of
-the table clock check below and four faults, and changes no RTL, constraint
-or flow script. From a fresh clone of commit 8f7c443, before the last of
+Before release 2.1 the main line after 2.0 added the seed runs, the flat top
+check, the table clock check of run r25 and four faults, and changed no RTL,
+constraint or flow script. From a fresh clone of commit 8f7c443, before the last of
 those faults and that run, `make signoff` ended `SIGNOFF PASS` (30 checks passed, 15 of
 15 faults) with every own check passing, on a layout identical to 2.0's
 (run r24). The views, timed flat inside a test top, agree with the routed
@@ -117,19 +191,15 @@ netlist within 1.51 ps on every port bit's setup and hold slack in wide and
 narrow mode at SS, TT and FF (`make flat-top`, run r23; integration notes,
 section Flat timing in a top).
 
-What is open for 2.0: the register-file paths, the power and the IR drop rest
-on the macros' typical-only views and are estimates. The margins are thin:
-3.5 ps of setup above the +25 ps goal, 4.1 ps of skew and 6.6 ps of insertion.
-If a core reset finds a tap disabled, the tap's gain register takes words
-in the reset from banks that were not clocked, because the bank gates, unlike
-the tap gate, are not open in a core reset. The words are never used, but
-the table clock check fails on it in a run that joins the bench's sequences
-`enables` and `reset_core` (`make table-clocks-reset`, 77 errors, run r25, a
-listed miss). Giving the bank gates the reset term mends it, but the two
-layouts built with that change missed the clock insertion and skew targets
-(384.6 and 388.0 ps, 61.2 and 77.8 ps), so it was not taken. The items that stay open for 1.1
-below stay open for 2.0, but for the equivalence time, which is 48 s on the
-2.0 netlist.
+What was open for 2.0: the register-file paths, the power and the IR drop
+rest on the macros' typical-only views and are estimates. The margins are
+thin: 3.5 ps of setup above the +25 ps goal, 4.1 ps of skew and 6.6 ps of
+insertion. If a core reset finds a tap disabled, the tap's gain register
+takes words in the reset from banks that were not clocked, because the bank
+gates, unlike the tap gate, are not open in a core reset (run r25). The words
+are never used. Giving the bank gates the reset term on a new layout missed
+the clock insertion and skew targets (384.6 and 388.0 ps, 61.2 and 77.8 ps),
+so it was made as the ECO of release 2.1 instead.
 
 ## Release 1.1
 
