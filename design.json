@@ -38,7 +38,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=narrow,update_overtaken_narrow",
+    "plusargs": ["+test=workload", "+test=narrow,update_overtaken_narrow,ack_at_drain",
                  "+test=transmit,stop_in_flight,update_after_ramp,update_overtaken,update_overtaken_slow",
                  "+test=enables", "+test=gaps", "+test=delays", "+test=reset_core",
                  "+test=reset_cfg,first_request,request_at_fall", "+test=reset_both,pin_overlap,both_low",

@@ -10,7 +10,7 @@ typedef enum int {
   DO_RESET_BOTH, DO_CONFIGURE, DO_LATE_ID, DO_RATE_IS, DO_STATUS_BIT, DO_FULL_SCALE,
   DO_GARBAGE, DO_REGIONS, DO_RESUME, DO_SWITCH, DO_RELOADED, DO_RESET_CORE_RATE, DO_TONE,
   DO_RAMP_WATCH, DO_OVERLAP, DO_RATE_AT_RELEASE, DO_SWITCH_INTERRUPTED, DO_OVERTAKEN,
-  DO_FIRST_REQUEST, DO_REQUEST_AT_FALL, DO_BOTH_LOW, DO_SWITCH_AT_DRAIN
+  DO_FIRST_REQUEST, DO_REQUEST_AT_FALL, DO_BOTH_LOW, DO_SWITCH_AT_DRAIN, DO_ACK_AT_DRAIN
 } operation_t;
 
 class colfax_script;
@@ -562,6 +562,19 @@ class colfax_script;
     drain();
   endfunction
 
+  // rate updates that wait for the drain, each switch started a little before a clk_cfg edge
+  function void build_ack_at_drain();
+    write_flat_tables(16'h2000, 16'h2000);
+    settings_update(enable_mask(), 32'hFFFF_FFFF, 32'h0, 1'b0);
+    traffic(100, 100);
+    add(DO_ACK_AT_DRAIN, 10);
+    transmit(1);
+    add(DO_TICKS, 200);
+    traffic(0, 0);
+    add(DO_TICKS, 40);
+    drain();
+  endfunction
+
   // one shaping point above the idle point, with gains for every region that a ramp to it passes
   function void write_ramp_tables(bit [15:0] point);
     regions.delete();
@@ -743,11 +756,18 @@ module colfax_dpd_tb;
   // last rising edges, for pin changes placed between clock edges
   realtime wide_rise = 0.0;
   realtime wide_rise_period = 0.0;
+  realtime narrow_rise = 0.0;
+  realtime narrow_rise_period = 0.0;
   realtime cfg_rise = 0.0;
 
   always @(posedge clk_wb) begin
     if (wide_rise > 0.0) wide_rise_period = $realtime - wide_rise;
     wide_rise = $realtime;
+  end
+
+  always @(posedge clk_nb) begin
+    if (narrow_rise > 0.0) narrow_rise_period = $realtime - narrow_rise;
+    narrow_rise = $realtime;
   end
 
   always @(posedge clk_cfg) cfg_rise = $realtime;
@@ -1725,6 +1745,94 @@ module colfax_dpd_tb;
     settle_models(shadow_settings(), 1'b0);
   endtask
 
+  // switches placed at the drain end
+  localparam bit [15:0] DRAIN_POINT = 16'h2000;
+
+  function automatic realtime source_rise(bit narrow);
+    return narrow ? narrow_rise : wide_rise;
+  endfunction
+
+  function automatic real source_period(bit narrow);
+    return narrow ? narrow_rise_period : wide_rise_period;
+  endfunction
+
+  function automatic realtime next_cfg_rise(realtime after);
+    realtime rise;
+    rise = cfg_rise;
+    while (rise <= after) rise += cfg_period;
+    return rise;
+  endfunction
+
+  // a fall step that takes the level from DRAIN_POINT to zero in ramp cycles, and the largest rise
+  function automatic bit [31:0] ramp_slew(int ramp);
+    return {16'((DRAIN_POINT + ramp - 1) / ramp), 16'hFFFF};
+  endfunction
+
+  // RATE, then UPDATE with transmit cleared, so that the switch starts where the drain ends.
+  // Returns the clk_cfg edge that cleared transmit and the start, negative if the candidates
+  // did not agree on it.
+  task automatic drained_switch(string what, bit narrow, output realtime cleared,
+                                output realtime start);
+    bit [31:0] data;
+    longint start_edge;
+    int polls;
+    start = -1.0;
+    cfg_access(1'b1, ADDRESS_RATE, {31'h0, narrow}, data);
+    cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+    cleared = access_taken;
+
+    // the start edge, once every candidate has stopped and the east outputs have left one
+    polls = 0;
+    forever begin
+      bit ready;
+      wait_ticks(1);
+      ready = 1;
+      start_edge = candidates[0].now + DRAIN_CYCLES + 1 - candidates[0].drain;
+      foreach (candidates[i])
+        if (candidates[i].transmitting || candidates[i].level != 0 ||
+            !candidates[i].update_pending ||
+            candidates[i].now + DRAIN_CYCLES + 1 - candidates[i].drain != start_edge)
+          ready = 0;
+      polls++;
+      if (ready) break;
+      if (polls > 300 || candidates[0].drain > DRAIN_CYCLES - 8) begin
+        fail($sformatf("%s: the models did not agree on the start edge in time", what));
+        return;
+      end
+    end
+    start = source_rise(step_narrow) +
+            (start_edge - candidates[0].now) * source_period(step_narrow);
+  endtask
+
+  // The start lies a fixed time after the first edge of the old clock that follows the clearing
+  // clk_cfg edge, plus one cycle for each step of the ramp. The ramp returned puts the next start
+  // about lead cycles before a clk_cfg edge, whatever that first edge.
+  function automatic int ramp_before_cfg(bit narrow, realtime start, realtime cleared, int ramp,
+                                         real lead);
+    realtime first_rise;
+    real period, phase, shift;
+    int best_ramp;
+    period = source_period(narrow);
+    first_rise = source_rise(narrow);
+    while (first_rise - period > cleared) first_rise -= period;
+    phase = (start - first_rise) - (ramp - 1) * period;
+    phase -= cfg_period * $floor(phase / cfg_period);
+    best_ramp = 1;
+    shift = 1.0;
+    for (int wraps = 0; wraps < 6; wraps++) begin
+      real cycles, error;
+      cycles = (cfg_period * (wraps + 1) - lead * period - phase) / period;
+      if (cycles < 0.0) continue;
+      error = cycles - $floor(cycles + 0.5);
+      if (error < 0.0) error = -error;
+      if (error < shift) begin
+        shift = error;
+        best_ramp = 1 + int'($floor(cycles + 0.5));
+      end
+    end
+    return best_ramp;
+  endfunction
+
   // A core reset that falls just after the edge at which a switch to narrow starts acts in the
   // core at the third wide edge, before the new enable can rise, so the switch completes and the
   // kept request is carried out after the reset. An acknowledge raised before the switch has
@@ -1732,8 +1840,6 @@ module colfax_dpd_tb;
   // the withdrawn request would leave the core unconfigured. The update waits for the drain, whose
   // end the models give to the edge, and the ramp of the fall step moves that end until such a
   // clk_cfg edge has been met twice.
-  localparam bit [15:0] DRAIN_POINT = 16'h2000;
-
   task automatic switch_at_drain(int attempts);
     int placed;
     int ramp;
@@ -1741,40 +1847,15 @@ module colfax_dpd_tb;
     ramp = 1;
     for (int attempt = 0; attempt < attempts && placed < 2 && !finished; attempt++) begin
       bit [31:0] data, status, rate;
-      realtime cleared, start, next_cfg, first_rise;
-      real period, phase, shift;
-      longint start_edge;
+      realtime cleared, start, next_cfg;
+      real period;
       bit between;
-      int polls, best_ramp;
       string what;
       period = wide_rise_period;
       wait_ticks(150);
-      cfg_access(1'b1, ADDRESS_RATE, 32'h1, data);
-      cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
-      cleared = access_taken;
-
-      // the start edge, once every candidate has stopped and the east outputs have left one
-      polls = 0;
-      forever begin
-        bit ready;
-        wait_ticks(1);
-        ready = 1;
-        start_edge = candidates[0].now + DRAIN_CYCLES + 1 - candidates[0].drain;
-        foreach (candidates[i])
-          if (candidates[i].transmitting || candidates[i].level != 0 ||
-              !candidates[i].update_pending ||
-              candidates[i].now + DRAIN_CYCLES + 1 - candidates[i].drain != start_edge)
-            ready = 0;
-        polls++;
-        if (ready) break;
-        if (polls > 300 || candidates[0].drain > DRAIN_CYCLES - 8) begin
-          fail("switch at drain: the models did not agree on the start edge in time");
-          return;
-        end
-      end
-      start = wide_rise + (start_edge - candidates[0].now) * period;
-      next_cfg = cfg_rise;
-      while (next_cfg <= start + period + 0.05) next_cfg += cfg_period;
+      drained_switch("switch at drain", 1'b1, cleared, start);
+      if (start < 0.0) return;
+      next_cfg = next_cfg_rise(start + period + 0.05);
       between = next_cfg < start + 3 * period - 0.05;
       if (between) placed++;
       what = $sformatf("core reset just after a switch to narrow started at the drain end (ramp %0d, clk_cfg edge %0.3f ns after the start)",
@@ -1795,31 +1876,10 @@ module colfax_dpd_tb;
                        status));
       if (rate !== 32'h1) fail($sformatf("%s: RATE %h, expected 1", what, rate));
 
-      // The start lies a fixed time after the first wide edge that follows the clearing clk_cfg
-      // edge, plus one wide cycle for each step of the ramp. The next ramp puts the start
-      // two wide cycles before a clk_cfg edge, whatever that first edge.
-      first_rise = wide_rise;
-      while (first_rise - period > cleared) first_rise -= period;
-      phase = (start - first_rise) - (ramp - 1) * period;
-      phase -= cfg_period * $floor(phase / cfg_period);
-      best_ramp = 1;
-      shift = 1.0;
-      for (int wraps = 0; wraps < 6; wraps++) begin
-        real cycles, error;
-        cycles = (cfg_period * (wraps + 1) - 2.5 * period - phase) / period;
-        if (cycles < 0.0) continue;
-        error = cycles - $floor(cycles + 0.5);
-        if (error < 0.0) error = -error;
-        if (error < shift) begin
-          shift = error;
-          best_ramp = 1 + int'($floor(cycles + 0.5));
-        end
-      end
-      ramp = best_ramp;
-
-      // wide again, with the fall step of the next ramp
+      // wide again, with the fall step that puts the next start before a clk_cfg edge
+      ramp = ramp_before_cfg(1'b0, start, cleared, ramp, 2.5);
       cfg_access(1'b1, ADDRESS_RATE, 32'h0, data);
-      cfg_access(1'b1, ADDRESS_SLEW, {16'((DRAIN_POINT + ramp - 1) / ramp), 16'hFFFF}, data);
+      cfg_access(1'b1, ADDRESS_SLEW, ramp_slew(ramp), data);
       cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
       update_done(what);
       read_status(status);
@@ -1831,6 +1891,75 @@ module colfax_dpd_tb;
     if (placed == 0)
       fail("switch at drain: no clk_cfg edge fell between a start and its core reset");
     $display("switch at drain: %0d attempts with a clk_cfg edge between start and reset", placed);
+  endtask
+
+  // An update that waits for the drain switches the rate, and the ramp puts a clk_cfg edge about
+  // one and a half cycles of the old clock before the earliest completion of the switch. A switch
+  // counts as placed when that edge also comes more than two cycles after the start, since the
+  // core can start one edge after the models. An acknowledge raised before the edge is seen one
+  // clk_cfg edge early. CONTROL is read at every other edge, one of them the last edge before
+  // UPDATE may read 0. Counted from the first edge that can find the model's acknowledge, the
+  // core lowers it after edge SEEN_FIRST - 1, the port's synchronizer passes the fall two edges
+  // later and a read returns it at the next edge.
+  localparam int ACK_EDGES = SEEN_FIRST + 2;
+
+  task automatic ack_at_drain(int attempts);
+    int ramp[2];
+    int placed[2];
+    ramp = '{1, 1};
+    placed = '{0, 0};
+    for (int attempt = 0; attempt < attempts && (placed[0] < 2 || placed[1] < 2) && !finished;
+         attempt++) begin
+      bit [31:0] data, control;
+      realtime cleared, start, completion, seen, limit, next_cfg, first_zero;
+      real period, lead;
+      bit from, between;
+      int polls;
+      string rate, what;
+      from = current_narrow;
+      cfg_access(1'b1, ADDRESS_CONTROL, 32'h1, data);
+      wait_ticks(150);
+      // fall step of the next drain, which runs at the new rate
+      cfg_access(1'b1, ADDRESS_SLEW, ramp_slew(ramp[!from]), data);
+      drained_switch("ack at drain", !from, cleared, start);
+      if (start < 0.0) return;
+      period = source_period(from);
+      lead = switch_first() - 1.0;
+      completion = start + switch_first() * period;
+      seen = next_cfg_rise(completion - 0.001);
+      limit = seen + ACK_EDGES * cfg_period;
+      next_cfg = next_cfg_rise(start + period + 0.05);
+      between = next_cfg > start + 2 * period + 0.05 && next_cfg < completion - 0.05;
+      if (between) placed[from]++;
+      rate = from ? "wide" : "narrow";
+      what = $sformatf("switch to %s at the drain end (ramp %0d, clk_cfg edge %0.3f ns after the start)",
+                       rate, ramp[from], next_cfg - start);
+
+      // first read sampled an odd number of edges before the limit
+      do @(posedge clk_cfg);
+      while (int'((limit - $realtime) / cfg_period) % 2 != 0);
+      first_zero = -1.0;
+      polls = 0;
+      do begin
+        cfg_read_word(ADDRESS_CONTROL, control);
+        polls++;
+        if (control[0] !== 1'b0) fail($sformatf("%s: CONTROL reads %h", what, control));
+        if (!control[1]) first_zero = access_taken;
+      end while (control[1] && polls < 40 && !finished);
+      if (first_zero < 0.0) fail($sformatf("%s: the update was not acknowledged", what));
+      else if (first_zero < limit - 0.5 * cfg_period)
+        fail($sformatf("%s: UPDATE reads 0 at clk_cfg edge %0d after the first that can find the model's acknowledge, expected 1 up to edge %0d",
+                       what, int'((first_zero - seen) / cfg_period), ACK_EDGES - 1));
+      $display("%s: first read of UPDATE as 0 at clk_cfg edge %0d after the first that can find the model's acknowledge",
+               what, int'((first_zero - seen) / cfg_period));
+      wait_update();
+      ramp[from] = ramp_before_cfg(from, start, cleared, ramp[from], lead);
+    end
+    if (placed[0] == 0 || placed[1] == 0)
+      fail($sformatf("ack at drain: %0d switches to narrow and %0d to wide with a clk_cfg edge before the completion",
+                     placed[0], placed[1]));
+    $display("ack at drain: %0d switches to narrow and %0d to wide with a clk_cfg edge before the completion",
+             placed[0], placed[1]);
   endtask
 
   // Case A: an update requested while the core drains, then transmit enable set again
@@ -2239,6 +2368,7 @@ module colfax_dpd_tb;
         DO_REQUEST_AT_FALL: request_at_fall();
         DO_BOTH_LOW: both_low(int'(first));
         DO_SWITCH_AT_DRAIN: switch_at_drain(int'(first));
+        DO_ACK_AT_DRAIN: ack_at_drain(int'(first));
         default: ;
       endcase
     end
@@ -2344,6 +2474,7 @@ module colfax_dpd_tb;
         "request_at_fall": script.build_request_at_fall();
         "both_low": script.build_both_low();
         "switch_at_drain": script.build_switch_at_drain();
+        "ack_at_drain": script.build_ack_at_drain();
         default: fail($sformatf("unknown test %s", tests[n]));
       endcase
     carry_out();

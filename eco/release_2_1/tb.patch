@@ -2,7 +2,7 @@
 +++ b/design.json
 @@ -40,10 +40,11 @@
      "seconds": 40,
-     "plusargs": ["+test=workload", "+test=narrow,update_overtaken_narrow",
+     "plusargs": ["+test=workload", "+test=narrow,update_overtaken_narrow,ack_at_drain",
                   "+test=transmit,stop_in_flight,update_after_ramp,update_overtaken,update_overtaken_slow",
 -                 "+test=enables", "+test=gaps", "+test=delays", "+test=reset_core",
 +                 "+test=enables", "+test=gaps,delays", "+test=reset_core",
@@ -33,7 +33,7 @@
        settings_update(enable, 32'hFFFF_FFFF, 32'h0, 1'b0);
        transmit(1);
        traffic(100, 100);
-@@ -2292,6 +2295,7 @@
+@@ -2422,6 +2425,7 @@
      void'($value$plusargs("period_ns=%f", wide_period));
      split_tests();
      script = new();
