@@ -157,10 +157,16 @@ patch = "tests/faults/transmit_flag_early.patch"
 command = "make bench-seeds BENCH_SEEDS_LAST=1"
 says = "bench seeds: FAIL"
 
-# caught by the rates run alone, whose sequence switch_at_drain places a switch's start just before a clk_cfg edge
+# caught by the sequences switch_at_drain (rates run) and ack_at_drain (narrow run), which place a switch's start just before a clk_cfg edge
 [[fault]]
 name = "update_ack_early"
 patch = "tests/faults/update_ack_early.patch"
+fails = "bench"
+
+# the same fault with switch_at_drain left out of the bench list
+[[fault]]
+name = "update_ack_early_plain"
+patch = "tests/faults/update_ack_early_plain.patch"
 fails = "bench"
 
 [[fault]]
