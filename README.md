@@ -80,12 +80,20 @@ design review, cases 35 to 38.
 What is open for 2.1: the register-file paths, the power and the IR drop rest
 on the macros' typical-only views and are estimates, and the margins of 2.0
 stand (3.5 ps of setup above the goal, 4.1 ps of skew, 6.6 ps of insertion).
-An early update acknowledge is seen by comparing outputs only in the
-sequence `switch_at_drain`: fault `update_ack_early` fails the rates run,
-but without that sequence every run passes on it, because every other
-compared switch starts and ends between the same two `clk_cfg` edges (run
-r26). Control survivor 109 of the 2.1 draw (the settings block's switching
-flag never set) is of that class and has no test. The clock-switch proof
+In the release's bench an early update acknowledge is seen only by the
+sequence `switch_at_drain`, because every other compared switch starts and
+ends between the same two `clk_cfg` edges (run r26). The main line after
+the release adds the narrow run's sequence `ack_at_drain`, which places
+rate switches before a `clk_cfg` edge without a core reset, and the fault
+`update_ack_early_plain` (the early acknowledge with `switch_at_drain` left
+out of the list) fails it (run r31). An acknowledge raised a little later,
+ahead of the core's synchronizer, is still caught at only 7 of 61 seeds,
+because the models accept a switch one edge shorter than measured. Control
+survivor 109 of the 2.1 draw (the settings block's switching flag never
+set) acknowledges in the same cycle as the design, not early as run r29
+said. It repeats the datapath flush during a switch and raises no
+acknowledge after a register-port reset in a switch, and no test or proof
+covers it (run r31). The clock-switch proof
 leaves out metastability and delays, and it needs `clk_cfg` well below the
 sources for the reset's end state (a ratio of about 2.5 in its model; the
 specified periods give about 20). No compared sequence writes the 2.0 delays
