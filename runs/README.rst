@@ -98,4 +98,5 @@ Record                                    Subject
 ``r29_release_2_1_signoff.rst``           whole sign-off of the 2.1 layout, its figures against 2.0's, mutant survivors
 ``r30_release_2_1.rst``                   release 2.1 from a fresh clone: make signoff under the release bars, CI
 ``r31_ack_at_drain.rst``                  rate switches placed before a clk_cfg edge catch an early acknowledge, mutant 109
+``r32_main_after_2_1.rst``                make signoff of the main line after 2.1 from a fresh clone, under the release bars
 ========================================  ===============================================================

@@ -77,6 +77,13 @@ design by miters from the states their arguments need; the 1.1 fault acts
 only inside the controller's reset. The fifth review's cases are in the
 design review, cases 35 to 38.
 
+The main line after the release adds a bench sequence and a fault (run r31,
+below) and nothing else. From a fresh clone of it (commit aaaf113), `make
+signoff SIGNOFF_FLAGS=--release` again ended `SIGNOFF PASS` on both
+configurations (2.0: 19 of 19 faults; 2.1: 5 of 5), with every own check
+passing and the layouts and abstract identical to those of run r30 (run
+r32).
+
 What is open for 2.1: the register-file paths, the power and the IR drop rest
 on the macros' typical-only views and are estimates, and the margins of 2.0
 stand (3.5 ps of setup above the goal, 4.1 ps of skew, 6.6 ps of insertion).
