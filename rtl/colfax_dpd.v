@@ -392,11 +392,12 @@ module colfax_dpd #(
     generate
         for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_tap_a
             wire tap_on = tap_enable[tap] & band_enable[0];
+            wire tap_gate_on = tap_on | rst_core;
             wire clk_tap;
 
             clock_gate u_gate (
                 .clk         (clk_datapath),
-                .enable      (tap_on | rst_core),
+                .enable      (tap_gate_on),
                 .test_enable (scan_en),
                 .gated_clk   (clk_tap)
             );
@@ -407,6 +408,7 @@ module colfax_dpd #(
                 .gate_clk      (clk_datapath),
                 .test_enable   (scan_en),
                 .enable        (tap_on),
+                .gate_enable   (tap_gate_on),
                 .level_bits    (tap_level[3*tap +: 3]),
                 .address_bits  (tap_address_a[6*tap +: 6]),
                 .fraction      (tap_fraction_a[10*tap +: 10]),
@@ -424,11 +426,12 @@ module colfax_dpd #(
 
         for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_tap_b
             wire tap_on = tap_enable[TAPS + tap] & band_enable[1];
+            wire tap_gate_on = tap_on | rst_core;
             wire clk_tap;
 
             clock_gate u_gate (
                 .clk         (clk_datapath),
-                .enable      (tap_on | rst_core),
+                .enable      (tap_gate_on),
                 .test_enable (scan_en),
                 .gated_clk   (clk_tap)
             );
@@ -439,6 +442,7 @@ module colfax_dpd #(
                 .gate_clk      (clk_datapath),
                 .test_enable   (scan_en),
                 .enable        (tap_on),
+                .gate_enable   (tap_gate_on),
                 .level_bits    (tap_level[3*tap +: 3]),
                 .address_bits  (tap_address_b[6*tap +: 6]),
                 .fraction      (tap_fraction_b[10*tap +: 10]),

@@ -4,6 +4,7 @@ module gain_tap (
     input                    gate_clk,
     input                    test_enable,
     input                    enable,
+    input                    gate_enable,
     input             [2:0]  level_bits,
     input             [5:0]  address_bits,
     input             [9:0]  fraction,
@@ -31,7 +32,8 @@ module gain_tap (
 
     // bank read clocks
     // A bank is clocked only when address_bank names it, so the other three hold words that the
-    // mux does not select. These gates are not held open in reset, because the macros have no reset.
+    // mux does not select. The gates take the tap gate's enable, which is also open in a core reset,
+    // so every edge of the tap clock reaches the one bank whose word it selects.
     wire clk_read0;
     wire clk_read1;
     wire clk_read2;
@@ -39,28 +41,28 @@ module gain_tap (
 
     clock_gate u_read_gate0 (
         .clk         (gate_clk),
-        .enable      (enable & (address_bank == 2'd0)),
+        .enable      (gate_enable & (address_bank == 2'd0)),
         .test_enable (test_enable),
         .gated_clk   (clk_read0)
     );
 
     clock_gate u_read_gate1 (
         .clk         (gate_clk),
-        .enable      (enable & (address_bank == 2'd1)),
+        .enable      (gate_enable & (address_bank == 2'd1)),
         .test_enable (test_enable),
         .gated_clk   (clk_read1)
     );
 
     clock_gate u_read_gate2 (
         .clk         (gate_clk),
-        .enable      (enable & (address_bank == 2'd2)),
+        .enable      (gate_enable & (address_bank == 2'd2)),
         .test_enable (test_enable),
         .gated_clk   (clk_read2)
     );
 
     clock_gate u_read_gate3 (
         .clk         (gate_clk),
-        .enable      (enable & (address_bank == 2'd3)),
+        .enable      (gate_enable & (address_bank == 2'd3)),
         .test_enable (test_enable),
         .gated_clk   (clk_read3)
     );

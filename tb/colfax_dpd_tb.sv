@@ -32,6 +32,8 @@ class colfax_script;
 
   bit [2:0] regions[$];
   int magnitude_words = 2;
+  // ENABLE bits that the enables sequence clears in each of its updates (+enables_off=HEX)
+  bit [31:0] enables_off = 0;
 
   function bit [15:0] random_point();
     bit [15:0] point;
@@ -221,6 +223,7 @@ class colfax_script;
       enable[8 + TAPS - 1] = 0;
       enable[16 + TAPS - 1] = 0;
       enable[1:0] = phase == 0 ? 2'b11 : (phase == 1 ? 2'b10 : 2'b01);
+      enable &= ~enables_off;
       settings_update(enable, 32'hFFFF_FFFF, 32'h0, 1'b0);
       transmit(1);
       traffic(100, 100);
@@ -2422,6 +2425,7 @@ module colfax_dpd_tb;
     void'($value$plusargs("period_ns=%f", wide_period));
     split_tests();
     script = new();
+    void'($value$plusargs("enables_off=%h", script.enables_off));
     script.random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0F0F);
     for (int n = 0; n < tests[0].len(); n++)
       script.random_state = script.random_state * 33 + tests[0][n];
