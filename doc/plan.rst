@@ -592,8 +592,9 @@ hold slack kept for the top       6 ps in every mode, at SS and FF
 west input delay                  40% of the period (271.3 ps wide, 406.9 ps narrow)
 east output delay                 340 ps wide, 510 ps narrow
 register port and scan ports      4.5 ns in and out
-insertion delay, pin to sink      380 ps at most
-skew per domain                   60 ps at most, datapath against egress included
+insertion delay, pin to sink      360 ps at most (380 ps up to release 2.1)
+skew per domain                   45 ps at most, datapath against egress included (60 ps up to 2.1)
+clock slew, every clock pin       116 ps at most, every mode and corner (from release 3.0)
 SLVT share of cells               35% at most
 static IR drop                    2% per rail, 2.0 mW per macro
 ================================  ===============================================
@@ -603,10 +604,8 @@ block's netlist and wires read in, which has read hold inside a block 4 to
 6 ps worse than the block timed alone. It is counted beyond the 8 ps hold
 margin, in the sign-off command's own timing of the block.
 
-The insertion budget from either clock pin, at SS, is about 60 ps for the
-switch and scan mux cells at the pins, 40 ps for a trunk to the middle of
-the logic band, 240 ps for the tree with its one level of clock gates, and
-40 ps of margin.
+The insertion, skew and OCV budgets of the clock trees are derived in
+section Clock distribution.
 
 Of a wide cycle, after 5% OCV, 20 ps uncertainty and a scan flip-flop's clock
 to output and setup, about 490 ps remain for logic and wire. One 20-bit add
@@ -615,6 +614,173 @@ takes one iteration a stage. The slew limiter computes both sums and both
 comparisons in parallel and selects among them in its one cycle. A gain
 read leaves about 350 ps after the macro's 218 ps clock to data (240 ps with
 the 10% derate for its typical-only view) for the bank mux, wire and setup.
+
+Clock distribution
+------------------
+
+From release 3.0 the clock trees are designed from the floorplan and built by
+script. A fixed top tree carries each clock from its scan mux to one driver
+in each region of the logic band. Below a region driver every sink stands
+behind exactly one gate-level cell, a clock gate or a stage cell of the same
+place in the tree, and the tree builder builds only the leaf trees below the
+gate-level cells. The figures below are at SS, as the mean of the early and
+late arrival, in mode wide.
+
+Regions
+~~~~~~~
+
+The regions follow the tap columns. Region 0 runs from the west core edge to
+the first tap column and holds the west logic: the input registers,
+magnitudes, envelope, register port, slew limiter and the three delay lines.
+Regions 1 to 5 are the five tap columns, each from the west edge of its
+westmost macro in either row to the next column's, and region 5 also holds the
+east logic (last sums, saturation and the east output registers). The edges
+are found by query from the macro rows and lie at x = 2.16, 25.82, 73.14,
+120.47, 174.66, 223.95 and 273.24 um. Each tap gate stands at the middle of
+its column, so a tap's gate, its four bank read gates and most of its
+registers share one region.
+
+A band's magnitude registers (about 1,240 a band, CORDIC and sample chain) lie
+at x below 60 um. With four equal regions of 68 um they all fell in region 0,
+under one band gate, and that leaf tree, 20 to 30 ps later than a tap's, set
+the common latency of every tree (run r33). Split at the first tap column,
+about 550 of them stand in region 0 and the rest in region 1.
+
+The paths that cross a region edge are the accumulate step from one tap
+column to the next (four edges a band), the sample chain and the supply spine
+between neighbouring regions, and the west logic's outputs to the taps.
+
+Top tree
+~~~~~~~~
+
+=============================  =============  =================================================================
+Cell or net                    Cell           Place
+=============================  =============  =================================================================
+trunk ``clktop_<tree>_0``      BUFx16f, LVT   mouth of the clock gap, above its scan mux, one row above the
+                                              south macro row
+branch ``clktop_<tree>_        BUFx16f, LVT   beside the trunk, one a region
+branch_1_<k>``
+region driver                  BUFx16f, LVT   middle of its region in x, middle of the band in y (68.85 um,
+``clkregion_<tree>_<k>``                      between the macro rows at 35.76 and 101.94 um)
+branch net                     M6 to M7       from a branch cell to its region driver, routed lengths matched
+                                              within 2 um
+=============================  =============  =================================================================
+
+The coordinates are computed by query from the core area and the macro rows,
+and the cells are placed at the nearest free sites and fixed. The top nets
+take a non-default rule of twice the width and spacing on M6 and M7 and are
+kept on those layers. The mux cells of both switches and the scan muxes stand
+in the clock gap at its north end, where the pin buffers drive the long way up
+the gap and each scan mux drives only the short wire to its trunk.
+
+Every path from a scan mux to a region driver has the same three cells, the
+same loads and a branch net of matched length, each branch a net of its own so
+that its length can be matched. The egress tree's top is a copy of the
+datapath top with only the branch to region 5, which holds its registers, and
+a branch cell without a branch, as a dummy load, for each of the other five,
+so that its trunk drives the same six inputs. The ``clk_cfg`` tree copies the
+branches to every region in which it has sinks.
+
+Gate level and band gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each region driver drives only gate-level cells: the tap gate of its column
+with its four bank read gates, one band gate for each band that has registers
+in the region, one stage cell (BUFx4) for the region's ungated registers and
+ungated macro clock pins, and in region 0 one driver (BUFx4) at each delay
+line. A band's registers run the whole width, so the band gate
+``u_gate_band_<a|b>`` serves the region where it stands, and the flow adds a
+copy ``clkgate_band_<a|b>_r<k>`` on the same enable and ``scan_en`` for each
+further region that holds registers of the band, each placed at its
+registers. The final netlist is proved equal to the RTL with the copies in
+place. The ``clk_cfg`` tree has the same gate level: the 41 table write gates
+hang on its region drivers, each with a BUFx12f at its macro pin (25 fF), and
+the register port's registers stand behind a BUFx4 stage cell.
+
+Leaf trees and the common latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder builds a leaf tree below every gate-level cell, with BUFx8,
+BUFx12 and BUFx16f (LVT), at most 64 sinks a leaf buffer and a slew aim of
+60 ps at the registers. Every clock net below the top trees is routed on M4
+to M6, the layers whose wire values the clock stage's estimates take. The
+builder has no latency target, and a leaf tree's latency grows with its
+sinks, from about 70 ps for 60 sinks to about 135 ps for a tap's 761
+registers. The tap gates' leaf trees are the largest, and the common latency
+target is the mean of their ten mean latencies. A leaf tree of at most 100 sinks gets a designed stage
+of two BUFx2 ahead of its root cell, since it comes out some 45 ps early.
+Every other leaf tree is then measured once, and one that falls short of the
+common latency by more than half a trim step (a BUFx2, 18 ps) gets that many
+trim cells ahead of its root cell. The run record lists their count and the
+ps they correct. The tap gates' leaf trees take no trim cells: a trim cell
+ahead of a tap gate would also delay its bank read gates, and on the routed
+layout the ten tap leaf trees lie within about 20 ps of one another while
+their estimates spread further. The egress leaf is trimmed to the same
+target. The ``clk_cfg`` leaves are trimmed to it below the scan mux, so that
+in mode ``shift``, where ``scan_clk`` drives every tree, the trees match below
+the scan muxes. The switch controller's own registers get a stage of a BUFx4
+and eight BUFx2 and are trimmed to the datapath latency from the clock pin.
+
+Macro clocks and the read-clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 47 macro clock pins of the datapath tree, the 40 gain read clocks pass
+a bank read gate and the shaping table's read clock and the six delay-line
+clocks are ungated. A bank read gate hangs on the region net beside its tap
+gate. Below it a designed stage of two BUFx4, a BUFx2 and a BUFx12f drives
+the one macro pin (25 fF), sized as the tap's leaf tree less the read-clock
+lead. Each delay line's two clock pins and its registers share the line's
+driver, and a BUFx16f drives the two pins, since the line's leaf tree is
+small and its two leaf stage cells stand ahead of the shared driver.
+
+The read-clock lead is 15 ps: the macro clocks arrive 15 ps before their
+address flip-flops. A macro asks for 50 ps of hold on its address pins, and
+a flip-flop's clock to output is about 25 ps at FF, so each ps of lead saves
+a ps of hold padding on the 280 gain read-address pins and the 18 delay-line
+address pins. The lead must stay below half the skew goal (22.5 ps), since it
+is skew between the macro pins and the registers.
+
+Budgets
+~~~~~~~
+
+=================================================  =========  ==============
+Insertion stage, datapath clock                    Budget     Running total
+=================================================  =========  ==============
+pin, pin buffer and switch mux                     75 ps      75 ps
+scan mux                                           30 ps      105 ps
+top tree: trunk, branch cell, branch, region       100 ps     205 ps
+driver
+gate level: region net and gate or stage cell      35 ps      240 ps
+leaf tree to the common latency, trims included    120 ps     360 ps
+bank-gate stage (read clocks)                      leaf less the 15 ps lead
+=================================================  =========  ==============
+
+==================================================  =========
+Skew item, datapath with egress                     Budget
+==================================================  =========
+top tree: matched branches and equal cells          2 ps
+leaf trees against the common latency (half a       19 ps
+trim step and the builder's skew in a leaf tree)
+gated against ungated branches                      5 ps
+egress against datapath                             4 ps
+read-clock lead                                     15 ps
+total                                               45 ps
+==================================================  =========
+
+A path whose launch and capture clocks part at the trunk output keeps the
+OCV of everything below it: 5% late and 5% early on about 240 ps, 24 ps of
+setup. A path within one region parts at the region driver and keeps about
+16 ps, and one under one gate keeps about 12 ps. The paths that cross a
+region edge are those listed under Regions, and the sign-off command times
+them with this pessimism. The worst setup path of release 2.1, a CORDIC step
+of band A's magnitude, has both registers under band A's gate, so its common
+path ends at the gate output or below it in 2.1 and 3.0 alike, and a gain
+there comes from its leaf tree and the path itself.
+
+The clock slew limit is 116 ps at every pin of every clock tree (buffers,
+gates, muxes and clock pins), in every mode and at SS, TT and FF: release
+2.1's worst at SS was 116.4 ps at the clock inputs of tap A0's gates. The
+constraints set it with ``set_max_transition -clock_path``.
 
 Release 1.1
 -----------
