@@ -48,3 +48,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "final: [dict get $counts cells] cells, [dict get $counts macros] macros, [dict get $counts fill] fill cells"
+
+# bank read gate enables, which carry the core reset
+set enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical *u_read_gate*] -filter "direction == input"]
+set ends 0
+foreach pin $enables {
+    if {[get_property $pin lib_pin_name] ne "ENA"} {
+        continue
+    }
+    puts [format "final: max slack %.1f ps at %s through the bank read gate enables" \
+        [get_property $pin slack_max] [get_full_name $pin]]
+    incr ends
+}
+puts "final: $ends ends of max paths through the bank read gate enables"

@@ -13,10 +13,11 @@ def main():
     parser.add_argument("--pattern", required=True, help="regular expression that the endpoints must match")
     parser.add_argument("--count", type=int, required=True, help="number of such endpoints expected")
     parser.add_argument("--min", type=float, required=True, help="least setup slack, ps")
+    parser.add_argument("--phrase", default="through the changed cells", help="what the log lines say the paths pass")
     args = parser.parse_args()
 
-    line_format = re.compile(rf"^{re.escape(args.label)}: max slack (-?[0-9.]+) ps at (\S+) through the changed cells$")
-    total_format = re.compile(rf"^{re.escape(args.label)}: ([0-9]+) ends of max paths through the changed cells$")
+    line_format = re.compile(rf"^{re.escape(args.label)}: max slack (-?[0-9.]+) ps at (\S+) {re.escape(args.phrase)}$")
+    total_format = re.compile(rf"^{re.escape(args.label)}: ([0-9]+) ends of max paths {re.escape(args.phrase)}$")
     slacks, total = {}, None
     try:
         lines = open(args.log).read().splitlines()

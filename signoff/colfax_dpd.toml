@@ -132,6 +132,14 @@ patch = "tests/faults/read_gate_ignores_tap_enable.patch"
 command = "make table-clocks"
 says = "selected after"
 
+# the table clock check on the joined run of the bench list catches a core reset that clocks a disabled tap's gain
+# register with no bank read edge
+[[fault]]
+name = "bank_gates_without_reset"
+patch = "tests/faults/bank_gates_without_reset.patch"
+command = "make table-clocks"
+says = "selected without a read edge"
+
 # the bench passes with this fault, since a disabled tap adds zero however it is clocked
 [[fault]]
 name = "tap_gate_always_open"
@@ -204,3 +212,25 @@ build = "python3 tests/faults/wrong_corner_view.py build/colfax_dpd/views"
 command = "make flat-top-only FLAT_CASES=wide_ss FLAT_SIGNOFF_REPORT="
 says = "flat top: FAIL"
 needs = ["build/colfax_dpd/final/colfax_dpd.v", "build/colfax_dpd/final/colfax_dpd.spef", "build/colfax_dpd/views/colfax_dpd_wide_ss.lib", "build/colfax_dpd/views/colfax_dpd_wide_ff.lib"]
+
+[[fault]]
+name = "enable_slack_low"
+build = "python3 tests/faults/lower_enable_slack.py build/colfax_dpd/final/final.log"
+command = "make enable-slack"
+says = "enable slack: FAIL"
+needs = ["build/colfax_dpd/final/final.log"]
+
+# caught at SS only: at TT the weak buffer's pins stay under the limit
+[[fault]]
+name = "weak_clock_buffer"
+build = "python3 tests/faults/weak_clock_buffer.py build/colfax_dpd/final/colfax_dpd.def"
+command = "make check-clock-slew"
+says = "clock slew: FAIL"
+needs = ["build/colfax_dpd/final/colfax_dpd.def", "build/colfax_dpd/final/colfax_dpd.spef"]
+
+[[fault]]
+name = "gate_copy_enable"
+build = "python3 tests/faults/gate_copy_enable.py build/colfax_dpd/final/colfax_dpd.v"
+command = "make equiv"
+says = "gate copies: FAIL"
+needs = ["build/colfax_dpd/final/colfax_dpd.v", "build/colfax_dpd/synth/stages/*"]
