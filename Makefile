@@ -7,9 +7,11 @@ export DESIGN
 
 include flow/config.mk
 include tools/tools.mk
-include tools/eco.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# SOURCE_DIR names a copy of the sources to build from, as the robustness layout does
+SOURCE_DIR =
+RTL_FILES := $(if $(SOURCE_DIR),$(addprefix $(SOURCE_DIR)/,$(RTL_FILES)),$(RTL_FILES))
 export FLOW_SDC = constraints/$(DESIGN)_flow.sdc
 SDC_FILES = $(FLOW_SDC) $(wildcard constraints/$(DESIGN)_environment.tcl constraints/$(DESIGN)_*ports.tcl \
             constraints/$(DESIGN)_crossings.tcl constraints/$(DESIGN)_scan_bounds.tcl constraints/$(DESIGN)_wide.sdc)
@@ -17,7 +19,7 @@ PNR_FILES = flow/load.tcl tools/tools.mk $(SDC_FILES)
 export PNR_THREADS = $(PLACE_THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan grid scan place cts route eco final check-floorplan check-release-floorplan check-clocks check-slvt \
+.PHONY: all synth floorplan grid scan place cts route eco final check-floorplan check-release-floorplan check-clocks check-slvt enable-slack \
         clean FORCE
 
 all: place
@@ -83,7 +85,7 @@ scan: $(BUILD)/scan/4_scan.odb
 # 5 placement
 PLACE_VARS = SCAN_STITCH_TCL TABLE_MASTER TAP_PATTERN TAP_GATE_PATTERN HALO_LOGIC_SIDE PNR_DONT_USE PLACE_DENSITY CLOCK_PORT_BUFFER SIGNAL_LAYERS MACRO_POWER M8_RESISTANCE M9_RESISTANCE PNR_THREADS
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/4_scan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/clock_gates.tcl flow/image.tcl $(SCAN_STITCH_TCL) $(PNR_FILES),$(PLACE_VARS))
+	$(call stamp,$< flow/place.tcl flow/clock_gates.tcl flow/sites.tcl flow/image.tcl $(SCAN_STITCH_TCL) $(PNR_FILES),$(PLACE_VARS))
 
 $(BUILD)/place/5_place.odb: $(BUILD)/place/inputs.sha
 	$(call run_stage,place,STAGE_INPUT=$(BUILD)/scan/4_scan.odb)
@@ -92,11 +94,11 @@ place: $(BUILD)/place/5_place.odb $(BUILD)/place/$(DESIGN)_placed.png
 
 # 6 clock tree
 LAYOUT_FILES = flow/corners.tcl tools/tools.mk $(SDC_FILES)
-CTS_VARS = TABLE_MASTER TAP_PATTERN TAP_GATE_PATTERN CLOCK_DOMAINS FF_LIBS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_TOOL_ARGS CTS_MAX_SKEW CTS_REFERENCE_ROOT \
+CTS_VARS = $(sort $(filter CLOCK_%,$(.VARIABLES))) LINE_MASTER LINE_PATTERN TABLE_MASTER TAP_PATTERN TAP_GATE_PATTERN FF_LIBS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_TOOL_ARGS CTS_MAX_SKEW CTS_REFERENCE_ROOT \
            CTS_DELAYED_ROOTS CTS_DELAY_BUFFER CTS_DELAY_BUFFERS_MAX SETUP_MARGIN HOLD_MARGIN \
            SIGNAL_LAYERS PNR_DONT_USE PNR_THREADS
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/5_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(CTS_BEFORE_TCL) $(CTS_AFTER_TCL) $(LAYOUT_FILES),$(CTS_VARS))
+	$(call stamp,$< flow/cts.tcl flow/sites.tcl flow/clock_trim.tcl $(CTS_BEFORE_TCL) $(CTS_AFTER_TCL) $(LAYOUT_FILES),$(CTS_VARS))
 
 $(BUILD)/cts/6_cts.odb: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts,STAGE_INPUT=$(BUILD)/place/5_place.odb)
@@ -179,21 +181,32 @@ check-release-floorplan:
 	python3 scripts/compare_floorplan.py $(RELEASE_FLOORPLAN) $(BUILD)/final/$(DESIGN).def --release 1.1 \
 	    --macro-masters $(MACRO_NAMES) --write $(BUILD)/final/floorplan_view.txt
 
-# Clock insertion and skew in both functional modes, and the SLVT share, on the final layout.
+# Clock insertion and skew of every tree, region and gate, and the SLVT share, on the final layout.
 check-clocks:
 	$(call report_clocks,$(BUILD)/final)
 
+# clock insertion and skew on the final layout and its extracted wires, one session a mode and corner
+# Only the sessions at ss in wide and narrow are judged, and the others are kept for the record.
+CLOCK_SESSIONS = wide_ss narrow_ss shift_ss wide_ff narrow_ff
 define report_clocks
-	@for mode in wide narrow; do \
-	    LAYOUT=$(1)/$(DESIGN).def MODE=$$mode PARASITICS=extract REPORT=$(1)/clocks_$$mode.txt \
-	        $(PNR_RUN) scripts/clock_report.tcl > $(1)/clocks_$$mode.log 2>&1; status=$$?; \
-	    grep '^clock_report:' $(1)/clocks_$$mode.log; \
-	    [ $$status -eq 0 ] || exit 1; \
-	done
+	@status=0; \
+	$(foreach session,$(CLOCK_SESSIONS), \
+	LAYOUT=$(1)/$(DESIGN).def PARASITICS=spef SPEF=$(1)/$(DESIGN).spef \
+	    MODE=$(call view_mode,$(session)) CORNER=$(call view_corner,$(session)) \
+	    CORNER_LIBS='$(VIEW_LIBS_$(call view_corner,$(session)))' REPORT=$(1)/clocks_$(session).txt \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(1)/clocks_$(session).log 2>&1 || status=1; \
+	grep '^clock_report:' $(1)/clocks_$(session).log;) \
+	exit $$status
 endef
 
 check-slvt:
 	python3 scripts/slvt_share.py --netlist $(BUILD)/final/$(DESIGN).v --max $(SLVT_SHARE_MAX)
+
+# The bank read gates' enables carry the core reset and keep this much setup slack (specification, section Release 2.1).
+ENABLE_SLACK_MIN = 100
+enable-slack:
+	python3 scripts/enable_slack.py --log $(BUILD)/final/final.log --label final --phrase 'through the bank read gate enables' \
+	    --pattern 'u_read_gate[0-3]' --count 40 --min $(ENABLE_SLACK_MIN)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/place \
@@ -219,9 +232,17 @@ EQUIV_HELD = $(SCAN_ENABLE_PORT)=0
 EQUIV_REMOVED_PORTS = scan_out
 EQUIV_THREADS = 3
 EQUIV_BUDGET = 600
+# The band gate copies of the clock stage are folded into their band gates first, each only if it is the gate's
+# cell on the same enable, test enable and clock root (scripts/merge_gate_copies.py).
+EQUIV_FOLDED = $(BUILD)/equiv_netlist/$(DESIGN).v
+BAND_GATE_COPIES = clkgate_band_([ab])_r[0-9]+
+BAND_GATE_ORIGINAL = u_gate_band_{}.u_icg
 .PHONY: equiv
 equiv:
-	$(call check_equiv,$(EQUIV_DIR),$(EQUIV_NETLIST),$(RTL_FILES),$(BUILD)/synth/stages)
+	@mkdir -p $(dir $(EQUIV_FOLDED))
+	python3 scripts/merge_gate_copies.py --netlist $(EQUIV_NETLIST) --output $(EQUIV_FOLDED) \
+	    --copies '$(BAND_GATE_COPIES)' --original '$(BAND_GATE_ORIGINAL)'
+	$(call check_equiv,$(EQUIV_DIR),$(EQUIV_FOLDED),$(RTL_FILES),$(BUILD)/synth/stages)
 
 # folder, netlist, RTL files and the synthesis stages that guide the proof
 define check_equiv
@@ -277,15 +298,14 @@ signoff-early: $(BUILD)/place/5_place.odb
 
 # the targets that the sign-off command does not measure
 own-checks: final
-	$(MAKE) check-floorplan check-release-floorplan check-clocks check-slvt scan-sim clock-switch clock-switch-proof xcheck \
-	    table-clocks bench-seeds equiv flow-gate
+	$(MAKE) check-floorplan check-release-floorplan check-clocks check-clock-slew check-slvt scan-sim clock-switch \
+	    clock-switch-proof xcheck table-clocks enable-slack bench-seeds equiv flow-gate
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.
 # They are made before the run, because the planted fault of the flat top replaces one of them.
-# Release 2.1 is signed off after 2.0, one run at a time for memory, and its views are compared with 2.0's.
 # Every part runs even where one before it failed; each log ends with its exit status, and the verdict reads them all.
-SIGNOFF_PARTS = $(DESIGN)_own_checks $(DESIGN)_views $(ECO21)_own_checks $(ECO21)_views
+SIGNOFF_PARTS = $(DESIGN)_own_checks $(DESIGN)_views
 define logged
 	@{ $(2); echo "exit $$?"; } 2>&1 | tee build/signoff/$(1).log
 endef
@@ -294,21 +314,14 @@ signoff: final
 	@mkdir -p build/signoff
 	$(MAKE) views
 	-$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(DESIGN).log
-	$(call logged,$(DESIGN)_own_checks,$(MAKE) own-checks)
+	$(call logged,$(DESIGN)_own_checks,$(MAKE) -k own-checks)
 	$(call logged,$(DESIGN)_views,$(MAKE) check-views flat-top clock-latency)
-	$(MAKE) eco21 eco21-synth
-	$(MAKE) eco21-views
-	-$(ECO21_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO21) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(ECO21).log
-	$(call logged,$(ECO21)_own_checks,$(MAKE) -k eco21-own-checks)
-	$(call logged,$(ECO21)_views,$(MAKE) eco21-check-views eco21-compare-views)
 	@status=0; \
-	for name in $(DESIGN) $(ECO21); do \
-	    grep -q "^SIGNOFF PASS" build/signoff/$$name.log || { echo "sign-off: $$name not signed off, see build/signoff/$$name.log"; status=1; }; \
-	done; \
+	grep -q "^SIGNOFF PASS" build/signoff/$(DESIGN).log || { echo "sign-off: $(DESIGN) not signed off, see build/signoff/$(DESIGN).log"; status=1; }; \
 	for part in $(SIGNOFF_PARTS); do \
 	    [ "$$(tail -n 1 build/signoff/$$part.log)" = "exit 0" ] || { echo "sign-off: $$part failed, see build/signoff/$$part.log"; status=1; }; \
 	done; \
-	[ $$status -eq 0 ] && echo "sign-off: $(DESIGN) and $(ECO21) signed off, every own check passed"; \
+	[ $$status -eq 0 ] && echo "sign-off: $(DESIGN) signed off, every own check passed"; \
 	exit $$status
 
 # The final database's placement, supplies and routing, and its router
@@ -332,7 +345,6 @@ CI_SIGNOFF_JOBS = 6
 ci:
 	$(MAKE) place
 	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) -j2 ci-eco21-function ci-eco21-flow
 
 ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(CI_SIGNOFF_JOBS)
@@ -344,16 +356,6 @@ ci-flow:
 	$(MAKE) check-floorplan check-release-floorplan
 	$(MAKE) flow-gate
 	$(MAKE) equiv
-
-# release 2.1: the change through detailed routing and its equivalence, beside the sign-off's function checks
-.PHONY: ci-eco21-function ci-eco21-flow
-
-ci-eco21-function: eco21-src
-	$(ECO21_SIGNOFF_RUN) --only lock,design,bench --out build/signoff/$(ECO21)_ci -j $(CI_SIGNOFF_JOBS)
-
-ci-eco21-flow: eco21-synth
-	$(MAKE) eco21-route
-	$(MAKE) eco21-equiv ECO21_EQUIV_NETLIST=$(ECO21_BUILD)/eco/2_route.v ECO21_EQUIV_DIR=$(ECO21_BUILD)/equiv_route
 
 # hand-off views of the final layout
 # Each timing model is written in a session with one corner loaded, so that no other corner's figures reach it,
@@ -479,6 +481,28 @@ flat-top-only:
 	    $(foreach c,$(FLAT_CASES),--model $(c)=$(call flat_view,$(c))) \
 	    $(if $(FLAT_SIGNOFF_REPORT),--signoff $(FLAT_SIGNOFF_REPORT)) --report $(FLAT_OUT)/flat_top.txt
 
+# Clock slew at every pin of every clock tree, against the clock path limit of the constraints, in each mode and
+# corner of the views, one corner a session. The sessions read the final DEF, so a cell changed there is timed.
+# The check has no prerequisites, so that it can be run on a layout damaged on purpose.
+# Its settings are not named CLOCK_*, because every such variable is stamped into the clock tree stage.
+SLEW_DIR = $(BUILD)/final/clock_slew
+SLEW_CASES = $(foreach m,$(VIEW_MODES),$(VIEW_CORNERS:%=$(m)_%))
+SLEW_JOBS = 3
+SLEW_THREADS = 4
+.PHONY: check-clock-slew
+
+check-clock-slew:
+	@rm -rf $(SLEW_DIR) && mkdir -p $(SLEW_DIR)
+	-@$(MAKE) --no-print-directory -k -j$(SLEW_JOBS) $(SLEW_CASES:%=$(SLEW_DIR)/%.txt)
+	python3 scripts/clock_slew.py --dir $(SLEW_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
+
+# A session that fails leaves its verdict, or a short report, and the judge fails on either.
+$(SLEW_DIR)/%.txt:
+	@env PNR_THREADS=$(SLEW_THREADS) LAYOUT=$(BUILD)/final/$(DESIGN).def SPEF=$(BUILD)/final/$(DESIGN).spef \
+	    MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) CORNER_LIBS='$(VIEW_LIBS_$(call view_corner,$*))' \
+	    REPORT=$@ $(PNR_RUN) scripts/clock_slew.tcl > $(@D)/$*.log 2>&1 || true
+	@grep -E '^clock slew $(call view_mode,$*) $(call view_corner,$*):' $(@D)/$*.log || tail -5 $(@D)/$*.log
+
 # clock latency of every tree at each mode and corner, and the scan chains, as tables for the integration notes
 # The chains are traced once, in the shift session at SS, since they do not change with mode or corner.
 LATENCY_FILES = $(foreach m,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_DIR)/work/latency_$(m)_%.txt))
@@ -511,219 +535,44 @@ $(LATENCY_TABLES) &: $(LATENCY_FILES) scripts/clock_tables.py $(BUILD)/place/sca
 	    --traced-chains $(VIEW_DIR)/work/scan_chains.txt --stitched-chains $(BUILD)/place/scan_chains.rpt \
 	    --latency-table $(VIEW_DIR)/$(DESIGN)_clock_latency.rst --chain-table $(VIEW_DIR)/$(DESIGN)_scan_chains.rst
 
+# the clock trees over the floorplan, in 64 colours to keep those of the legend
+.PHONY: clock-picture
+clock-picture: $(BUILD)/final/$(DESIGN)_clocks.png
+
+$(BUILD)/final/$(DESIGN)_clocks.png: $(BUILD)/final/$(DESIGN).odb flow/clock_image.tcl
+	@IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ $(VIEW_RUN) flow/clock_image.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@convert $@ -resize 1000x -colors 64 $@
+	@ls -l $@
+
 # pictures of the layouts for the documents
 .PHONY: doc-images
-doc-images: $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png $(ECO21_BUILD)/final/$(DESIGN)_final.png
-	cp $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png doc/images/
-	cp $(ECO21_BUILD)/final/$(DESIGN)_final.png doc/images/$(ECO21)_final.png
+doc-images: $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png $(BUILD)/final/$(DESIGN)_clocks.png
+	cp $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png $(BUILD)/final/$(DESIGN)_clocks.png doc/images/
 
-# the views against those of release 1.1, which are built from its release commit (README, section Release 1.1)
-# Every Liberty value that moved beyond 1% or 0.5 ps is allowed only by a line of VIEW_CHANGES with its cause.
+# the views against those of release 2.1, which are built from its release commit (release notes, section Release 2.1)
+# Abstract size and pins must stay; every Liberty value that moved beyond 1% or 0.5 ps is allowed only by a line of
+# VIEW_CHANGES with its cause.
 RELEASED_VIEW_DIR =
-VIEW_CHANGES = doc/view_changes_2_0.txt
+VIEW_CHANGES = doc/view_changes_3_0.txt
 .PHONY: compare-views
 compare-views:
-	@test -n "$(RELEASED_VIEW_DIR)" || { echo "compare-views: RELEASED_VIEW_DIR must name the 1.1 views: FAIL"; exit 1; }
+	@test -n "$(RELEASED_VIEW_DIR)" || { echo "compare-views: RELEASED_VIEW_DIR must name the 2.1 views: FAIL"; exit 1; }
 	$(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --before $(RELEASED_VIEW_DIR) --after $(VIEW_DIR) \
-	    --models $(VIEW_MODELS) --labels 1.1 2.0 --new-layout --port-timing --allowances $(VIEW_CHANGES) > $(VIEW_DIR)/compare_with_1_1.txt 2>&1; \
-	    status=$$?; cat $(VIEW_DIR)/compare_with_1_1.txt; exit $$status
+	    --models $(VIEW_MODELS) --labels 2.1 3.0 --new-layout --port-timing --allowances $(VIEW_CHANGES) > $(VIEW_DIR)/compare_with_2_1.txt 2>&1; \
+	    status=$$?; cat $(VIEW_DIR)/compare_with_2_1.txt; exit $$status
 
-# release 2.1: a functional change made on the routed 2.0 layout
-# The 2.1 RTL and bench are patches, applied in this order to a copy of the sources under build/.
-ECO21 = $(DESIGN)_eco21
-ECO21_BUILD = build/$(ECO21)
-ECO21_SRC = $(ECO21_BUILD)/src
-ECO21_PATCHES := $(wildcard $(foreach part,rtl tb,eco/release_2_1/$(part).patch))
-ECO21_COPIED = rtl tb macros design.json
-ECO21_SOURCES := design.json $(sort $(wildcard rtl/* tb/* macros/*))
-ECO21_RTL_FILES = $(addprefix $(ECO21_SRC)/,$(RTL_FILES))
-.PHONY: eco21-src eco21-synth eco21 eco21-route
+# robustness: the same flow, unchanged, on the sources with release 2.1's change taken out, and its clock report
+ROBUST_BUILD = build/$(DESIGN)_robust
+ROBUST_PATCH = tests/cases/without_2_1_change.patch
+.PHONY: robustness
 
-$(ECO21_SRC)/inputs.sha: FORCE
-	$(call stamp,$(ECO21_SOURCES) $(ECO21_PATCHES),ECO21_PATCHES)
+$(ROBUST_BUILD)/src/inputs.sha: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*)) $(ROBUST_PATCH),)
 
-# The copy's design.json names its files from the repository root, so a sign-off configuration can use it.
-$(ECO21_SRC)/design.json: $(ECO21_SRC)/inputs.sha
-	@find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
-	@cp -r $(ECO21_COPIED) $(@D)/
-	@for patch in $(ECO21_PATCHES); do \
-	    echo "eco21-src: $$patch"; patch -s -p1 --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
-	done
-	@python3 -c 'import json, os, sys; \
-	    folder = sys.argv[1]; path = os.path.join(folder, "design.json"); design = json.load(open(path)); \
-	    moved = lambda name: os.path.join(folder, name) if os.path.exists(os.path.join(folder, name)) else name; \
-	    design["files"] = [moved(name) for name in design["files"]]; \
-	    design["inc"] = [moved(name) for name in design["inc"]]; \
-	    design["model"] = moved(design["model"]); \
-	    design["bench"].update({key: [moved(name) for name in design["bench"][key]] for key in ("files", "inc", "data")}); \
-	    json.dump(design, open(path, "w"), indent=2)' $(@D)
-	@echo "eco21-src: $(@D), $(words $(ECO21_PATCHES)) patches"
+$(ROBUST_BUILD)/src/rtl/colfax_dpd.v: $(ROBUST_BUILD)/src/inputs.sha
+	@rm -rf $(@D) && cp -r rtl $(@D)
+	patch -s -p1 -d $(ROBUST_BUILD)/src < $(ROBUST_PATCH)
 
-eco21-src: $(ECO21_SRC)/design.json
-
-# synthesis of the patched RTL, the reference for equivalence and the sign-off's netlist
-$(ECO21_BUILD)/synth/inputs.sha: $(ECO21_SRC)/design.json FORCE
-	$(call stamp,$(ECO21_SRC)/design.json $(ECO21_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VARS))
-
-$(ECO21_BUILD)/synth/$(DESIGN).v: $(ECO21_BUILD)/synth/inputs.sha
-	$(call synthesize,$(ECO21_RTL_FILES))
-
-eco21-synth: $(ECO21_BUILD)/synth/$(DESIGN).v
-
-# the change on the 2.0 layout, a step a database, so that a failed step starts again from the one before
-# The 2.0 final database is only read. New cells and nets would be named with ECO21_PREFIX.
-ECO21_PREFIX = eco21_
-ECO21_CHANGE_TCL = eco/release_2_1/netlist_change.tcl
-ECO21_MODES = wide narrow shift
-# Wire pieces of nets that lost loads are given back unless they lie this close (database units) to a pin that left.
-ECO21_PIN_WINDOW = 0
-ECO21_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN \
-             HOLD_PAD_BUFFER FILL_CELLS PNR_DONT_USE PNR_THREADS ECO21_PREFIX ECO21_PIN_WINDOW
-ECO21_FILES = $(ECO21_CHANGE_TCL) flow/functional_eco.tcl scripts/restore_wires.py $(ECO_ROUTE_TCL) tools/eco.mk $(LAYOUT_FILES) \
-              $(ECO21_MODES:%=constraints/$(DESIGN)_%.sdc)
-
-# The change is routed inside the obstructions of the 2.0 abstract, so that the abstract stays as integration
-# holds it. The keepout is made from that abstract, with the spacing that the router keeps on each layer.
-ECO21_KEEPOUT = $(ECO21_BUILD)/eco/keepout.txt
-RELEASED_ABSTRACT = $(BUILD)/views/$(DESIGN).lef
-ECO21_KEEPOUT_LAYERS = M2=0.036 M3=0.036 M4=0.048 M5=0.048 M6=0.064 M7=0.064
-DBU_PER_MICRON = 1000
-
-# where the views of another layout are being made, the 2.0 abstract is made by a make of its own
-ifneq ($(VIEW_DIR),$(BUILD)/views)
-$(RELEASED_ABSTRACT): $(BUILD)/final/$(DESIGN).odb
-	$(MAKE) $@
-endif
-
-$(ECO21_BUILD)/eco/keepout.sha: $(RELEASED_ABSTRACT) FORCE
-	$(call stamp,$(RELEASED_ABSTRACT) scripts/abstract_keepout.py,ECO21_KEEPOUT_LAYERS DBU_PER_MICRON PYTHON_EXE)
-
-$(ECO21_KEEPOUT): $(ECO21_BUILD)/eco/keepout.sha
-	$(PYTHON_EXE) scripts/abstract_keepout.py $(RELEASED_ABSTRACT) --dbu $(DBU_PER_MICRON) $(ECO21_KEEPOUT_LAYERS:%=--layer %) -o $@
-
-define run_eco21
-	@echo "eco21 $(1): $(@D)/$(1).log"
-	@env ECO_STEP=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) CLOCK_TREE_BUILT=1 ECO_PREFIX=$(ECO21_PREFIX) \
-	    ECO_LABEL=eco21 ECO_CHANGE_TCL=$(ECO21_CHANGE_TCL) ECO_CHANGES=$(ECO21_BUILD)/eco/changes.txt \
-	    ECO_KEEPOUT=$(ECO21_KEEPOUT) ECO_START_DEF=$(BUILD)/final/$(DESIGN).def ECO_PIN_WINDOW=$(ECO21_PIN_WINDOW) \
-	    /usr/bin/time -f 'eco21 $(1): %e s' $(PNR_RUN) flow/functional_eco.tcl > $(@D)/$(1).log 2>&1 \
-	    || { tail -30 $(@D)/$(1).log; exit 1; }
-	@grep -E '^eco21 $(1):' $(@D)/$(1).log
-endef
-
-$(ECO21_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).odb $(ECO21_KEEPOUT) FORCE
-	$(call stamp,$< $(ECO21_KEEPOUT) $(ECO21_FILES),$(ECO21_VARS))
-
-$(ECO21_BUILD)/eco/1_change.odb: $(ECO21_BUILD)/eco/inputs.sha
-	$(call run_eco21,change,$(BUILD)/final/$(DESIGN).odb)
-
-$(ECO21_BUILD)/eco/2_route.odb: $(ECO21_BUILD)/eco/1_change.odb
-	$(call run_eco21,route,$<)
-
-$(ECO21_BUILD)/eco/3_repair.odb: $(ECO21_BUILD)/eco/2_route.odb
-	$(call run_eco21,repair,$<)
-
-eco21-route: $(ECO21_BUILD)/eco/2_route.odb
-
-$(ECO21_BUILD)/final/$(DESIGN).odb: $(ECO21_BUILD)/eco/3_repair.odb
-	@mkdir -p $(@D)
-	$(call run_eco21,final,$<)
-	@grep -E '^eco21:' $(@D)/final.log
-	$(call merge_gds,$(@D))
-
-# The change leaves every scan connection as it was, so the 2.1 chains are those stitched for 2.0.
-$(ECO21_BUILD)/final/scan_chains.rpt: $(ECO21_BUILD)/final/$(DESIGN).odb $(BUILD)/place/scan_chains.rpt
-	cp $(BUILD)/place/scan_chains.rpt $@
-
-$(ECO21_BUILD)/final/$(DESIGN)_final.png: $(ECO21_BUILD)/final/$(DESIGN).odb flow/image.tcl
-	$(call draw_picture,$(ECO21_BUILD)/final/$(DESIGN).def)
-
-eco21: $(ECO21_BUILD)/final/$(DESIGN).odb $(ECO21_BUILD)/final/scan_chains.rpt $(ECO21_BUILD)/final/$(DESIGN)_final.png
-
-# equivalence of the 2.1 netlist with the patched RTL, its own synthesis guiding the proof
-ECO21_EQUIV_NETLIST = $(ECO21_BUILD)/final/$(DESIGN).v
-ECO21_EQUIV_DIR = $(ECO21_BUILD)/equiv
-.PHONY: eco21-equiv
-eco21-equiv:
-	$(call check_equiv,$(ECO21_EQUIV_DIR),$(ECO21_EQUIV_NETLIST),$(ECO21_RTL_FILES),$(ECO21_BUILD)/synth/stages)
-
-# own checks on the 2.1 layout and sources; like the 2.0 ones they rebuild none of their inputs
-# The simulations take the patched copy as their source folder, which the scripts must accept.
-ECO21_CHECKS = eco21-check-floorplan eco21-check-release-floorplan eco21-check-clocks eco21-check-slvt eco21-scan-sim \
-               eco21-clock-switch eco21-xcheck eco21-table-clocks eco21-equiv eco21-enable-slack eco21-flow-gate
-ECO21_SOURCE_HOOK = SOURCE_DIR
-.PHONY: eco21-own-checks $(ECO21_CHECKS)
-
-eco21-own-checks: eco21
-	$(MAKE) $(ECO21_CHECKS)
-
-eco21-check-floorplan:
-	python3 scripts/check_floorplan.py --config flow/config.mk \
-	    --floorplan $(BUILD)/floorplan/2_floorplan.def --placed $(ECO21_BUILD)/final/$(DESIGN).def \
-	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
-
-eco21-check-release-floorplan:
-	python3 scripts/compare_floorplan.py $(RELEASE_FLOORPLAN) $(ECO21_BUILD)/final/$(DESIGN).def --release 1.1 \
-	    --macro-masters $(MACRO_NAMES) --write $(ECO21_BUILD)/final/floorplan_view.txt
-
-# insertion and skew of every tree against 2.0's, from both layouts' clock reports
-eco21-check-clocks:
-	$(call report_clocks,$(ECO21_BUILD)/final)
-	python3 scripts/compare_clocks.py --before $(BUILD)/final --after $(ECO21_BUILD)/final --labels 2.0 2.1
-
-eco21-check-slvt:
-	python3 scripts/slvt_share.py --netlist $(ECO21_BUILD)/final/$(DESIGN).v --max $(SLVT_SHARE_MAX)
-
-eco21-scan-sim:
-	$(call simulate_scan,$(ECO21_BUILD)/checks/scan_sim,$(ECO21_BUILD)/final/$(DESIGN).odb,$(ECO21_BUILD)/final/scan_chains.rpt)
-
-eco21-clock-switch:
-	$(call check_sources,scripts/clock_switch_sim.sh,$(ECO21_BUILD)/checks/clock_switch)
-
-eco21-xcheck:
-	$(call check_sources,scripts/reset_xcheck.sh,$(ECO21_BUILD)/checks/reset_xcheck)
-
-# every bench run of the 2.1 copy, and apart the two 2.0 runs that its list joins, so that all thirteen are judged
-ECO21_TABLE_CLOCK_RUNS = +test=gaps;+test=delays
-eco21-table-clocks:
-	$(call check_sources,scripts/table_clock_check.sh,$(ECO21_BUILD)/checks/table_clocks,TABLE_CLOCK_RUNS='$(ECO21_TABLE_CLOCK_RUNS)')
-
-define check_sources
-	@grep -q '$(ECO21_SOURCE_HOOK)' $(1) || { echo "$(1) takes no source folder ($(ECO21_SOURCE_HOOK)): FAIL"; exit 1; }
-	$(3) $(ECO21_SOURCE_HOOK)=$(ECO21_SRC) $(1) $(2)
-endef
-
-# The bank-gate enables, which now carry the core reset, keep this much setup slack (specification, section Release 2.1).
-ECO21_ENABLE_SLACK_MIN = 100
-eco21-enable-slack:
-	python3 scripts/enable_slack.py --log $(ECO21_BUILD)/final/final.log --label eco21 \
-	    --pattern 'u_read_gate[0-3]' --count 40 --min $(ECO21_ENABLE_SLACK_MIN)
-
-eco21-flow-gate:
-	$(call gate_flow,$(ECO21_BUILD)/final,$(ECO21_BUILD)/eco/repair.log)
-
-# hand-off views of the 2.1 layout, by the 2.0 rules, and their comparison with the 2.0 views
-ECO21_VIEW_DIR = $(ECO21_BUILD)/views
-ECO21_VIEWS = VIEW_DIR=$(ECO21_VIEW_DIR) VIEW_LAYOUT=$(ECO21_BUILD)/final VIEW_STAGE=eco21
-ECO21_COMPARE_REPORT = $(ECO21_VIEW_DIR)/compare_with_2_0.txt
-.PHONY: eco21-views eco21-check-views eco21-compare-views
-
-eco21-views:
-	$(MAKE) views $(ECO21_VIEWS)
-
-eco21-check-views:
-	$(MAKE) check-views $(ECO21_VIEWS)
-
-# Arcs that may differ beyond the comparison's limits are listed, each with its cause, in ECO21_VIEW_ALLOWANCES.
-ECO21_VIEW_ALLOWANCES = eco/release_2_1/view_changes.txt
-eco21-compare-views:
-	$(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --before $(VIEW_DIR) --after $(ECO21_VIEW_DIR) --models $(VIEW_MODELS) \
-	    --labels 2.0 2.1 $(if $(wildcard $(ECO21_VIEW_ALLOWANCES)),--allowances $(ECO21_VIEW_ALLOWANCES)) > $(ECO21_COMPARE_REPORT) 2>&1; \
-	    status=$$?; cat $(ECO21_COMPARE_REPORT); exit $$status
-
-# sign-off of release 2.1, whose configuration names the files above
-ECO21_SIGNOFF_RUN = signoff run signoff/$(ECO21).toml
-.PHONY: eco21-signoff-function
-
-eco21-signoff-function: eco21-src
-	$(ECO21_SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO21)_function -j $(SIGNOFF_JOBS)
+robustness: $(ROBUST_BUILD)/src/rtl/colfax_dpd.v
+	$(MAKE) final BUILD=$(ROBUST_BUILD) SOURCE_DIR=$(ROBUST_BUILD)/src
+	$(MAKE) check-clocks BUILD=$(ROBUST_BUILD)

@@ -1,56 +1,4 @@
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# sites taken so far, by row
-set rows [$block getRows]
-set taken [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
-
-# A cell goes to the free sites nearest x in the rows at y, and is fixed there.
-proc place_near {inst x y} {
-    set width [[$inst getMaster] getWidth]
-    set found ""
-    foreach row $::rows {
-        set box [$row getBBox]
-        if {$y < [$box yMin] || $y >= [$box yMax]} {
-            continue
-        }
-        set site [[$row getSite] getWidth]
-        set spans [expr {[dict exists $::taken [$box yMin]] ? [dict get $::taken [$box yMin]] : {}}]
-        for {set left [$box xMin]} {$left + $width <= [$box xMax]} {incr left $site} {
-            set distance [expr {abs($left + $width / 2 - $x)}]
-            if {$found ne "" && $distance >= $found_distance} {
-                continue
-            }
-            set free 1
-            foreach span $spans {
-                lassign $span low high
-                if {$left < $high && $low < $left + $width} {
-                    set free 0
-                    break
-                }
-            }
-            if {$free} {
-                set found [list $row $left]
-                set found_distance $distance
-            }
-        }
-    }
-    if {$found eq ""} {
-        error [format "no free sites at y %.3f um for %s" [expr {double($y) / $::dbu}] [$inst getName]]
-    }
-    lassign $found row left
-    set bottom [[$row getBBox] yMin]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $left $bottom
-    $inst setPlacementStatus FIRM
-    dict lappend ::taken $bottom [list $left [expr {$left + $width}]]
-}
+source [file join [file dirname [info script]] sites.tcl]
 
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
@@ -118,3 +66,30 @@ dict for {key members} $groups {
     }
 }
 puts "place: [dict size $groups] tap gate groups, $write_gates write gates placed at their macros"
+
+# switch and scan mux cells in the gap of the south macro row
+# The pin buffers drive the long way up the gap, and the mux cells stand at its north end, so that the scan muxes
+# reach the band with the shortest wire.
+set pin_x 0
+set clock_pins {clk_wb clk_nb clk_cfg scan_clk}
+foreach port $clock_pins {
+    lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+    incr pin_x $x
+}
+set pin_x [expr {$pin_x / [llength $clock_pins]}]
+set gap_top [[$block getCoreArea] yMin]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yCenter] < [[$block getCoreArea] yCenter] &&
+        [$box xMin] < $pin_x + 50 * $dbu && [$box xMax] > $pin_x - 50 * $dbu} {
+        set gap_top [expr {max($gap_top, [$box yMax])}]
+    }
+}
+set mux_cells 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(clock_switch\.u_(mux|scan)_[a-z]+|scan_cfg)\.u_[a-z_]+$} [$inst getName]]} {
+        place_near $inst $pin_x [expr {$gap_top - 2 * $row_height}]
+        incr mux_cells
+    }
+}
+puts "place: $mux_cells switch and scan mux cells in the clock gap"

@@ -105,7 +105,7 @@ export CLOCK_WIRE_LAYER = M5
 # LVT buffers of x8 and up keep the tree to four or five levels below the clock gates.
 export CTS_BUFFERS = BUFx8_ASAP7_75t_$(PRIMARY_VT) BUFx12_ASAP7_75t_$(PRIMARY_VT) BUFx16f_ASAP7_75t_$(PRIMARY_VT)
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_$(PRIMARY_VT)
-export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_SIZE = 64
 export CTS_MAX_SKEW = 30
 # Slew at the register pins at SS; about 40 ps at the typical corner, against the limit of 60.
 export CTS_MAX_SLEW = 60
@@ -116,7 +116,7 @@ export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT)
 export CTS_DELAY_BUFFERS_MAX = 24
 # Every repair keeps 20 ps of setup slack, hold repair included. At 5 ps the layout with the pins in order came
 # out at +18.8 ps in wide at SS at sign-off, which reads that corner only 3 to 5 ps better than the flow.
-export SETUP_MARGIN = 20
+export SETUP_MARGIN = 30
 # The block keeps 6 ps of hold at sign-off for the top's flat timing; sign-off read hold at FF up to 2 ps below
 # the flow.
 export HOLD_MARGIN = 10
@@ -134,8 +134,9 @@ export DETAILED_ROUTE_TIME_LIMIT = 1200
 # clock measurement, domain name and the cell at its root
 export CLOCK_DOMAINS = datapath u_clock_switch.u_scan_datapath.u_mux egress u_clock_switch.u_scan_egress.u_mux \
                        cfg u_scan_cfg.u_mux switch_wb u_clock_switch.u_scan_wb.u_mux switch_nb u_clock_switch.u_scan_nb.u_mux
-export INSERTION_MAX = 380
-export SKEW_MAX = 60
+# goals of release 3.0 (specification, section Clock distribution)
+export INSERTION_MAX = 360
+export SKEW_MAX = 45
 
 # repair rounds on the routed layout, in modes shift and narrow beside the flow constraints
 export ECO_ROUNDS = 3
@@ -150,3 +151,27 @@ export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASA
 GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The register files come as abstracts only, with no layout to merge.
 GDS_ALLOW_EMPTY = fakeregfile_.*
+
+# clock distribution (specification, section Clock distribution)
+
+export CLOCK_TOP_BUFFER = BUFx16f_ASAP7_75t_$(PRIMARY_VT)
+export CLOCK_TOP_BRANCHING = 6
+export CLOCK_TOP_LAYERS = M6-M7
+export CLOCK_TOP_LENGTH_TOLERANCE = 2
+export CLOCK_DATAPATH_ROOT = u_clock_switch.u_scan_datapath.u_mux
+export CLOCK_EGRESS_ROOT = u_clock_switch.u_scan_egress.u_mux
+export CLOCK_CFG_ROOT = u_scan_cfg.u_mux
+export CLOCK_SWITCH_ROOTS = u_clock_switch.u_scan_wb.u_mux u_clock_switch.u_scan_nb.u_mux
+export READ_GATE_PATTERN = u_read_gate[0-3]\.
+export BAND_GATE_PATTERN = u_gate_band_([ab])\.
+export CLOCK_LINE_STAGE = BUFx16f_ASAP7_75t_$(PRIMARY_VT)
+export CLOCK_READ_STAGE = BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx12f_ASAP7_75t_$(PRIMARY_VT)
+export CLOCK_EGRESS_STAGE = $(CLOCK_UNGATED_STAGE)
+export CLOCK_CFG_STAGE = $(CLOCK_UNGATED_STAGE)
+export CLOCK_SWITCH_STAGE = $(CLOCK_UNGATED_STAGE) $(foreach n,1 2 3 4 5 6 7 8,$(CLOCK_TRIM_BUFFER))
+export CLOCK_UNGATED_STAGE = BUFx4_ASAP7_75t_$(PRIMARY_VT)
+export CLOCK_TRIM_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT)
+export CLOCK_TRIM_STEP = 18
+export CLOCK_LEAF_STAGES = 100:2
+export CLOCK_WRITE_STAGE = BUFx12f_ASAP7_75t_$(PRIMARY_VT)
+export CLOCK_LEAF_LAYERS = M4-M6
