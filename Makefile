@@ -199,6 +199,11 @@ define report_clocks
 	exit $$status
 endef
 
+# the same report held to the goals of release 3.0
+.PHONY: check-clock-goals
+check-clock-goals:
+	$(MAKE) check-clocks INSERTION_MAX=$(INSERTION_GOAL) SKEW_MAX=$(SKEW_GOAL)
+
 check-slvt:
 	python3 scripts/slvt_share.py --netlist $(BUILD)/final/$(DESIGN).v --max $(SLVT_SHARE_MAX)
 
@@ -298,7 +303,7 @@ signoff-early: $(BUILD)/place/5_place.odb
 
 # the targets that the sign-off command does not measure
 own-checks: final
-	$(MAKE) check-floorplan check-release-floorplan check-clocks check-clock-slew check-slvt scan-sim clock-switch \
+	$(MAKE) check-floorplan check-release-floorplan check-clocks check-clock-goals check-clock-slew check-slvt scan-sim clock-switch \
 	    clock-switch-proof xcheck table-clocks enable-slack bench-seeds equiv flow-gate
 
 # The whole run's verdict line is kept beside its folder, which each run empties.

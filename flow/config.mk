@@ -134,9 +134,12 @@ export DETAILED_ROUTE_TIME_LIMIT = 1200
 # clock measurement, domain name and the cell at its root
 export CLOCK_DOMAINS = datapath u_clock_switch.u_scan_datapath.u_mux egress u_clock_switch.u_scan_egress.u_mux \
                        cfg u_scan_cfg.u_mux switch_wb u_clock_switch.u_scan_wb.u_mux switch_nb u_clock_switch.u_scan_nb.u_mux
-# goals of release 3.0 (specification, section Clock distribution)
-export INSERTION_MAX = 360
-export SKEW_MAX = 45
+# the clock targets of every release, which check-clocks holds, and the goals of release 3.0 (specification,
+# sections Timing budgets and Clock distribution), which check-clock-goals holds
+export INSERTION_MAX = 380
+export SKEW_MAX = 60
+INSERTION_GOAL = 360
+SKEW_GOAL = 45
 
 # repair rounds on the routed layout, in modes shift and narrow beside the flow constraints
 export ECO_ROUNDS = 3
