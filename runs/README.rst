@@ -49,17 +49,19 @@ r29  a64cfd0  2.1 sign-off (SS)               +28.5     0         +33.4      -- 
 r29  a64cfd0  2.1 sign-off (FF)               +203.2    0         +10.8      --        0    83,045  12,194
 r30  2dca7c9  release 2.1, clone (SS)         +28.5     0         +33.4      --        0    83,045  12,194
 r30  2dca7c9  release 2.1, clone (FF)         +203.2    0         +10.8      --        0    83,045  12,194
+r34  345eca5  3.0 sign-off (SS)               +42.6     0         +33.2      --        0    90,031  12,199
+r34  345eca5  3.0 sign-off (FF)               +209.3    0         +11.9      --        0    90,031  12,199
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
 tree; r07 is on extracted parasitics of the final layout with the tree built.
 Rows r08 and r09 are the sign-off command's figures over all three modes; the
 r08 slack misses were on the scan ports and in mode shift (see its record). ``signoff.csv`` is
-written by the sign-off command's ``--record`` option, now from run r20. The r13 rows are the sign-off
+written by the sign-off command's ``--record`` option, now from run r34. The r13 rows are the sign-off
 command's slack group alone, with hold the worst of the three modes; their DRC is the router's
 count, and their cell count and area are read from the final DEF. Rows from r16 on are the
 sign-off command's figures on the 1.1 layout; an ECO has no global-route overflow of its own. The r19 rows are the flow's own timing on extracted
-parasitics, with the tap cells counted, as are the r25 rows of two trial layouts that were not committed; the r20, r21 and r24 rows are the sign-off command's.
+parasitics, with the tap cells counted, as are the r25 rows of two trial layouts that were not committed; the r20, r21, r24 and r34 rows are the sign-off command's.
 
 Records
 -------
@@ -99,4 +101,6 @@ Record                                    Subject
 ``r30_release_2_1.rst``                   release 2.1 from a fresh clone: make signoff under the release bars, CI
 ``r31_ack_at_drain.rst``                  rate switches placed before a clk_cfg edge catch an early acknowledge, mutant 109
 ``r32_main_after_2_1.rst``                make signoff of the main line after 2.1 from a fresh clone, under the release bars
+``r33_clock_distribution_trials.rst``     designed clock distribution: trials at the clock stage and three layouts
+``r34_release_3_0_layout.rst``            the 3.0 layout, its clock budget against the layout, sign-off, second netlist and views
 ========================================  ===============================================================
