@@ -3,17 +3,19 @@ Colfax-DPD integration notes
 
 ``colfax_dpd`` is delivered as one hardened ASAP7 block of 275.4 x 137.7 um
 with 44 register-file macros inside. Its signal pins are on M4 and M5 at the
-die edge, and its supplies are the M9 straps of its own grid. Every timing
-figure below was measured on the final layout of release 2.0 with extracted
-wires, in run r20 unless another run is named.
+die edge, and its supplies are the M9 straps of its own grid. Every figure
+below was measured on the final layout of release 3.0 with extracted wires,
+in run r34, unless another release or run is named.
 
-Release 2.1 is a functional change made on that layout, and changes nothing
-that a top reads. Its abstract is identical to 2.0's, byte for byte, its pin
-order is 2.0's, and every value of its eight timing models lies within 1% or
-0.5 ps of 2.0's (run r27), so the top keeps the 2.0 abstract, models and
-pin order and the figures below hold for both releases. ``make eco21-views``
-writes the 2.1 views into ``build/colfax_dpd_eco21/views/``, and ``make
-eco21-compare-views`` compares them with 2.0's.
+Release 3.0 is a new layout of the block with a designed clock distribution.
+Its function, registers, latency, die, rows, pins, pin order and macro places
+are those of release 2.1. The abstract keeps 2.1's size, header and every
+pin, and only its obstructions differ, so the top must take the 3.0 abstract.
+Every timing model moved, because the cells, the scan chains and the clock
+trees were placed anew. The list of view changes
+(``doc/view_changes_3_0.txt``) gives the cause for each interface, and
+section Release 3.0 gives the changes. The figures of releases 1.0 to 2.1
+are in the release notes (``doc/release_notes.rst``).
 
 The port list, the register-port protocol and the register map are in the
 interface description, sections Ports, Register-port protocol and Register
@@ -83,8 +85,8 @@ constraints chose (see Port timing).
 
 Note that the models leave out path exceptions that are given with ``-to``
 or ``-through``, so they can be tighter than the block's own constraints.
-The area in the models covers the cells and macros (24,164.3 um2, run r20),
-not the outline (37,922.6 um2).
+The area in the models covers the cells and macros (24,169.4 um2), not the
+die (37,922.6 um2).
 
 Flat timing in a top
 ~~~~~~~~~~~~~~~~~~~~
@@ -121,11 +123,14 @@ inside the block in the flat session beside the block's own figure at
 sign-off. Its findings are written to ``flat_top.txt`` beside the views, one
 table of ports for each mode and corner.
 
-In run r23 every one of the 456 slacks of each mode and corner agreed within
-1.51 ps. The models read 0.8 to 1.5 ps less setup slack on the outputs and
-about 0.4 ps less hold slack on the inputs than the flat timing, so they err
-on the safe side. The worst hold inside the block, timed flat, was 0.5 to
-1.3 ps better than the block's own sign-off figure.
+In run r34 every one of the 456 slacks of each mode and corner agreed within
+1.54 ps. The models read 0.7 to 1.5 ps less setup slack on the outputs and
+0.2 to 0.6 ps less hold slack on the inputs than the flat timing, so they err
+on the safe side, with one exception. On ``cfg_addr[10]``, whose input
+capacitance grew in release 3.0 (section Release 3.0), the models read up to
+0.9 ps more hold slack and up to 1.5 ps less setup slack than the flat
+timing. The worst hold inside the block, timed flat, was 0.1 to 1.7 ps
+better than the block's own sign-off figure.
 
 Outline and pins
 ----------------
@@ -168,7 +173,8 @@ to M4 only. The clock, reset and scan pins stand in the gap of the south
 macro row (144.131 to 154.931 um), with the clock pins at its middle. The
 pin-order view (``colfax_dpd.pins``) gives every pin, and
 ``colfax_dpd.pin_groups`` gives the groups as in this table. The figures are
-those of the final layout of run r20, which equal those of release 1.1.
+those of the 3.0 layout (run r34), and the outline, pins and pin order have
+not changed since release 1.0.
 
 Supplies and grid
 -----------------
@@ -213,28 +219,70 @@ Clock pin         Period        Reaches
 ``scan_clk``      10 ns         every register while ``scan_mode`` is set
 ================  ============  ===============================================
 
-The clocks of the table macros are gated. Each of the 40 gain macros has a
-read gate, fed from the ungated datapath tree beside the tap gates, and each
-tap gate and its four read gates hang under one clock buffer. Each of the 41
-gain and shaping macros has a write gate on the ``clk_cfg`` tree. Every
-branch keeps one gate level.
+The block has five clock trees. The datapath tree clocks the core
+registers, the table read ports and the delay lines, and the egress tree the
+east output registers. Both take ``clk_wb`` or ``clk_nb`` through the switch
+muxes and are one clock for timing. The ``clk_cfg`` tree clocks the register
+port and the 41 table write ports. The switch controller's own flip-flops
+form two small trees, ``switch_wb`` on ``clk_wb`` and ``switch_nb`` on
+``clk_nb``. In mode shift the scan muxes put ``scan_clk`` on every tree.
+
+The trees are built from the floorplan (specification, section Clock
+distribution). The switch and scan muxes stand at the north end of the gap in
+the south macro row. From a trunk at the gap's mouth, one branch cell per
+region drives a branch net on M6 and M7, matched in length, to a driver in
+the middle of its region. The six regions follow the tap columns, with the
+west logic in region 0 and the east logic in region 5. A region driver
+drives only gate-level cells: the tap gate of its column with the four bank
+read gates of its gain macros, one gate for each band that has registers in
+the region (the band gate or one of its 10 copies, on the same enable), a
+stage cell for the ungated registers and macro clock pins, and in region 0 a
+driver for each delay line. Below the gate level every sink stands in a leaf
+tree, and the leaf trees are trimmed to the mean latency of the ten tap
+leaf trees. The egress tree copies the datapath top with a branch to region
+5 only. The ``clk_cfg`` tree copies the branches to every region where it
+has sinks and carries the 41 table write gates at its gate level, each with
+a buffer at its macro pin. The controller's trees are trimmed to the datapath
+latency. The gain read clocks are built to arrive 15 ps before their address
+registers, which saves hold padding on the macros' address pins.
 
 Latency from each clock pin to the sinks of every tree, per mode and corner,
 is given below as the earliest and latest sink, with the derates off. The
-datapath and egress trees are one clock for timing. The sinks include the
-lockup latches and all 88 macro clock pins, 47 on the datapath tree and 41
-on ``clk_cfg``. The table is generated by ``make clock-latency`` from the
-final layout of release 2.0 (run r20).
+sinks include the lockup latches and all 88 macro clock pins, 47 on the
+datapath tree and 41 on ``clk_cfg``. The table is generated by ``make
+clock-latency`` from the final layout of release 3.0 (run r34).
 
 .. include:: tables/clock_latency.rst
 
-The insertion budget is 380 ps and the skew budget 60 ps per domain, both
-measured by the project's clock report, which takes each register midway
-between its early and late arrival. In run r20 the insertion is at most
-370.0 ps in wide and 373.4 ps in narrow at SS, and the skew of the datapath
-with egress is 55.9 ps in wide and 55.7 ps in narrow, and 24.3 ps on
-``clk_cfg``. The top's clock tree must allow for these latencies, which the
-timing models also carry.
+Every release is held to 380 ps of insertion and 60 ps of skew per domain,
+and release 3.0 has goals of 360 ps and 45 ps. Both are measured by the
+project's clock report, which takes each register midway between its early
+and late arrival and so reads every tree 0.2 to 0.7 ps later than the table.
+``make check-clocks`` holds the targets and ``make check-clock-goals`` the
+goals. The figures of the clock report are (run r34):
+
+=========================================  ==========  ==========  ==========  ==========
+Figure                                     Wide, SS    Narrow, SS  Shift, SS   Wide, FF
+=========================================  ==========  ==========  ==========  ==========
+insertion, datapath with egress (max)      368.0 ps    366.7 ps    330.6 ps    226.1 ps
+skew, datapath with egress                 43.9 ps     43.9 ps     43.9 ps     27.0 ps
+skew, ``clk_cfg``                          26.9 ps     26.9 ps     26.9 ps     18.0 ps
+=========================================  ==========  ==========  ==========  ==========
+
+The insertion goal of 360 ps is missed, at 368.0 ps in wide and 366.7 ps in
+narrow at SS, and ``make check-clock-goals`` fails on it. It stands as an
+open item (section Status). Both figures are within the 380 ps target, and
+the skew goal is met in every domain. The latest sinks, in both modes, are
+the 98 registers under band A's gate copy in region 3. In mode shift, where
+``scan_clk`` drives every tree, the trees together span 286.7 to 343.3 ps at
+SS (56.6 ps), with the controller's registers latest. The top's clock tree
+must allow for these latencies, which the timing models also carry.
+
+The slew on every clock pin of every tree (buffers, gates, muxes and
+register and macro clock pins) is limited to 116 ps in every mode and at SS,
+TT and FF, by ``set_max_transition -clock_path`` in the constraints. The
+worst clock slew is 82.2 ps at SS, at the input of the datapath's driver of
+region 5, and 78.8 ps at TT and 78.2 ps at FF (run r34).
 
 Scan chains
 ~~~~~~~~~~~
@@ -243,13 +291,13 @@ Twelve chains are stitched by location after the first global placement.
 Every chain inverts at each stage, since the ASAP7 scan flip-flop has only an
 inverted output. A lockup latch stands wherever a chain passes from one clock
 tree to another. The table is generated by ``make clock-latency`` from the
-final netlist of release 2.0 (run r20), checked against the stitching report.
+final netlist of release 3.0 (run r34), checked against the stitching report.
 
 .. include:: tables/scan_chains.rst
 
 The chains are shifted on ``scan_clk`` in mode shift, with ``scan_mode`` at
 1 and ``scan_en`` at 1, and capture with ``scan_en`` at 0. The scan shift
-simulation (run r20) passes a pattern through every chain of the placed
+simulation (run r34) passes a pattern through every chain of the placed
 netlist.
 
 Port timing
@@ -283,16 +331,16 @@ have no hold check.
 
 The clock-to-output of the east ports in wide mode is given below. It was
 read from each wide model in OpenSTA by ``make check-views`` with ``clk_wb``
-propagated, no input slew and 5 fF on every output (run r20). Latest is the
+propagated, no input slew and 5 fF on every output (run r34). Latest is the
 largest maximum arrival of any east port, and earliest the smallest minimum
 arrival. Both include the block's clock insertion.
 
 ======  ==================  ==================
 Corner  Latest (ps)         Earliest (ps)
 ======  ==================  ==================
-SS      555.06              459.13
-TT      396.86              336.01
-FF      307.42              263.29
+SS      542.22              462.71
+TT      393.06              341.74
+FF      308.49              271.88
 ======  ==================  ==================
 
 Resets and modes
@@ -326,9 +374,11 @@ In mode shift ``scan_en`` is free. Its paths to the scan-enable pins of the
 flip-flops and to the test-enable pins of the clock gates are timed for setup
 and hold against ``scan_clk``, and so are the capture cycles between shifts.
 A tester may therefore change ``scan_en`` at a ``scan_clk`` edge, as its
-input delay of 0 at the mean arrival allows, and hold is met there. In run
-r20 the hold slack of ``scan_en`` is +128.1 ps at SS, +81.3 ps at TT and
-+52.9 ps at FF, and its setup slack +4,240.8 ps at SS.
+input delay of 0 at the mean arrival allows, and hold is met there. In the
+sign-off timing of mode shift in run r34, the hold slack of ``scan_en`` is
++43.8 ps at SS, +32.3 ps at TT and +30.1 ps at FF, and its setup slack
++3,701.3 ps at SS. The worst hold is at the scan-enable pin of
+``u_clock_switch.u_sync_request_nb.first_stage``.
 
 The rate is changed only by an update through the register port, which
 switches the trees between ``clk_wb`` and ``clk_nb``. Timing models are
@@ -346,146 +396,137 @@ pass a macro, are estimates.
 Status
 ------
 
-Release 2.0 is commit 73efd7a, and it is signed off. The release run r21
-rebuilt it from a fresh clone and ended ``SIGNOFF PASS`` under the release
-bars with nothing open, with every own check passing and the views built and
-checked. Its final layout is identical to that of the whole sign-off run r20,
-whose figures these notes give. In run r20 every check that applies passed
-but the fault check, which stopped on a planted fault whose patch did not yet
-say that it is a deliberate test bug, and which passed all twelve faults once
-that line was added. The 2.0 views pass ``make check-views`` and
-``make compare-views`` against those of 1.1. The README
-gives each target with its figure.
+Release 3.0 was signed off in run r34 on its final layout. The sign-off
+command ended ``SIGNOFF PASS`` with 29 checks passing, among them 23 of 23
+planted faults, and frozen, antenna, rebuilt, levels and record not
+applicable. That run was not made under the release bars. The own checks
+passed except ``make check-clock-goals``, which fails on the insertion goal
+of 360 ps (section Clocks). That miss is the one open item in
+``signoff/pending``. The 3.0 views pass ``make check-views`` and ``make
+flat-top``, and ``make compare-views`` against those of 2.1.
 
-Sign-off slack, from run r20 (5% OCV on cells and wires, 10% on the register
+Sign-off slack, from run r34 (5% OCV on cells and wires, 10% on the register
 files):
 
 ======  =====================  =====================  =====================
 Mode    Setup SS / TT / FF     Hold SS / TT / FF      Uncertainty setup,
         (ps)                   (ps)                   hold (ps)
 ======  =====================  =====================  =====================
-wide    +28.5 / +144.9 /       +33.4 / +19.2 / +10.8  20, 8
-        +203.4
-narrow  +224.1 / +248.8 /      +33.4 / +19.2 / +10.8  30, 8
-        +257.8
-shift   +522.5 / +574.8 /      +33.4 / +19.2 / +10.8  30, 8
-        +602.8
+wide    +42.6 / +152.6 /       +33.2 / +19.8 / +11.9  20, 8
+        +209.3
+narrow  +193.4 / +264.8 /      +33.2 / +19.8 / +11.9  30, 8
+        +271.1
+shift   +509.7 / +564.7 /      +33.2 / +19.8 / +11.9  30, 8
+        +594.2
 ======  =====================  =====================  =====================
 
 The block keeps at least 6 ps of hold slack in every mode and corner, because
 flat timing of a top reads hold inside a block some ps worse than the block
-alone. The worst hold path at FF (+10.8 ps) runs along a scan chain inside
-band A's delay line (``u_delay_a.data_out[31]`` to the scan input of
-``u_delay_a.data_out[19]``), whose capture clock arrives 33 ps after the
-launch clock. The next is a delay line's read address into its register file
-(+11.8 ps, ``u_delay_a.write_pointer[1]`` to ``raddr_in[1]``), and the worst
-gain read address is +15.4 ps at FF. Both rest on the macros' typical-only
-view. The worst hold on a path from a port is +15.3 ps at FF in narrow mode
-and +16.0 ps in wide mode (``west_b_data[22]`` into its west port register).
-The worst setup path, +28.5 ps in wide mode at SS, is a CORDIC step of band
-A's magnitude (``u_magnitude_a.g_step[5].g_y.y_next[0]`` to
-``g_step[6].g_y.y_next[19]``). All figures are from run r20.
+alone. The worst hold path at FF (+11.9 ps) is a scan path along band A's
+sample chain (``u_sample_chain_a.address_chain[18]`` to the scan input of
+``u_sample_chain_a.fraction_chain[64]``), both registers under band A's gate.
+The worst hold into a register file is the supply delay line's read address
+(+12.6 ps, ``u_delay_supply.write_pointer[3]`` to ``raddr_in[3]``), and the
+worst gain read address is +17.7 ps at FF. Both rest on the macros'
+typical-only view. The worst hold on a path from a port is +15.3 ps at FF in
+narrow mode and +15.6 ps in wide mode (``west_a_data[4]`` into its west port
+register). The worst setup path, +42.6 ps in wide mode at SS, runs inside tap
+B4 (``g_tap_b[4].u_tap.fraction_held[1]`` to ``ramp_i_low[18]``). All
+figures are from run r34.
 
-The power on the bench's workload run, in mode wide at TT, is 204.3 mW
-(run r20). Of that, 156.4 mW is the sign-off command's estimate for the 44
+The power on the bench's workload run, in mode wide at TT, is 205.7 mW
+(run r34). Of that, 156.4 mW is the sign-off command's estimate for the 44
 register files, which have no power model, so the figure is an estimate. The
 register files take 40.1 mW in the 40 gain macros, 24.2 mW in the three delay
 lines and 4.1 mW in the shaping table, and the sign-off configuration adds a
 fixed 2.0 mW a macro (88.0 mW). The standard cells take the remaining
-47.9 mW, of which 9.3 mW is in the clock trees. Of the 5.9 mW of leakage,
+49.3 mW, of which 11.0 mW is in the clock trees. Of the 5.9 mW of leakage,
 5.7 mW is the register files' own. The static IR drop at 2.0 mW a macro is
 1.75% (12.3 mV) on ``VDD`` and 1.41% on ``VSS`` against the 2% budget, also
 an estimate.
 
-Timed flat inside a test top, the views agree with the routed netlist within
-1.51 ps on every port bit's setup and hold slack (section Flat timing in a
-top, run r23).
+The sign-off command counts 12,198.7 um2 of standard cells and 12,219.0 um2
+of register files in a core of 36,156.7 um2 (run r34).
 
-Release 2.0
+Timed flat inside a test top, the views agree with the routed netlist within
+1.54 ps on every port bit's setup and hold slack (section Flat timing in a
+top, run r34).
+
+Release 3.0
 -----------
 
-Release 2.0 (commit 73efd7a) keeps the function, latency, registers,
-outline, pins and pin order of release 1.1 on a new layout, synthesized,
-placed and routed from the sources, and it gates the clocks of the table
-macros (section Clocks, and specification, section Release 2.0). Against 1.1
-it changes the following for integration. The 1.1 figures are from run r18
-and the 2.0 figures from run r20.
+Release 3.0 keeps the function, registers, latency, die, rows, pins, pin
+order and macro places of release 2.1 on a new layout, synthesized, placed
+and routed from the sources with the clock trees of section Clocks. Against
+2.1 it changes the following for integration. The 2.1 figures are from run
+r30 (release notes, section Release 2.1) and the 3.0 figures from run r34.
 
-Nothing changes at the pins. ``make compare-views`` with the 1.1 views finds
+Nothing changes at the pins. ``make compare-views`` with the 2.1 views finds
 the abstract's size, header and every pin identical, and the pin order
 identical (260 signal pins in the same order and places). The abstract's
 obstructions differ, because every shape of the block is new, so the top
-must take the 2.0 ``colfax_dpd.lef``.
+must take the 3.0 ``colfax_dpd.lef``.
 
 Every Liberty value that moved beyond 1% or 0.5 ps is allowed by its
 interface's cause in the list of view changes that ``make compare-views``
-reads. The table gives the mean change of each interface's ports at SS in
-wide mode. A positive change of a setup or hold constraint asks more of the
-top, and a positive change of a clock-to-output makes the output later.
+reads, and none moved without one. The table gives the mean change of each
+interface's ports at SS in wide mode. A positive change of a setup or hold
+constraint asks more of the top, and a positive change of a clock-to-output
+makes the output later.
 
 =============  ==========================  ====================================  ============================================
 Interface      Values that moved           Mean change, SS, wide                 Cause
 =============  ==========================  ====================================  ============================================
-west ports     setup and hold              setup -49 ps (band A) and -42 ps      registers placed anew, datapath tree built
-                                           (band B), hold +44 ps and +45 ps      again with the 40 read gates
-east ports     clock-to-output             latest +25 ps (band A), +28 ps        registers placed anew, egress tree now
-                                           (band B), +3 ps (``east_supply``)     delayed to the datapath tree's mean latency
-register port  setup, hold and             setup -16 ps and hold +8 ps, single   register-port logic placed anew, ``clk_cfg``
-               clock-to-output             bits from -144 ps to +135 ps,         tree built again with the 41 write gates
-                                           ``cfg_rdata`` +30 ps, ``cfg_ack``
-                                           +62 ps
-scan ports     setup, clock-to-output,     setup +16 ps, ``scan_out`` +28 ps     chains stitched anew, ``scan_en`` timed in
-               new ``scan_en`` arcs                                              mode shift
+west ports     setup and hold              setup -1.4 ps (band A) and -5.6 ps    registers placed anew behind new leaf trees
+                                           (band B), hold +5.5 ps and +1.2 ps,   of region 0, datapath latency changed
+                                           single bits from -78.7 to +32.5 ps
+east ports     clock-to-output             latest -10.0 ps (band A), -16.8 ps    registers placed anew, egress tree now a
+                                           (band B), +12.5 ps                    copy of the datapath top trimmed to the
+                                           (``east_supply``)                     common latency
+register port  setup, hold,                setup +25.1 ps and hold +3.7 ps,      register-port logic placed anew, ``clk_cfg``
+               clock-to-output and input   single bits from -38.9 ps to          tree now a copy of the datapath top with
+               capacitance                 +122.7 ps, ``cfg_rdata`` -12.0 ps,    the write gates at its gate level
+                                           ``cfg_ack`` +6.5 ps
+scan ports     setup, clock-to-output      setup -0.4 ps, ``scan_out``           chains stitched anew, every tree's latency
+                                           -22.6 ps                              in shift changed
 reset pins     maximum-delay constraints   not sized by the comparison           synchronizers and their wires placed anew
-clock pins     minimum periods and input   ``clk_wb`` 651.6 to 652.7 ps,         clock trees built again
-               capacitance                 ``clk_cfg`` 1093.3 to 1070.3 ps
+clock pins     minimum periods and input   ``clk_wb`` 652.7 to 641.9 ps,         clock trees built anew
+               capacitance                 ``clk_cfg`` 1070.3 to 1104.8 ps
 =============  ==========================  ====================================  ============================================
 
-The shift models now carry setup and hold arcs for ``scan_en`` against
-``scan_clk``, which the 1.1 models lack. Read from the models by ``make
-check-views``, they are 916.0 ps of setup and 135.7 ps of hold at SS, and
-423.9 ps and 104.0 ps at FF. In the wide and narrow modes ``scan_en`` is
-held at 0 as before (section Resets and modes).
+The input capacitance of ``cfg_addr[10]`` rose from 1.3 to 5.4 fF at SS,
+far beyond any other pin's change, so the driver of that bit at the top sees
+the larger load (section Flat timing in a top). The shift models carry setup
+and hold arcs for ``scan_en`` against ``scan_clk``, as in 2.1. Read from the
+models by ``make check-views``, they are 1,456.5 ps of setup and 218.6 ps of
+hold at SS, and 681.8 ps and 132.4 ps at FF. The setup arc at SS is 540.5 ps
+longer than 2.1's. In the wide and narrow modes ``scan_en`` is held at 0 as
+before (section Resets and modes).
 
-The clock latencies moved with the new trees. The tables in section Clocks
-are those of 2.0 and count every macro clock pin, and the tables of 1.1 are
-in the release 1.1 commit (4557a6d).
+The clock latencies moved with the new trees. The table in section Clocks is
+that of 3.0. The table of 2.0, whose trees 2.1 kept, is in
+``doc/tables/clock_latency.rst`` of the release 2.1 commit (2dca7c9).
 
 =========================================  ===================  ===================
-Figure                                     1.1 (run r18)        2.0 (run r20)
+Figure                                     2.1 (run r30)        3.0 (run r34)
 =========================================  ===================  ===================
-insertion at SS, wide / narrow             354.5 / 362.2 ps     370.0 / 373.4 ps
-skew at SS, datapath with egress,          41.9 / 42.2 ps       55.9 / 55.7 ps
-wide / narrow
-power at the workload, wide, TT            321.8 mW             204.3 mW
+insertion at SS, wide                      370.0 ps             368.0 ps
+skew at SS, datapath with egress, wide     55.9 ps              43.9 ps
+worst setup slack, wide, SS                +28.5 ps             +42.6 ps
+worst hold slack, FF                       +10.8 ps             +11.9 ps
+power at the workload, wide, TT            204.3 mW             205.7 mW
 (estimate)
-register files at the workload (estimate)  272.3 mW             156.4 mW
+register files at the workload (estimate)  156.4 mW             156.4 mW
 =========================================  ===================  ===================
 
-The rules for the pins while both reset pins are low are unchanged from 1.1
+The rules for the pins while both reset pins are low are unchanged from 2.1
 (section Resets and modes).
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-This section records release 1.1 for a top that still holds its views.
-Release 2.0 replaces them (section Release 2.0).
-
-Release 1.1 is a functional change on the 1.0 layout, signed off in run r18.
-Its pins, pin order, outline and clock trees are those of 1.0, and its clock
-latencies agreed with 1.0's within 0.1 ps. Its abstract is identical to
-1.0's, because the change was routed inside the 1.0 obstructions
-(specification, section Release 1.1). Its timing models agree with 1.0's
-within 1% or 0.5 ps on every arc except the setup and hold constraints of
-``cfg_req``, whose hold constraint is 68.5 ps lower at SS, and the setup and
-hold of ``cfg_wdata[26]``, ``cfg_wdata[27]`` and ``cfg_wdata[29]``, which
-moved by up to 1.6 ps beside rerouted nets. One clock-to-output table of ``cfg_ack`` at
-TT has five load points where 1.0's has six, with equal values at the shared
-points. In the narrow models the minimum period of ``clk_wb``, which then
-clocks only the switch controller, rose from 412.6 to 439.7 ps at SS, still
-far below the 678.2 ps period. While both reset pins are low, ``clk_wb`` runs
-the datapath and egress trees, and the east valids are low and
-``east_supply`` zero within 50 ns of the later pin falling, so ``clk_wb`` and
-``clk_nb`` must run while both pins are low. The register-port rows that
-changed are in the interface, sections Register-port protocol and Requests
-that meet.
+The release notes (``doc/release_notes.rst``) give each earlier release with
+its commit, its figures, the runs that measured them and what it changed for
+integration. A top that holds the views of release 2.0 or 2.1 must replace
+the abstract and every timing model with those of 3.0, while its pins, pin
+order and outline stay as they are.

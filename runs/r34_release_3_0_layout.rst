@@ -13,7 +13,8 @@ Clock stage
 
 The stage found six regions with edges at x = 2.16, 25.82, 73.14, 120.47,
 174.66, 223.95 and 273.24 um, made 10 band gate copies (each band has
-registers in every region, and the original serves region 0), 34 top cells
+registers in every region, and the original, which stands just east of the
+first edge, serves region 1), 34 top cells
 (trunk, branch cells with dummies and region drivers of three trees), 75
 stage cells and 81 leaf nets, and put 812 clock nets on M4 to M6. It added
 112 leaf stage cells ahead of the leaf trees of 100 sinks or less (two BUFx2
@@ -78,7 +79,8 @@ gate (``build/colfax_dpd/final/clocks_*.txt``)::
     ss wide clk_wb  datapath read     class    40 sinks  40 macros  324.1  330.1  336.8  12.7
 
 The insertion goal of 360 ps is missed by 8.0 ps (``make check-clock-goals``
-fails, and the item stands in ``signoff/pending``); the skew goal and every
+fails with ``clock_report: FAIL ss wide clk_wb datapath+egress insertion 368.0
+ps over 360 ps``, and the item stands in ``signoff/pending``); the skew goal and every
 release's targets are met (``make check-clocks`` passes). The clock slew
 check passes in every mode at SS, TT and FF, worst 82.2 ps at a region
 driver's input.
@@ -86,7 +88,9 @@ driver's input.
 Second netlist
 --------------
 
-The sources with the 2.1 change taken out synthesize to another netlist. The
+The sources with the 2.1 change taken out synthesize to another netlist
+(setup at synthesis -229.6 ps against -154.7 ps with ideal clocks, 91,238
+cells on the final layout against 90,031). The
 same flow gave 368.7 ps of insertion and 43.9 ps of skew in wide at SS
 (367.1 ps and 43.9 ps in narrow), setup +39.4 ps and hold +11.6 ps at
 FF on the flow's own timing: the same figures within 1 ps, and the same miss
