@@ -33,7 +33,8 @@ item stands in `signoff/pending`. Under the release bars an open item fails
 the sign-off, so `make signoff SIGNOFF_FLAGS=--release` ends without
 `SIGNOFF PASS` on this release. Every other goal and target is met.
 
-![Clock trees of release 3.0 over the floorplan](doc/images/colfax_dpd_clocks.png)
+A picture of the clock trees over the floorplan, made by `make clock-picture`
+from the final DEF, stands beside the layout picture in `doc/images/`.
 
 | Target | 3.0 goal | 2.1 figure (run) | 3.0 figure | Run, commit |
 |---|---|---|---|---|
