@@ -51,6 +51,8 @@ r30  2dca7c9  release 2.1, clone (SS)         +28.5     0         +33.4      -- 
 r30  2dca7c9  release 2.1, clone (FF)         +203.2    0         +10.8      --        0    83,045  12,194
 r34  345eca5  3.0 sign-off (SS)               +42.6     0         +33.2      --        0    90,031  12,199
 r34  345eca5  3.0 sign-off (FF)               +209.3    0         +11.9      --        0    90,031  12,199
+r35  345eca5  release 3.0, clone (SS)         +42.6     0         +33.2      --        0    90,031  12,199
+r35  345eca5  release 3.0, clone (FF)         +209.3    0         +11.9      --        0    90,031  12,199
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -61,7 +63,7 @@ written by the sign-off command's ``--record`` option, now from run r34. The r13
 command's slack group alone, with hold the worst of the three modes; their DRC is the router's
 count, and their cell count and area are read from the final DEF. Rows from r16 on are the
 sign-off command's figures on the 1.1 layout; an ECO has no global-route overflow of its own. The r19 rows are the flow's own timing on extracted
-parasitics, with the tap cells counted, as are the r25 rows of two trial layouts that were not committed; the r20, r21, r24 and r34 rows are the sign-off command's.
+parasitics, with the tap cells counted, as are the r25 rows of two trial layouts that were not committed; the r20, r21, r24, r34 and r35 rows are the sign-off command's.
 
 Records
 -------
@@ -103,4 +105,5 @@ Record                                    Subject
 ``r32_main_after_2_1.rst``                make signoff of the main line after 2.1 from a fresh clone, under the release bars
 ``r33_clock_distribution_trials.rst``     designed clock distribution: trials at the clock stage and three layouts
 ``r34_release_3_0_layout.rst``            the 3.0 layout, its clock budget against the layout, sign-off, second netlist and views
+``r35_release_3_0.rst``                   release 3.0 from a fresh clone: make signoff under the release bars, CI
 ========================================  ===============================================================

@@ -29,9 +29,11 @@ size and every pin.
 Release 3.0 is not signed off at its insertion goal. The clock insertion is
 368.0 ps against the goal of 360 ps, within the 380 ps target of every
 release, after three clock distributions that missed it (run r33), and the
-item stands in `signoff/pending`. Under the release bars an open item fails
-the sign-off, so `make signoff SIGNOFF_FLAGS=--release` ends without
-`SIGNOFF PASS` on this release. Every other goal and target is met.
+item stands in `signoff/pending`. From a fresh clone, `make signoff
+SIGNOFF_FLAGS=--release` gives `SIGNOFF PASS` from the sign-off command under
+the release bars, and every own check passes but `make check-clock-goals`,
+so the make target fails on that goal alone (run r35). Every other goal and
+target is met.
 
 A picture of the clock trees over the floorplan, made by `make clock-picture`
 from the final DEF, stands beside the layout picture in `doc/images/`.
@@ -56,7 +58,8 @@ from the final DEF, stands beside the layout picture in `doc/images/`.
 | Second netlist (sources without the 2.1 change), same flow | clock goals | -- | 368.7 ps, skew 43.9 ps: insertion goal missed as above | r34, 345eca5 |
 
 Run r34 is the 3.0 layout and its sign-off, and run r35 the release run from
-a fresh clone. Releases 1.0 to 2.1 are in `doc/release_notes.rst`; 2.0 and
+a fresh clone of commit 345eca5, whose layout and abstract are byte-identical
+to r34's. Releases 1.0 to 2.1 are in `doc/release_notes.rst`; 2.0 and
 2.1 rebuild from commit 2dca7c9.
 
 ## Building and checking
