@@ -109,6 +109,12 @@ estimates against the 15 ps of the specification (the routed read clocks
 arrive 324 to 337 ps, the tap registers 339 to 361 ps), and that of the delay
 lines 8 to 17 ps.
 
+The equivalence of the ten band gate copies rests on the project's fold
+before the proof, a structural check of cell, enable, test enable and clock
+root, since the equivalence checker found no partner for a copied gate's
+latch. The clock slew limit is one value, taken at SS, so the checks at TT
+and FF leave some 30 ps of room.
+
 The register files have a typical-only timing view and no power model of
 their own, so the register-file paths, the power and the IR drop are
 estimates, as the sign-off command notes.
