@@ -168,13 +168,19 @@ export CLOCK_SWITCH_ROOTS = u_clock_switch.u_scan_wb.u_mux u_clock_switch.u_scan
 export READ_GATE_PATTERN = u_read_gate[0-3]\.
 export BAND_GATE_PATTERN = u_gate_band_([ab])\.
 export CLOCK_LINE_STAGE = BUFx16f_ASAP7_75t_$(PRIMARY_VT)
-export CLOCK_READ_STAGE = BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx4_ASAP7_75t_$(PRIMARY_VT) BUFx12f_ASAP7_75t_$(PRIMARY_VT)
+export CLOCK_READ_STAGE = BUFx6f_ASAP7_75t_$(PRIMARY_VT) BUFx12f_ASAP7_75t_$(PRIMARY_VT)
+# first cells of the read stage by their extra delay in ps over BUFx6f ahead of the BUFx12f, at SS on the clock
+# stage's estimates (run r36)
+export CLOCK_READ_FIRST_CELLS = BUFx6f_ASAP7_75t_$(PRIMARY_VT):0 BUFx3_ASAP7_75t_$(PRIMARY_VT):2 \
+    BUFx2_ASAP7_75t_$(PRIMARY_VT):5 BUFx4_ASAP7_75t_$(PRIMARY_VT):9
+# aimed on the clock stage's estimates, which the routed layout reads 2 to 4 ps larger (run r36), for the 15 ps lead
+export CLOCK_READ_LEAD = 12
 export CLOCK_EGRESS_STAGE = $(CLOCK_UNGATED_STAGE)
 export CLOCK_CFG_STAGE = $(CLOCK_UNGATED_STAGE)
-export CLOCK_SWITCH_STAGE = $(CLOCK_UNGATED_STAGE) $(foreach n,1 2 3 4 5 6 7 8,$(CLOCK_TRIM_BUFFER))
+export CLOCK_SWITCH_STAGE = $(CLOCK_UNGATED_STAGE) $(foreach n,1 2 3 4 5 6,$(CLOCK_TRIM_BUFFER))
 export CLOCK_UNGATED_STAGE = BUFx4_ASAP7_75t_$(PRIMARY_VT)
 export CLOCK_TRIM_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT)
 export CLOCK_TRIM_STEP = 18
-export CLOCK_LEAF_STAGES = 100:2
+export CLOCK_LEAF_STAGES = 100:1
 export CLOCK_WRITE_STAGE = BUFx12f_ASAP7_75t_$(PRIMARY_VT)
 export CLOCK_LEAF_LAYERS = M4-M6

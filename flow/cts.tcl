@@ -236,7 +236,6 @@ for {set k 0} {$k < $region_count} {incr k} {
     lappend all_regions $k
 }
 set leaf_nets {}
-set cfg_leaves [dict create]
 
 # datapath tree
 lassign [build_top datapath $::env(CLOCK_DATAPATH_ROOT) $all_regions] datapath_loads_net datapath_regions
@@ -279,6 +278,10 @@ foreach iterm $loads {
     }
     dict for {k members} $groups {
         if {$k == $home} {
+            # the band gate itself moves to the centre of its own region's registers, as its copies stand at theirs
+            lassign [centre_of $members] x y
+            $inst setPlacementStatus PLACED
+            place_near $inst $x $y [expr {10 * $row_height}]
             lappend band_gates $inst
             continue
         }
@@ -287,7 +290,7 @@ foreach iterm $loads {
             [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
         }
         lassign [centre_of $members] x y
-        place_near $copy $x $y
+        place_near $copy $x $y [expr {10 * $row_height}]
         set net [new_net clkgate_band_${band}_r${k}_clk]
         [$copy findITerm GCLK] connect $net
         move_loads $members $net
@@ -299,6 +302,27 @@ foreach iterm $loads {
     }
 }
 puts "cts: $gate_copies band gate copies"
+
+# The placement put each tap gate beside its read gates at the macros. Its registers stand further into the band,
+# so the tap gate moves to their centre, where its leaf tree starts, though not out of its own column's region,
+# and the read gates stay at the macros.
+set tap_gates {}
+foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp $::env(TAP_GATE_PATTERN) [$inst getName]]} {
+        set k [region_of $inst]
+        lassign [centre_of [input_loads [output_net $inst]]] x y
+        set margin [expr {4 * $row_height}]
+        set x [expr {min(max($x, [lindex $region_edges $k] + $margin), [lindex $region_edges [expr {$k + 1}]] - $margin)}]
+        $inst setPlacementStatus PLACED
+        place_near $inst $x $y [expr {10 * $row_height}]
+        set box [$inst getBBox]
+        puts [format "cts: tap gate %s to (%.1f, %.1f) um, its registers' centre at (%.1f, %.1f) um" [$inst getName] \
+            [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}] \
+            {*}[lmap v [centre_of [input_loads [output_net $inst]]] {expr {$v / double($dbu)}}]]
+        lappend tap_gates $inst
+    }
+}
 
 # The equivalence check folds each copy into its band gate, which it accepts only on the same enable and test
 # enable nets, so repair may not split or remap these nets.
@@ -423,7 +447,6 @@ dict for {k members} $cfg_groups {
                 [$box xCenter] [$box yCenter]]
             set net $gated
             lappend leaf_nets $net
-            dict set cfg_leaves [$net getName] 1
         } else {
             lappend registers $iterm
         }
@@ -432,7 +455,6 @@ dict for {k members} $cfg_groups {
         lassign [centre_of $registers] x y
         set net [add_stage clkstage_cfg_$k $::env(CLOCK_CFG_STAGE) $driver_net $registers $x $y]
         lappend leaf_nets $net
-        dict set cfg_leaves [$net getName] 1
     }
 }
 odb::dbNet_destroy $cfg_loads_net
@@ -520,6 +542,35 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -buf_list $:
 set_propagated_clock [all_clocks]
 source $::env(CTS_AFTER_TCL)
 
+# The builder puts a root cell at the top of every leaf tree. Where that cell drives a single cell of the tree, it
+# only adds its delay, so it is taken out and the gate-level cell drives the next level itself. The delay lines'
+# trees keep theirs, since their clock pins' lead over the line registers is sized on it.
+set roots_removed 0
+foreach net $leaf_nets {
+    if {[string match clkstage_line_* [[[$net getFirstOutput] getInst] getName]]} {
+        continue
+    }
+    set loads [input_loads $net]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$root getMaster] getName]] || [regexp {^clk(stage|trim|top|region)_} [$root getName]]} {
+        continue
+    }
+    set root_net [output_net $root]
+    set next [input_loads $root_net]
+    if {[llength $next] != 1 || ![regexp {^BUF} [[[[lindex $next 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    [lindex $next 0] disconnect
+    [lindex $next 0] connect $net
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    incr roots_removed
+}
+puts "cts: $roots_removed leaf tree root cells that drove a single cell taken out"
+
 # Every clock net below the top trees is kept on the layers whose wire values the estimates use, so that the trim
 # below, measured on placement estimates, holds once the nets are routed.
 set leaf_layer_nets {}
@@ -541,8 +592,8 @@ puts "cts: [llength $leaf_layer_nets] clock nets on $::env(CLOCK_LEAF_LAYERS)"
 source [file join [file dirname [info script]] clock_trim.tcl]
 
 # bank read gates
-# Each read gate hangs on its tap gate's net, and a designed stage below it makes the macro clock lead the tap's
-# registers by the lead of the clock specification.
+# Each read gate hangs on its tap gate's net with a designed stage below it, shorter than the tap's leaf tree, and
+# trim cells ahead of the stage bring its macro clock to the read-clock lead ahead of the tap's registers.
 foreach gate $read_gates {
     regexp {tap_([ab])[^0-9]*([0-9]+)} [$gate getName] -> band tap
     regexp {read_gate([0-9])} [$gate getName] -> bank
@@ -551,6 +602,50 @@ foreach gate $read_gates {
     add_stage clkstage_read_${band}${tap}_$bank $::env(CLOCK_READ_STAGE) $gated $pins [[[lindex $pins 0] getBBox] xCenter] \
         [[$gate getBBox] yCenter]
 }
+# The stage is measured once with its fastest first cell. The delay that it lacks for the lead is then made of whole
+# trim cells and a first cell chosen from CLOCK_READ_FIRST_CELLS by its extra delay over the fastest, so that the
+# lead lands within about half the smallest gap between those delays instead of half a trim step.
+estimate_parasitics -placement
+set read_trims 0
+set read_plan [dict create]
+foreach gate $read_gates {
+    regexp {tap_([ab])[^0-9]*([0-9]+)} [$gate getName] -> band tap
+    regexp {read_gate([0-9])} [$gate getName] -> bank
+    set tap_gate [lindex [lmap inst $tap_gates {expr {[regexp "tap_$band\[^0-9\]*$tap\[^0-9\]" [$inst getName]] ? $inst : [continue]}}] 0]
+    set registers [mean_arrival [output_net $tap_gate]]
+    set lacking [expr {$registers - $::env(CLOCK_READ_LEAD) - [mean_arrival [output_net $gate]]}]
+    set best [list [lindex [split [lindex $::env(CLOCK_READ_FIRST_CELLS) 0] :] 0] 0 1e9]
+    foreach choice $::env(CLOCK_READ_FIRST_CELLS) {
+        lassign [split $choice :] cell extra
+        for {set count 0} {$count * $::env(CLOCK_TRIM_STEP) + $extra <= $lacking + $::env(CLOCK_TRIM_STEP)} {incr count} {
+            set error [expr {abs($lacking - $count * $::env(CLOCK_TRIM_STEP) - $extra)}]
+            if {$error < [lindex $best 2]} {
+                set best [list $cell $count $error]
+            }
+        }
+    }
+    lassign $best cell count
+    set first [$block findInst clkstage_read_${band}${tap}_${bank}_0]
+    if {[[$first getMaster] getName] ne $cell} {
+        replace_cell [$first getName] $cell
+        $first setPlacementStatus PLACED
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::env(CLOCK_TRIM_BUFFER) -load_pins [get_pins "[$first getName]/A"] \
+            -buffer_name clktrim_read_${band}${tap}_${bank}_$index -net_name clktrim_read_${band}${tap}_${bank}_${index}_net
+    }
+    incr read_trims $count
+    dict set read_plan $gate [list $tap_gate $lacking $cell $count]
+}
+estimate_parasitics -placement
+dict for {gate plan} $read_plan {
+    lassign $plan tap_gate lacking cell count
+    regexp {tap_([ab])[^0-9]*([0-9]+)} [$gate getName] -> band tap
+    regexp {read_gate([0-9])} [$gate getName] -> bank
+    puts [format "cts: read clock %s%s bank %s lacked %.1f ps: first cell %s and %d trim cells, lead now %.1f ps" $band $tap \
+        $bank $lacking $cell $count [expr {[mean_arrival [output_net $tap_gate]] - [mean_arrival [output_net $gate]]}]]
+}
+puts "cts: $read_trims trim cells at the read stages"
 
 # delay-line clock pins
 dict for {line group} $line_groups {
