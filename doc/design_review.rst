@@ -252,20 +252,19 @@ the specification, section Clock distribution.
     so one band gate can't hang at the gate               the original and copies on the same enable and             (``make check-clocks``, rows
     level under one region driver: its gated              ``scan_en``, each at its registers; its leaf tree is a     ``band_copy``); equivalence of the final
     subtree would reach about 95 um further               stage of its own, trimmed to the common latency            netlist with the copies (``make equiv``)
-    than a tap gate's                                                                                                (r34)
+    than a tap gate's                                                                                                (r34, r36)
 40  A copied top tree matches neither the       serious   One common latency for every leaf tree of every tree,      clock report of egress and ``clk_cfg``
-    egress nor the ``clk_cfg`` tree to the                branch cells with dummy loads in the copied tops, designed  against the datapath in wide, narrow and
-    datapath, nor the regions to one another:            stage cells at the gate level of every tree, and a trim   shift (``make check-clocks``, r34); the
-    the 2.1 egress tree came out 37 ps early              of each leaf tree's measured residue, counted in the       second netlist's clock report (r34)
-                                                          record
+    egress nor the ``clk_cfg`` tree to the                branch cells with dummy loads in the copied tops,          against the datapath in wide, narrow and
+    datapath, nor the regions to one another:             designed stage cells at the gate level of every tree, and  shift (``make check-clocks``, r34, r36);
+    the 2.1 egress tree came out 37 ps early              a trim of each leaf tree's measured residue below its      the second netlist's clock report (r34,
+                                                          region driver, counted in the record                       r36)
 41  The expected setup gain from common path    moderate  The specification budgets the OCV of paths that part at    sign-off slack in wide at SS; the record
-    pessimism removal does not reach the                  the trunk, the region driver or a gate, and lists the      names where the worst path's gain came
-    worst path, whose registers share one                 paths that cross a region edge                             from (r34)
-    band gate
-42  The read-clock lead has no designed stage   moderate  A designed stage below each bank gate, sized as the tap's  lead per tap in the clock stage's log and
-    and no line in the skew budget                        leaf tree less a named lead of 15 ps, which stands in     hold of the read addresses at FF at
-                                                          the insertion and skew budgets                             sign-off (r34)
+    pessimism removal does not reach the worst            the trunk, the region driver or a gate, and lists the      names where the worst path's gain came
+    path, whose registers share one band gate             paths that cross a region edge                             from (r34)
+42  The read-clock lead has no designed stage   moderate  A designed stage below each bank gate, sized by a measure  lead per bank and tap in the clock stage's
+    and no line in the skew budget                        of the tap's registers less a named lead of 15 ps, which   log; hold of the read addresses at FF at
+                                                          stands in the insertion and skew budgets                   sign-off (r34, r36)
 43  The 47 macro clock pins were counted as     moderate  40 gated and 7 ungated pins; each delay line's clock pins  lead per delay line in the clock stage's
-    gated, and the delay lines, which carry               and its registers share one driver at the macro, with a   log; every macro clock pin counted by the
-    the worst hold, had no lead                           stage for the same lead                                    clock report; hold at FF (r34)
+    gated, and the delay lines, which carry               and its registers share one driver at the macro, with a    log; every macro clock pin counted by the
+    the worst hold, had no lead                           stage for the same lead                                    clock report; hold at FF (r34, r36)
 ==  ==========================================  ========  =========================================================  ==========================================

@@ -636,9 +636,10 @@ Regions 1 to 5 are the five tap columns, each from the west edge of its
 westmost macro in either row to the next column's, and region 5 also holds the
 east logic (last sums, saturation and the east output registers). The edges
 are found by query from the macro rows and lie at x = 2.16, 25.82, 73.14,
-120.47, 174.66, 223.95 and 273.24 um. Each tap gate stands at the middle of
-its column, so a tap's gate, its four bank read gates and most of its
-registers share one region.
+120.47, 174.66, 223.95 and 273.24 um. A tap's gate, its four bank read gates and
+most of its registers share one region: the placement puts the tap gate
+beside its read gates at the middle of its column, and the clock stage moves
+it to the centre of its registers, within its column's region.
 
 A band's magnitude registers (about 1,240 a band, CORDIC and sample chain) lie
 at x below 60 um. With four equal regions of 68 um they all fell in region 0,
@@ -653,18 +654,18 @@ between neighbouring regions, and the west logic's outputs to the taps.
 Top tree
 ~~~~~~~~
 
-=============================  =============  =================================================================
-Cell or net                    Cell           Place
-=============================  =============  =================================================================
-trunk ``clktop_<tree>_0``      BUFx16f, LVT   mouth of the clock gap, above its scan mux, one row above the
-                                              south macro row
-branch ``clktop_<tree>_        BUFx16f, LVT   beside the trunk, one a region
-branch_1_<k>``
-region driver                  BUFx16f, LVT   middle of its region in x, middle of the band in y (68.85 um,
-``clkregion_<tree>_<k>``                      between the macro rows at 35.76 and 101.94 um)
-branch net                     M6 to M7       from a branch cell to its region driver, routed lengths matched
-                                              within 2 um
-=============================  =============  =================================================================
+================================  =============  =================================================================
+Cell or net                       Cell           Place
+================================  =============  =================================================================
+trunk ``clktop_<tree>_0``         BUFx16f, LVT   mouth of the clock gap, above its scan mux, one row above the
+                                                 south macro row
+branch                            BUFx16f, LVT   beside the trunk, one a region
+``clktop_<tree>_branch_1_<k>``
+region driver                     BUFx16f, LVT   middle of its region in x, middle of the band in y (68.85 um,
+``clkregion_<tree>_<k>``                         between the macro rows at 35.76 and 101.94 um)
+branch net                        M6 to M7       from a branch cell to its region driver, routed lengths matched
+                                                 within 2 um
+================================  =============  =================================================================
 
 The coordinates are computed by query from the core area and the macro rows,
 and the cells are placed at the nearest free sites and fixed. The top nets
@@ -691,11 +692,21 @@ ungated macro clock pins, and in region 0 one driver (BUFx4) at each delay
 line. A band's registers run the whole width, so the band gate
 ``u_gate_band_<a|b>`` serves the region where it stands, and the flow adds a
 copy ``clkgate_band_<a|b>_r<k>`` on the same enable and ``scan_en`` for each
-further region that holds registers of the band, each placed at its
-registers. The final netlist is proved equal to the RTL with the copies in
-place. The ``clk_cfg`` tree has the same gate level: the 41 table write gates
-hang on its region drivers, each with a BUFx12f at its macro pin (25 fF), and
-the register port's registers stand behind a BUFx4 stage cell.
+further region that holds registers of the band. The final netlist is proved
+equal to the RTL with the copies in place. The ``clk_cfg`` tree has the same
+gate level: the 41 table write gates hang on its region drivers, each with a
+BUFx12f at its macro pin (25 fF), and the register port's registers stand
+behind a BUFx4 stage cell.
+
+Every clock gate and stage cell of the gate level stands at the centre of the
+sinks that it serves, found by query and taken to the nearest free site
+within ten rows: the band gates and their copies at their region's registers,
+the tap gates at their registers (kept inside their column's region), the
+stage cells at their sinks, and each delay line's driver at the line's clock
+pins. A leaf tree then starts from the middle of its sinks. At the tap columns' macros, where the placement puts the
+tap gates beside their read gates, tap B0's gate stood 25 um from the root of
+its leaf tree, and its leaf tree came out 10 to 18 ps later than the others
+(run r36).
 
 Leaf trees and the common latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -704,22 +715,35 @@ The tree builder builds a leaf tree below every gate-level cell, with BUFx8,
 BUFx12 and BUFx16f (LVT), at most 64 sinks a leaf buffer and a slew aim of
 60 ps at the registers. Every clock net below the top trees is routed on M4
 to M6, the layers whose wire values the clock stage's estimates take. The
-builder has no latency target, and a leaf tree's latency grows with its
-sinks, from about 70 ps for 60 sinks to about 135 ps for a tap's 761
-registers. The tap gates' leaf trees are the largest, and the common latency
-target is the mean of their ten mean latencies. A leaf tree of at most 100 sinks gets a designed stage
-of two BUFx2 ahead of its root cell, since it comes out some 45 ps early.
-Every other leaf tree is then measured once, and one that falls short of the
-common latency by more than half a trim step (a BUFx2, 18 ps) gets that many
-trim cells ahead of its root cell. The run record lists their count and the
-ps they correct. The tap gates' leaf trees take no trim cells: a trim cell
-ahead of a tap gate would also delay its bank read gates, and on the routed
-layout the ten tap leaf trees lie within about 20 ps of one another while
-their estimates spread further. The egress leaf is trimmed to the same
-target. The ``clk_cfg`` leaves are trimmed to it below the scan mux, so that
-in mode ``shift``, where ``scan_clk`` drives every tree, the trees match below
-the scan muxes. The switch controller's own registers get a stage of a BUFx4
-and eight BUFx2 and are trimmed to the datapath latency from the clock pin.
+builder puts a root cell at the top of each leaf tree. Where that cell drives
+a single cell of the tree, as it did at half of the tap gates, it adds about
+22 ps and nothing else, so the clock stage takes it out and the gate-level
+cell drives the next level; the delay lines' leaf trees keep theirs, since
+their clock pins' lead is sized on it. The builder has no latency target, and
+a leaf tree's latency grows with its sinks, from about 70 ps for 60 sinks to
+about 120 to 140 ps for a tap's 761 registers, below the region driver.
+
+The tap gates' leaf trees are the largest, and the common latency target is
+the mean of their ten mean latencies, each measured from the output of its
+region driver. The top trees are matched by design (equal cells and loads,
+branch nets routed to one length), and their placement estimates know nothing
+of the length that the router adds to the shorter branches, so every leaf
+tree is measured and matched below its region driver: measured from the clock
+pin, region 3's trees were trimmed 12 to 16 ps too much (run r34). A leaf tree
+of at most 100 sinks gets a designed stage of one BUFx2 ahead of its
+gate-level cell. Every other leaf tree is then measured once, on placement
+estimates, which read the leaf trees within about 4 ps of the routed layout
+below the region drivers (run r36), and one that falls short of the common
+latency by a whole trim step (a BUFx2, 18 ps) or more gets a trim cell ahead
+of its gate-level cell for each whole step, so that no trimmed leaf tree lands
+after the common latency. The run record lists their count and the ps they
+correct. The tap gates' leaf trees take no trim cells, since a trim cell ahead
+of a tap gate would also delay its bank read gates. The egress and
+``clk_cfg`` leaves are trimmed to the same target below their region drivers,
+so that in mode ``shift``, where ``scan_clk`` drives every tree, the trees
+match below the scan muxes. The switch controller's own registers, which have
+no region driver, get a stage of a BUFx4 and six BUFx2 and are trimmed to the
+common latency from the clock pin, on the region drivers' mean arrival.
 
 Macro clocks and the read-clock lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,40 +751,47 @@ Macro clocks and the read-clock lead
 Of the 47 macro clock pins of the datapath tree, the 40 gain read clocks pass
 a bank read gate and the shaping table's read clock and the six delay-line
 clocks are ungated. A bank read gate hangs on the region net beside its tap
-gate. Below it a designed stage of two BUFx4, a BUFx2 and a BUFx12f drives
-the one macro pin (25 fF), sized as the tap's leaf tree less the read-clock
-lead. Each delay line's two clock pins and its registers share the line's
-driver, and a BUFx16f drives the two pins, since the line's leaf tree is
-small and its two leaf stage cells stand ahead of the shared driver.
+gate. Below it a designed stage of a first cell and a BUFx12f drives the one
+macro pin (25 fF). The stage is first built with a BUFx6f as its first cell
+and measured once against the mean of its tap's registers; the delay that it
+lacks for the lead is then made of whole trim cells (BUFx2, 18 ps) and a first
+cell chosen from BUFx6f, BUFx3, BUFx2 and BUFx4, which add 0, 2, 5 and 9 ps
+ahead of the BUFx12f at SS, so that each read clock lands within about 5 ps of
+the aim instead of half a trim step. Each delay line's two clock pins and its
+registers share the line's driver, and a BUFx16f drives the two pins, since
+the line's leaf tree is small and its leaf stage cell stands ahead of the
+shared driver.
 
 The read-clock lead is 15 ps: the macro clocks arrive 15 ps before their
 address flip-flops. A macro asks for 50 ps of hold on its address pins, and
 a flip-flop's clock to output is about 25 ps at FF, so each ps of lead saves
 a ps of hold padding on the 280 gain read-address pins and the 18 delay-line
 address pins. The lead must stay below half the skew goal (22.5 ps), since it
-is skew between the macro pins and the registers.
+is skew between the macro pins and the registers. The clock stage aims at
+12 ps on its estimates, which the routed layout reads 2 to 4 ps larger
+(run r36).
 
 Budgets
 ~~~~~~~
 
-=================================================  =========  ==============
-Insertion stage, datapath clock                    Budget     Running total
-=================================================  =========  ==============
-pin, pin buffer and switch mux                     75 ps      75 ps
-scan mux                                           30 ps      105 ps
-top tree: trunk, branch cell, branch, region       100 ps     205 ps
+=================================================  ========================  ==============
+Insertion stage, datapath clock                    Budget                    Running total
+=================================================  ========================  ==============
+pin, pin buffer and switch mux                     75 ps                     75 ps
+scan mux                                           30 ps                     105 ps
+top tree: trunk, branch cell, branch, region       100 ps                    205 ps
 driver
-gate level: region net and gate or stage cell      35 ps      240 ps
-leaf tree to the common latency, trims included    120 ps     360 ps
+gate level: region net and gate or stage cell      35 ps                     240 ps
+leaf tree to the common latency, trims included    120 ps                    360 ps
 bank-gate stage (read clocks)                      leaf less the 15 ps lead
-=================================================  =========  ==============
+=================================================  ========================  ==============
 
 ==================================================  =========
 Skew item, datapath with egress                     Budget
 ==================================================  =========
-top tree: matched branches and equal cells          2 ps
-leaf trees against the common latency (half a       19 ps
-trim step and the builder's skew in a leaf tree)
+top tree: matched branches and equal cells          6 ps
+leaf trees against the common latency (a trim       15 ps
+step below it, the taps' spread above it)
 gated against ungated branches                      5 ps
 egress against datapath                             4 ps
 read-clock lead                                     15 ps
