@@ -19,48 +19,45 @@ Release 3.0 is a new base layout of the block with a clock distribution
 designed from the floorplan and built by script (specification, section Clock
 distribution): a top tree from each scan mux through matched branches to one
 driver in each of six regions, one gate per region for each band, every leaf
-tree below exactly one gate-level cell, a trim of the leaf trees to one
-common latency, and designed stages that let the table and delay-line clocks
-lead their address registers by 15 ps. Function, registers, latency, die,
-rows, pins, pin order and macro places are those of release 2.1, whose change
-to the bank read gates the sources now hold, and the abstract keeps 2.1's
-size and every pin.
+tree below exactly one gate-level cell placed at the centre of its sinks, a
+trim of the leaf trees to one common latency below the region drivers, and
+designed stages that let the table and delay-line clocks lead their address
+registers by about 15 ps. Function, registers, latency, die, rows, pins, pin
+order and macro places are those of release 2.1, whose change to the bank
+read gates the sources now hold, and the abstract keeps 2.1's size and every
+pin.
 
-Release 3.0 is not signed off at its insertion goal. The clock insertion is
-368.0 ps against the goal of 360 ps, within the 380 ps target of every
-release, after three clock distributions that missed it (run r33), and the
-item stands in `signoff/pending`. From a fresh clone, `make signoff
-SIGNOFF_FLAGS=--release` gives `SIGNOFF PASS` from the sign-off command under
-the release bars, and every own check passes but `make check-clock-goals`,
-so the make target fails on that goal alone (run r35). Every other goal and
-target is met.
+The layout meets every goal of release 3.0 and every target of the
+specification (run r36), and the sign-off command gives `SIGNOFF PASS`.
+The first 3.0 layout (run r34) missed the insertion goal at 368.0 ps; run r36
+gives the causes and the changes of the clock stage that brought it to
+353.8 ps.
 
 A picture of the clock trees over the floorplan, made by `make clock-picture`
 from the final DEF, stands beside the layout picture in `doc/images/`.
 
 | Target | 3.0 goal | 2.1 figure (run) | 3.0 figure | Run, commit |
 |---|---|---|---|---|
-| Insertion, either clock pin to any sink, SS | <= 360 ps (target 380) | 370.0 ps wide, 373.4 narrow (r30) | 368.0 ps wide, 366.7 narrow: goal missed | r34, 345eca5 |
-| Skew, datapath with egress, SS | <= 45 ps (target 60) | 55.9 ps wide, 55.7 narrow (r30) | 43.9 ps wide and narrow | r34, 345eca5 |
-| Skew, `clk_cfg`, SS | <= 45 ps | 24.3 ps (r30) | 26.9 ps | r34, 345eca5 |
-| Clock slew at every pin of every tree, every mode at SS, TT, FF | <= 116 ps | 116.4 ps at SS (measured in this release's check) | 82.2 ps at SS, 78.8 TT, 78.2 FF | r34, 345eca5 |
-| Setup, wide at SS, 5% OCV, 20 ps uncertainty | >= +30 ps | +28.5 ps (r30) | +42.6 ps (TT +152.6, FF +209.3); narrow +193.4, shift +509.7 at SS | r34, 345eca5 |
-| Hold, every mode at SS, TT, FF | >= 6 ps | +10.8 ps at FF (r30) | +11.9 ps at FF, +19.8 at TT, +33.2 at SS | r34, 345eca5 |
-| Power at the workload, TT (estimate) | <= 216.7 mW | 204.3 mW (r30) | 205.7 mW | r34, 345eca5 |
-| SLVT share | <= 35% | 17.6% (r30) | 19.0% | r34, 345eca5 |
-| Static IR drop per rail (estimate) | <= 2% | 1.75% (r30) | 1.75% (12.3 mV) | r34, 345eca5 |
-| Throughput and latency | 1474.56 MS/s a band, 37 cycles at both rates | met (r30) | 1474.6 MS/s, 37 wide and narrow | r34, 345eca5 |
-| Outline, pins, pin order, macro places | equal to 2.1's | 275.40 x 137.70 um | equal (floorplan check against 1.1's committed view, 262 pins; abstract and 260 pins identical to 2.1's views) | r34, 345eca5 |
-| Bench, coverage, mutants, faults | every run passes, bars of the limits | 18 of 18 (r30) | 18 of 18; coverage and mutants pass; faults 23 of 23 | r34, 345eca5 |
-| Equivalence, final netlist equal to the RTL | proved | proved (r30) | proved, with the ten band gate copies folded into their gates | r34, 345eca5 |
-| Bank-gate enable setup slack | >= 100 ps | 107.8 ps (r32) | 123.4 ps | r34, 345eca5 |
-| DRC, LVS, routing | clean | clean (r30) | clean, 0 router violations | r34, 345eca5 |
-| Second netlist (sources without the 2.1 change), same flow | clock goals | -- | 368.7 ps, skew 43.9 ps: insertion goal missed as above | r34, 345eca5 |
+| Insertion, either clock pin to any sink, SS | <= 360 ps (target 380) | 370.0 ps wide, 373.4 narrow (r30) | 353.8 ps wide, 352.8 narrow | r36, 6e7600a |
+| Skew, datapath with egress, SS | <= 45 ps (target 60) | 55.9 ps wide, 55.7 narrow (r30) | 40.4 ps wide and narrow | r36, 6e7600a |
+| Skew, `clk_cfg`, SS | <= 45 ps | 24.3 ps (r30) | 18.4 ps | r36, 6e7600a |
+| Clock slew at every pin of every tree, every mode at SS, TT, FF | <= 116 ps | 116.4 ps at SS (measured in this release's check) | 80.3 ps at SS, 76.9 TT, 76.3 FF | r36, 6e7600a |
+| Setup, wide at SS, 5% OCV, 20 ps uncertainty | >= +30 ps | +28.5 ps (r30) | +45.4 ps (TT +188.1, FF +231.2); narrow +193.2, shift +510.5 at SS | r36, 6e7600a |
+| Hold, every mode at SS, TT, FF | >= 6 ps | +10.8 ps at FF (r30) | +10.6 ps at FF, +20.0 at TT, +24.4 at SS | r36, 6e7600a |
+| Power at the workload, TT (estimate) | <= 216.7 mW | 204.3 mW (r30) | 205.6 mW | r36, 6e7600a |
+| SLVT share | <= 35% | 17.6% (r30) | 22.3% | r36, 6e7600a |
+| Static IR drop per rail (estimate) | <= 2% | 1.75% (r30) | 1.75% (12.3 mV) | r36, 6e7600a |
+| Throughput and latency | 1474.56 MS/s a band, 37 cycles at both rates | met (r30) | 1474.6 MS/s, 37 wide and narrow | r36, 6e7600a |
+| Outline, pins, pin order, macro places | equal to 2.1's | 275.40 x 137.70 um | equal (floorplan check against 1.1's committed view, 262 pins; abstract and 260 pins identical to 2.1's views) | r36, 6e7600a |
+| Bench, coverage, mutants, faults | every run passes, bars of the limits | 18 of 18 (r30) | 18 of 18; coverage and mutants pass; faults 23 of 23 | r36, 6e7600a |
+| Equivalence, final netlist equal to the RTL | proved | proved (r30) | proved, with the ten band gate copies folded into their gates | r36, 6e7600a |
+| Bank-gate enable setup slack | >= 100 ps | 107.8 ps (r32) | 141.6 ps | r36, 6e7600a |
+| DRC, LVS, routing | clean | clean (r30) | clean, 0 router violations | r36, 6e7600a |
+| Second netlist (sources without the 2.1 change), same flow | clock goals | -- | 353.1 ps, skew 41.3 ps (narrow 352.1, 41.3) | r36, 6e7600a |
 
-Run r34 is the 3.0 layout and its sign-off, and run r35 the release run from
-a fresh clone of commit 345eca5, whose layout and abstract are byte-identical
-to r34's. Releases 1.0 to 2.1 are in `doc/release_notes.rst`; 2.0 and
-2.1 rebuild from commit 2dca7c9.
+Run r36 is the 3.0 layout and its sign-off. Runs r33 to r35 are the first
+distributions and the first 3.0 layout. Releases 1.0 to 2.1 are in
+`doc/release_notes.rst`; 2.0 and 2.1 rebuild from commit 2dca7c9.
 
 ## Building and checking
 
@@ -98,16 +95,15 @@ test enable and clock root (`tools/README.rst` gives why).
 
 ## Open items
 
-The clock insertion goal of release 3.0 is missed (368.0 ps against 360 ps,
-run r34), as are the three clock distributions before it (run r33), and the
-second netlist misses it alike (368.7 ps). The tap gates' leaf trees alone
-reach 360.5 ps, so a lower figure needs shorter leaf trees or a shorter top.
-The trim of the leaf trees is measured on placement estimates, and the routed
-leaf trees other than the taps' land up to 20 ps from the common latency. The
-read-clock lead of the gain macros is 5 to 30 ps per tap on the clock stage's
-estimates against the 15 ps of the specification (the routed read clocks
-arrive 324 to 337 ps, the tap registers 339 to 361 ps), and that of the delay
-lines 8 to 17 ps.
+The clock stage trims the leaf trees by whole steps of a BUFx2 (18 ps)
+measured on placement estimates, and the tree builder's tap leaf trees spread
+over some 20 ps, so the datapath tree spans 313 to 354 ps at SS (run r36);
+the goals leave 6 ps of insertion and 4.6 ps of skew. The read-clock leads of
+the gain macros land at 9.1 to 18.3 ps by bank on the routed layout (12.6 to
+15.7 ps by tap) against the 15 ps of the specification, and those of the
+delay lines at 7.7 to 16.9 ps on the clock stage's estimates. The top tree
+and the gate level take up to 11 and 12 ps more than their budgets, which the
+leaf trees make up.
 
 The equivalence of the ten band gate copies rests on the project's fold
 before the proof, a structural check of cell, enable, test enable and clock
@@ -132,6 +128,12 @@ Control survivor 109 of the 2.1 draw (the settings block's switching flag
 never set) acknowledges in the same cycle as the design. It repeats the
 datapath flush during a switch and raises no acknowledge after a
 register-port reset in a switch, and no test or proof covers it (run r31).
+Survivor 10 of the same draw, the shaping table's write-gate enable stuck at
+1, changes no function but the table's write clock, so the bench cannot see
+it; the own table clock check fails on it in every run, with write edges
+without a table write (`tests/cases/shaping_write_gate_always_on.patch`, run
+r36). The sign-off command's mutant check counts it as a survivor all the
+same, since it runs the bench alone.
 
 The clock-switch proof leaves out metastability and delays, and it needs
 `clk_cfg` well below the sources for the reset's end state (a ratio of about
