@@ -88,9 +88,77 @@ comment-only change of the stage; DEF SHA-256 938abea8...)::
 The 101 trim cells stand ahead of the 41 table write gates of ``clk_cfg``
 (75 cells, one or two each), 8 of the 10 band gate copies (9 cells), 4
 regions' ungated stage cells (4), 2 delay lines' drivers (2), 4 ``clk_cfg``
-stage cells (6) and the two switch stages (5). 56 leaf stage cells (one BUFx2 each) stand ahead of the leaf
-trees of 100 sinks or less. The read stages took 12 BUFx6f, 5 BUFx3, 10 BUFx2
-and 13 BUFx4 as first cells and 50 trim cells; the leads read 8.9 to 15.4 ps
+stage cells (6) and the two switch stages (5). 56 leaf stage cells (one
+BUFx2 each) stand ahead of the leaf trees of 100 sinks or less.
+
+Every trim of the leaf trees, as the clock stage logged it (the net below the
+trimmed gate-level cell, the count of trim cells and the ps that the estimate
+asked for; the write gates' nets carry the synthesis names ``_0152xx_``)::
+
+    clkstage_ungated_2_net, 1 cells for 25.2 ps
+    clkstage_ungated_3_net, 1 cells for 24.6 ps
+    clkstage_ungated_4_net, 1 cells for 25.0 ps
+    clkstage_ungated_5_net, 1 cells for 33.9 ps
+    clkgate_band_b_r5_clk, 2 cells for 41.3 ps
+    clkgate_band_b_r0_clk, 1 cells for 21.6 ps
+    clkgate_band_b_r2_clk, 1 cells for 31.0 ps
+    clkgate_band_b_r3_clk, 1 cells for 22.7 ps
+    clkgate_band_b_r4_clk, 1 cells for 27.7 ps
+    clkgate_band_a_r0_clk, 1 cells for 21.1 ps
+    clkgate_band_a_r2_clk, 1 cells for 29.1 ps
+    clkgate_band_a_r4_clk, 1 cells for 26.2 ps
+    clkstage_line_supply_net, 1 cells for 19.7 ps
+    clkstage_line_b_net, 1 cells for 19.7 ps
+    _015250_, 2 cells for 47.0 ps
+    clkstage_cfg_0_0_net, 2 cells for 39.3 ps
+    _015263_, 2 cells for 39.6 ps
+    _015261_, 2 cells for 39.3 ps
+    _015259_, 2 cells for 39.0 ps
+    _015257_, 1 cells for 20.4 ps
+    _015215_, 2 cells for 38.6 ps
+    _015213_, 2 cells for 38.8 ps
+    _015211_, 1 cells for 35.4 ps
+    _015209_, 2 cells for 36.5 ps
+    clkstage_cfg_5_0_net, 1 cells for 22.4 ps
+    _015271_, 2 cells for 40.1 ps
+    _015269_, 2 cells for 40.1 ps
+    _015267_, 2 cells for 38.0 ps
+    _015265_, 2 cells for 39.7 ps
+    _015223_, 1 cells for 34.3 ps
+    _015221_, 2 cells for 38.0 ps
+    _015219_, 2 cells for 38.6 ps
+    _015217_, 2 cells for 38.6 ps
+    clkstage_cfg_4_0_net, 2 cells for 50.4 ps
+    _015279_, 1 cells for 33.8 ps
+    _015277_, 1 cells for 33.7 ps
+    _015275_, 1 cells for 35.6 ps
+    _015273_, 1 cells for 35.6 ps
+    _015232_, 2 cells for 38.3 ps
+    _015230_, 2 cells for 39.6 ps
+    _015228_, 2 cells for 39.4 ps
+    _015226_, 2 cells for 39.7 ps
+    _015287_, 2 cells for 38.0 ps
+    _015285_, 2 cells for 36.4 ps
+    _015283_, 2 cells for 39.0 ps
+    _015281_, 2 cells for 39.1 ps
+    _015240_, 2 cells for 38.1 ps
+    _015238_, 2 cells for 38.5 ps
+    _015236_, 2 cells for 40.2 ps
+    _015234_, 2 cells for 40.1 ps
+    clkstage_cfg_2_0_net, 1 cells for 21.2 ps
+    _015295_, 2 cells for 38.5 ps
+    _015293_, 2 cells for 37.4 ps
+    _015291_, 2 cells for 38.9 ps
+    _015289_, 2 cells for 39.5 ps
+    _015248_, 2 cells for 36.0 ps
+    _015246_, 2 cells for 36.3 ps
+    _015244_, 2 cells for 36.8 ps
+    _015242_, 2 cells for 36.9 ps
+    clkstage_switch_u_clock_switch_u_scan_wb_u_mux_6_net, 2 cells for 41.1 ps
+    clkstage_switch_u_clock_switch_u_scan_nb_u_mux_6_net, 3 cells for 70.1 ps
+
+The read stages took 12 BUFx6f, 5 BUFx3, 10 BUFx2 and 13 BUFx4 as first
+cells and 50 trim cells; the leads read 8.9 to 15.4 ps
 by bank and 11.6 to 13.5 ps by tap on estimates. The delay lines' leads stay
 7.7, 12.8 and 16.9 ps, since their trims stand ahead of the shared driver.
 
