@@ -398,8 +398,10 @@ Status
 Release 3.0 was signed off in run r36 on its final layout. The sign-off
 command ended ``SIGNOFF PASS`` with 29 checks passing, among them 23 of 23
 planted faults, and frozen, antenna, rebuilt, levels and record not
-applicable. That run was not made under the release bars; the release run
-from a fresh clone is recorded in the README. Every own check passed,
+applicable. That run was not made under the release bars. From a fresh
+clone of commit a990539, whose layout and abstract are byte-identical, the
+release run passed under the release bars (30 checks, record among them) in
+run r37. Every own check passed in both runs,
 ``make check-clock-goals`` among them, and ``signoff/pending`` lists no open
 item. The 3.0 views pass ``make check-views`` and ``make flat-top``, and
 ``make compare-views`` against those of 2.1.

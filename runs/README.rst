@@ -55,6 +55,8 @@ r35  345eca5  release 3.0, clone (SS)         +42.6     0         +33.2      -- 
 r35  345eca5  release 3.0, clone (FF)         +209.3    0         +11.9      --        0    90,031  12,199
 r36  6e7600a  3.0 clock stage, sign-off (SS)  +45.4     0         +35.4      --        0    89,920  12,185
 r36  6e7600a  3.0 clock stage, sign-off (FF)  +231.2    0         +10.6      --        0    89,920  12,185
+r37  a990539  release 3.0, clone (SS)         +45.4     0         +35.4      --        0    89,920  12,185
+r37  a990539  release 3.0, clone (FF)         +231.2    0         +10.6      --        0    89,920  12,185
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -65,7 +67,7 @@ written by the sign-off command's ``--record`` option, now from run r36. The r13
 command's slack group alone, with hold the worst of the three modes; their DRC is the router's
 count, and their cell count and area are read from the final DEF. Rows from r16 on are the
 sign-off command's figures on the 1.1 layout; an ECO has no global-route overflow of its own. The r19 rows are the flow's own timing on extracted
-parasitics, with the tap cells counted, as are the r25 rows of two trial layouts that were not committed; the r20, r21, r24, r34, r35 and r36 rows are the sign-off command's, with the flow's final cell count.
+parasitics, with the tap cells counted, as are the r25 rows of two trial layouts that were not committed; the r20, r21, r24 and r34 to r37 rows are the sign-off command's, with the flow's final cell count.
 
 Records
 -------
@@ -109,4 +111,5 @@ Record                                    Subject
 ``r34_release_3_0_layout.rst``            the 3.0 layout, its clock budget against the layout, sign-off, second netlist and views
 ``r35_release_3_0.rst``                   release 3.0 from a fresh clone: make signoff under the release bars, CI
 ``r36_release_3_0_clock_stage.rst``       the 3.0 clock stage revised: causes of the insertion miss, trials, the layout that meets the goals, sign-off
+``r37_release_3_0.rst``                   release 3.0 with the revised clock stage from a fresh clone: make signoff under the release bars, CI
 ========================================  ===============================================================

@@ -28,7 +28,11 @@ read gates the sources now hold, and the abstract keeps 2.1's size and every
 pin.
 
 The layout meets every goal of release 3.0 and every target of the
-specification (run r36), and the sign-off command gives `SIGNOFF PASS`.
+specification (run r36). From a fresh clone, `make signoff
+SIGNOFF_FLAGS=--release` gives `SIGNOFF PASS` from the sign-off command under
+the release bars, with nothing open in `signoff/pending`, and every own check
+and the views' checks pass (run r37).
+
 The first 3.0 layout (run r34) missed the insertion goal at 368.0 ps; run r36
 gives the causes and the changes of the clock stage that brought it to
 353.8 ps.
@@ -55,8 +59,10 @@ from the final DEF, stands beside the layout picture in `doc/images/`.
 | DRC, LVS, routing | clean | clean (r30) | clean, 0 router violations | r36, 6e7600a |
 | Second netlist (sources without the 2.1 change), same flow | clock goals | -- | 353.1 ps, skew 41.3 ps (narrow 352.1, 41.3) | r36, 6e7600a |
 
-Run r36 is the 3.0 layout and its sign-off. Runs r33 to r35 are the first
-distributions and the first 3.0 layout. Releases 1.0 to 2.1 are in
+Run r36 is the 3.0 layout and its sign-off, and run r37 the release run from
+a fresh clone of commit a990539, whose layout and abstract are byte-identical
+to r36's. Runs r33 to r35 are the first distributions and the first 3.0
+layout. Releases 1.0 to 2.1 are in
 `doc/release_notes.rst`; 2.0 and 2.1 rebuild from commit 2dca7c9.
 
 ## Building and checking
