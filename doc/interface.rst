@@ -92,13 +92,14 @@ At ``TAPS`` = 5 the ``ID`` reads ``0xCFD0_0105`` and ``ENABLE`` resets to
 ``CONTROL.UPDATE`` requests an update. The bit reads as 1 until the update's
 handshake has completed, and writing 0 to it has no effect.
 
-``STATUS`` fields, each passed through a two-flip-flop synchronizer:
+``UPDATE_BUSY`` equals ``CONTROL.UPDATE`` at every read. The other four
+``STATUS`` fields each pass a two-flip-flop synchronizer:
 
 =====  ==================  ======================================================
 Bit    Name                Meaning
 =====  ==================  ======================================================
 0      ``TX_ACTIVE``       the core is transmitting or still draining
-1      ``UPDATE_BUSY``     an update request is in flight (same as ``CONTROL.UPDATE``)
+1      ``UPDATE_BUSY``     an update request is in flight
 2      ``RATE_NARROW``     the clocks run at the narrow rate
 3      ``CORE_RESET``      the core is in reset
 4      ``CONFIGURED``      the core has completed an update since its last reset
@@ -124,7 +125,8 @@ as zero. A write to ``h`` = 0 stores the low half (bits 31:0 of the word) in
 one staging register shared by all tables. A write to ``h`` = 1 writes the
 whole word, its data as bits 63:32 and the staging register as bits 31:0, to
 the macro on the next ``clk_cfg`` edge, with every mask bit set. The staging
-register is not cleared by the write, and is cleared by ``rst_cfg_n``.
+register is not cleared by the write, and is cleared by ``rst_cfg_n``. The
+tables keep their contents through every reset.
 
 Bank ``k`` of a tap holds the supply levels whose bits 15:14 equal ``k``.
 Within a bank, word ``w`` holds the gain for supply bit 13 equal to ``w[6]``
@@ -143,18 +145,23 @@ update requested while transmit is on                     the update waits until
 ``TX_ENABLE`` set while an update is in flight            the core stays off until the update, including any rate
                                                           switch, has completed and its acknowledge has fallen,
                                                           and then transmits with the new settings
+``TX_ENABLE`` and ``UPDATE`` set in one write while       the update runs first, as in the row for ``TX_ENABLE``
+transmit is off                                           set while an update is in flight
 ``TX_ENABLE`` cleared, ``UPDATE`` written, and            once the core has stopped transmitting, the update keeps
 ``TX_ENABLE`` set again before the core reports off       it off; the update starts when the core reports off, and
                                                           transmission resumes as in the row above; no east valid
                                                           rises while ``UPDATE`` reads 1
 ``TX_ENABLE`` cleared and set again before the core       the core resumes transmitting; no update or rate switch
 reports off                                               can start, because neither runs unless transmit is off
-table word written while the datapath reads it            the read returns the old or the new word
+table word written while the datapath reads it            the macro does not define a read of the word on the
+                                                          edge that writes it, so that read can return any data;
+                                                          a host rewrites a word only while ``TX_ACTIVE`` reads
+                                                          0, when no read reaches an east output
 high half written with no low half since reset            the low half is zero
 ``RATE`` written while transmit is on                     nothing until an update, which then waits for transmit
                                                           off and switches before acknowledging
-``rst_core_n`` alone during an update                     the request is kept; the core carries it out after its
-                                                          reset, without the rate select if it was already high
+``rst_core_n`` alone during an update, until the core's   the request is kept; the core carries it out after its
+acknowledge has fallen                                    reset, without the rate select if it was already high
 ``rst_cfg_n`` alone during an update                      the request is withdrawn; an update that the core had
                                                           already started completes
 ``rst_core_n`` alone while a rate change waits            the rate does not change; ``RATE`` follows the current
@@ -166,8 +173,10 @@ two ``clk_cfg`` edges after the core leaves reset          rate, and a later wri
                                                           rate select and acknowledges it
 both pins low for less than one ``clk_cfg`` period        the controller is reset as a whole or not at all; if not,
                                                           each domain is reset alone
-``TX_ENABLE`` cleared while samples are in flight         slots accepted before the clear keep their supply level
-                                                          and gains; the level then falls to zero
+``TX_ENABLE`` cleared while samples are in flight         slots accepted before the clear still set the level from
+                                                          their own envelopes, and each band output takes its
+                                                          gains from the level that leaves the east edge with it;
+                                                          the level then falls to zero
 update requested while the level is still falling         the update waits for transmit off, reported 128 cycles
                                                           after the level has reached zero
 a request at the first or the second ``clk_cfg``          taken and acknowledged as usual; a shadow write is undone
@@ -192,7 +201,9 @@ Resets
 Each reset pin must be held low for at least 8 ``clk_cfg`` cycles (80 ns),
 alone or together. ``clk_cfg`` must run while either is low, and ``clk_wb``
 and ``clk_nb`` while both are low and until 12 ``clk_cfg`` cycles after both
-have risen. The register port releases its reset two ``clk_cfg`` edges after
+have risen. The selected source must also run while ``rst_core_n`` is low.
+Otherwise either source may stop and restart outside a rate switch, and the
+logic that it clocks holds its state meanwhile. The register port releases its reset two ``clk_cfg`` edges after
 ``rst_cfg_n`` rises and takes requests once it has restored its shadows.
 After ``rst_core_n`` rises alone, the core leaves reset three datapath clock
 edges later and reports ``CONFIGURED`` low until the next update.

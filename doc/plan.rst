@@ -85,8 +85,8 @@ accepted while the core transmits. The flag travels with the slot's
 magnitudes and envelope to the limiter. For a slot whose flag is set, the
 point read is the limiter's target ``T``. For a slot whose flag is clear, the
 target is zero. When transmission stops, the slots already accepted therefore
-still reach the east edge with the supply level and gains of their own
-envelope.
+still set the level from their own envelopes, and each band output takes its
+gains from the level that leaves the east edge with it (section Gain taps).
 
 Slew limiter
 ~~~~~~~~~~~~
@@ -171,7 +171,8 @@ Band output
 ``y(n) = sat16(sum over m of pI_m)`` and likewise for Q. The east valid of a
 band is high when any of the ``TAPS`` delayed valids ``vd(n)`` to
 ``vd(n-TAPS+1)`` that the output sums over is high, whatever the tap enables.
-East band data is zero in every cycle in which its valid is low.
+East band data is zero in every cycle in which its valid is low. A disabled
+band's east valid stays low.
 
 The east supply drive is ``Ld(n)[15:4]`` and its valid is the delayed supply
 valid. The drive is not zeroed when its valid is low: the modulator is given
@@ -226,7 +227,12 @@ Transmit, updates and rate
 Transmit enable is one register bit synchronized straight into the core and
 accepted at any time. The core transmits while the synchronized enable is
 set, the core has been configured by an update since its last reset, and no
-rate switch is in progress. While it is not transmitting, west valids are
+rate switch is in progress. A write that sets or clears ``TX_ENABLE`` reaches
+the west registers at the fourth datapath edge after the ``clk_cfg`` edge
+that samples it, or at the fifth where its synchronizer resolves late, and
+the other conditions of transmission still apply. A write that sets
+``TX_ENABLE`` and starts an update raises the enable one ``clk_cfg`` cycle
+after the request, so the core always sees the request first. While it is not transmitting, west valids are
 ignored, and the slots accepted then carry a clear transmit flag. When
 transmission stops the core drains. It reports transmit off 128 cycles after
 the last cycle in which it transmitted or in which the limiter's level was
@@ -257,7 +263,16 @@ new settings. The update starts when the core reports transmit off, as
 always. ``UPDATE`` reads 0 at most two ``clk_cfg`` edges after the
 acknowledge falls, while the first sample taken after it needs ``LATENCY``
 cycles (25.1 ns wide) to reach the east edge, so no east valid rises while
-``UPDATE`` still reads 1.
+``UPDATE`` still reads 1. While the core reports transmit off, ``UPDATE``
+reads 0 within ten ``clk_cfg`` cycles of the edge that samples the write, a
+rate switch included.
+
+A core reset does not end an update in flight. An acknowledge that is
+already high stays high through the reset, so the shadows stay held, and in
+the first cycle after the reset the core loads them again and marks itself
+configured, without a rate switch. A request that the core has not yet
+acknowledged is carried out after the reset as usual. Only the port's reset
+withdraws an update.
 
 The rate changes only through an update, only while the core is off, and
 only after the core has seen the request low once since its last reset. A
@@ -372,9 +387,9 @@ Reset             Effect
                   level is zero. Transmission resumes only after the next update. The rate does not change.
 ``rst_cfg_n``     ``cfg_ack`` stays low from the third ``clk_cfg`` edge after the pin falls. Registers return to
                   their reset values, so transmit enable clears and the core drains and stops. An update request
-                  in flight is withdrawn. The shadows return to their reset values once the core's acknowledge
-                  has been seen low, and the rate select takes the current rate then. No request is taken until
-                  the shadows are restored.
+                  in flight is withdrawn at that third edge, the edge from which ``cfg_ack`` stays low. The
+                  shadows return to their reset values once the core's acknowledge has been seen low, and the
+                  rate select takes the current rate then. No request is taken until the shadows are restored.
 both              As both rows. During its reset the switch controller runs ``clk_wb`` on both trees, so the
                   core and egress resets act while the pins are low. After its reset it holds the core in reset
                   for 32 ``clk_wb`` cycles. The core's rate request is wide from then on.
