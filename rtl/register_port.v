@@ -133,18 +133,30 @@ end
 
 // control
 reg tx_enable_q;
+reg enable_deferred;
 reg cfg_in_reset_q;
+
+// A write that sets both bits raises the enable one cycle after the request,
+// so the core sees the request first whichever synchronizer resolves first.
+// The next request is taken two cycles after the write, so reads see the
+// new enable.
+wire update_start = control_write & cfg_wdata[1] & ~busy & ~restore;
+wire enable_after_request = update_start & cfg_wdata[0] & ~tx_enable_q;
 
 always @(posedge clk) begin
     if (rst) begin
         tx_enable_q <= 1'b0;
+        enable_deferred <= 1'b0;
         update_request_q <= 1'b0;
     end else begin
-        if (control_write)
+        enable_deferred <= enable_after_request;
+        if (enable_deferred)
+            tx_enable_q <= 1'b1;
+        else if (control_write & ~enable_after_request)
             tx_enable_q <= cfg_wdata[0];
         if (update_request_q & ack_seen)
             update_request_q <= 1'b0;
-        else if (control_write & cfg_wdata[1] & ~busy & ~restore)
+        else if (update_start)
             update_request_q <= 1'b1;
     end
 end

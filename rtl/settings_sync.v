@@ -77,6 +77,7 @@ bit_sync u_sync_hold (
 
 // update handshake
 reg       update_ack_q;
+reg       update_repeat;
 reg       switching;
 reg       configured_q;
 reg       request_was_low;
@@ -99,17 +100,25 @@ wire rate_reached = rate_seen == rate_request_q;
 wire update_in_flight = request_seen | update_ack_q;
 wire tx_on_next = enable_seen & configured_q & ~switching & ~start & ~(update_in_flight & ~tx_on_q);
 
+// A core reset while the acknowledge is high keeps it high and repeats the
+// update in the first cycle after the reset, because the register port may
+// already have taken the acknowledge and lowered its request. The shadows
+// stay held until the acknowledge falls. Only the port's reset withdraws it.
 always @(posedge clk) begin
     if (rst) begin
-        update_ack_q <= 1'b0;
+        update_ack_q <= update_ack_q & ~cfg_reset_seen;
+        update_repeat <= update_ack_q & ~cfg_reset_seen;
         switching <= 1'b0;
         configured_q <= 1'b0;
         request_was_low <= ~request_seen;
         flush_q <= 1'b0;
     end else begin
-        flush_q <= start;
+        flush_q <= start | update_repeat;
+        update_repeat <= 1'b0;
         if (~request_seen)
             request_was_low <= 1'b1;
+        if (update_repeat)
+            configured_q <= 1'b1;
         if (start) begin
             configured_q <= 1'b1;
             if (rate_change) begin
@@ -122,7 +131,7 @@ always @(posedge clk) begin
             switching <= 1'b0;
             update_ack_q <= 1'b1;
         end
-        if (update_ack_q & ~request_seen)
+        if (update_ack_q & ~request_seen & ~update_repeat)
             update_ack_q <= 1'b0;
     end
 end
@@ -174,7 +183,7 @@ always @(posedge clk) begin
         delay_a_q <= 5'd0;
         delay_b_q <= 5'd0;
         delay_s_q <= 5'd0;
-    end else if (start) begin
+    end else if (start | update_repeat) begin
         band_enable_q <= band_enable_shadow;
         tap_enable_q <= tap_enable_shadow;
         rise_step_q <= rise_shadow;
