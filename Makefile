@@ -120,7 +120,7 @@ route: $(BUILD)/route/7_route.odb
 ECO_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS ECO_ROUNDS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TOOL_ARGS \
            SETUP_MARGIN HOLD_MARGIN HOLD_PAD_BUFFER SHIFT_SDC NARROW_SDC PNR_DONT_USE PNR_THREADS
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/7_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(LAYOUT_FILES) constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_narrow.sdc,$(ECO_VARS))
+	$(call stamp,$< flow/eco.tcl flow/modes.tcl $(LAYOUT_FILES) constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_narrow.sdc,$(ECO_VARS))
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco,STAGE_INPUT=$(BUILD)/route/7_route.odb ROUTE_DRC=$(BUILD)/route/route_drc.rpt CLOCK_TREE_BUILT=1)
@@ -128,9 +128,10 @@ $(BUILD)/eco/8_eco.odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/8_eco.odb
 
 # 9 fill, final database, GDS and picture
-FINAL_VARS = FF_LIBS CLOCK_WIRE_LAYER FILL_CELLS GDS_ALLOW_EMPTY PNR_THREADS
+FINAL_VARS = FF_LIBS CLOCK_WIRE_LAYER FILL_CELLS GDS_ALLOW_EMPTY SHIFT_SDC NARROW_SDC PNR_THREADS
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/8_eco.odb FORCE
-	$(call stamp,$< flow/final.tcl flow/image.tcl $(LAYOUT_FILES),$(FINAL_VARS))
+	$(call stamp,$< flow/final.tcl flow/modes.tcl flow/image.tcl $(LAYOUT_FILES) constraints/$(DESIGN)_shift.sdc \
+	    constraints/$(DESIGN)_narrow.sdc,$(FINAL_VARS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	$(call run_stage,final,STAGE_INPUT=$(BUILD)/eco/8_eco.odb CLOCK_TREE_BUILT=1)
@@ -329,17 +330,19 @@ signoff: final
 	[ $$status -eq 0 ] && echo "sign-off: $(DESIGN) signed off, every own check passed"; \
 	exit $$status
 
-# The final database's placement, supplies and routing, and its router
-# violations and slack against the open-items list.
+# The final database's placement, supplies and routing, the router violations
+# left by the last detailed route (the repair stage's, whose layout reaches
+# final), and the slack of every mode on extracted wires, against the
+# open-items list.
 .PHONY: flow-gate
 flow-gate:
-	$(call gate_flow,$(BUILD)/final,$(BUILD)/route/route.log)
+	$(call gate_flow,$(BUILD)/final,$(BUILD)/eco/eco.log)
 
-# final folder and the log of the last detailed route
+# final folder and the log of the stage whose layout reaches final
 define gate_flow
 	@env STAGE_INPUT=$(1)/$(DESIGN).odb GATE_REPORT=$(1)/gate.txt $(PNR_RUN) scripts/flow_gate.tcl \
 	    > $(1)/gate.log 2>&1 || { tail -20 $(1)/gate.log; exit 1; }
-	python3 scripts/flow_gate.py --gate $(1)/gate.txt --route-log $(2) --final-log $(1)/final.log --pending signoff/pending
+	python3 scripts/flow_gate.py --gate $(1)/gate.txt --repair-log $(2) --final-log $(1)/final.log --pending signoff/pending
 endef
 
 # continuous integration: the function checks and the early run beside the

@@ -359,7 +359,9 @@ the capture cycles between shifts are timed at ``scan_clk`` as well. The flow
 times one constraint set, mode ``wide`` with ``scan_en`` free, so that shift
 paths through the clock gates are repaired. There the setup of ``scan_en`` is
 held to one scan period, and its hold is timed against the datapath clock's
-mean arrival, which stands for ``scan_clk`` on the same trees.
+mean arrival, which stands for ``scan_clk`` on the same trees. The repair
+rounds after routing and the final stage time ``narrow`` and ``shift`` beside
+it, and the final stage does so on extracted wires.
 
 Resets
 ------

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -22,9 +23,10 @@ if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
     set parasitics "global-route estimates"
     estimate_parasitics -global_routing
 } else {
-    write_spef $::env(STAGE_OUTPUT).spef
+    set ::spef $::env(STAGE_OUTPUT).spef
+    write_spef $::spef
     foreach corner {ss ff} {
-        read_spef -corner $corner $::env(STAGE_OUTPUT).spef
+        read_spef -corner $corner $::spef
     }
 }
 report_checks -path_delay max -group_path_count 5 -corner ss -fields {slew cap fanout}
@@ -61,3 +63,9 @@ foreach pin $enables {
     incr ends
 }
 puts "final: $ends ends of max paths through the bank read gate enables"
+
+# narrow and shift on the same wires, so that every mode of the final layout is gated
+add_mode shift $::env(SHIFT_SDC)
+add_mode narrow $::env(NARROW_SDC)
+report_mode final narrow
+report_mode final shift

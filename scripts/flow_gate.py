@@ -30,17 +30,24 @@ def pending_checks(path):
     return checks
 
 
+# modes and corners whose slack the final log must give, on extracted wires
+SLACK_LINE = re.compile(r"^final: (?:(narrow|shift) )?(ss|ff) setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, "
+                        r"hold WNS (-?[\d.]+) ps", re.M)
+MODES = ("wide", "narrow", "shift")
+CORNERS = ("ss", "ff")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gate", required=True, help="figures written by flow_gate.tcl")
-    parser.add_argument("--route-log", required=True)
+    parser.add_argument("--repair-log", required=True, help="log of the stage whose layout reaches final")
     parser.add_argument("--final-log", required=True)
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
 
     try:
         gate = dict(line.split() for line in open(args.gate) if line.strip())
-        route_text = open(args.route_log).read()
+        repair_text = open(args.repair_log).read()
         final_text = open(args.final_log).read()
         pending = pending_checks(args.pending)
     except (OSError, ValueError) as error:
@@ -54,22 +61,38 @@ def main():
         elif int(gate[figure]) != 0:
             failures.append(f"{figure} {gate[figure]}")
 
-    violations = re.findall(r"^route: (\d+) router violations", route_text, re.M)
-    if not violations:
-        failures.append("no router violation count in the route log")
-    elif int(violations[-1]) and "routing" not in pending:
-        failures.append(f"router violations {violations[-1]}, not listed as pending")
+    # the repair stage's closing line counts the violations of its last detailed route, or of the route
+    # stage's when no round ran
+    violations = re.findall(r"^eco: (\d+) rounds, (\d+) router violations$", repair_text, re.M)
+    if len(violations) != 1:
+        failures.append(f"{len(violations)} closing lines of router violations in {args.repair_log}, one expected")
+        left = None
+    else:
+        left = int(violations[0][1])
+        if left and "routing" not in pending:
+            failures.append(f"router violations {left} after the last detailed route, not listed as pending")
 
-    slacks = re.findall(r"^final: (ss|ff) setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps", final_text, re.M)
-    if len(slacks) < 2:
-        failures.append("no slack lines for both corners in the final log")
-    for corner, setup, _, hold in slacks:
-        if (float(setup) < 0 or float(hold) < 0) and "slack" not in pending:
-            failures.append(f"{corner} setup {setup} ps, hold {hold} ps, not listed as pending")
+    basis = re.findall(r"^final: timing on (.+)$", final_text, re.M)
+    if basis != ["extracted parasitics"] and "slack" not in pending:
+        failures.append(f"final timing on {', '.join(basis) or 'nothing stated'}, not on extracted parasitics")
 
-    for corner, setup, _, hold in slacks:
-        print(f"flow gate: {corner} setup WNS {setup} ps, hold WNS {hold} ps")
-    print(f"flow gate: router violations {violations[-1] if violations else 'unknown'}, "
+    slacks = {}
+    for mode, corner, setup, _, hold in SLACK_LINE.findall(final_text):
+        key = (mode or "wide", corner)
+        if key in slacks:
+            failures.append(f"two slack lines for {key[0]} {key[1]} in the final log")
+        slacks[key] = (float(setup), float(hold))
+    for mode in MODES:
+        for corner in CORNERS:
+            if (mode, corner) not in slacks:
+                failures.append(f"no slack line for {mode} {corner} in the final log")
+                continue
+            setup, hold = slacks[(mode, corner)]
+            print(f"flow gate: {mode} {corner} setup WNS {setup} ps, hold WNS {hold} ps")
+            if (setup < 0 or hold < 0) and "slack" not in pending:
+                failures.append(f"{mode} {corner} setup {setup} ps, hold {hold} ps, not listed as pending")
+
+    print(f"flow gate: router violations {left if left is not None else 'unknown'}, "
           + ", ".join(f"{figure} {gate.get(figure, '?')}" for figure in STRICT))
     if failures:
         for failure in failures:

@@ -213,6 +213,28 @@ command = "make flat-top-only FLAT_CASES=wide_ss FLAT_SIGNOFF_REPORT="
 says = "flat top: FAIL"
 needs = ["build/colfax_dpd/final/colfax_dpd.v", "build/colfax_dpd/final/colfax_dpd.spef", "build/colfax_dpd/views/colfax_dpd_wide_ss.lib", "build/colfax_dpd/views/colfax_dpd_wide_ff.lib"]
 
+# the repair stage's last detailed route leaves violations after a clean route
+[[fault]]
+name = "repair_round_violation"
+build = "python3 tests/faults/repair_round_violation.py build/colfax_dpd/eco/eco.log"
+command = "make flow-gate"
+says = "router violations 2 after the last detailed route"
+needs = ["build/colfax_dpd/eco/eco.log", "build/colfax_dpd/final/final.log", "build/colfax_dpd/final/colfax_dpd.odb"]
+
+[[fault]]
+name = "narrow_hold_negative"
+build = "python3 tests/faults/narrow_hold_negative.py build/colfax_dpd/final/final.log"
+command = "make flow-gate"
+says = "narrow ff setup"
+needs = ["build/colfax_dpd/eco/eco.log", "build/colfax_dpd/final/final.log", "build/colfax_dpd/final/colfax_dpd.odb"]
+
+[[fault]]
+name = "final_on_estimates"
+build = "python3 tests/faults/final_on_estimates.py build/colfax_dpd/final/final.log"
+command = "make flow-gate"
+says = "not on extracted parasitics"
+needs = ["build/colfax_dpd/eco/eco.log", "build/colfax_dpd/final/final.log", "build/colfax_dpd/final/colfax_dpd.odb"]
+
 [[fault]]
 name = "enable_slack_low"
 build = "python3 tests/faults/lower_enable_slack.py build/colfax_dpd/final/final.log"

@@ -75,7 +75,7 @@ it runs, Verilator, OpenROAD and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the early sign-off run on the placed layout and the clock-switch proof, beside the flow at full size to the final GDS, the floorplan checks (against the targets and against 1.1's committed view), the flow gate and the equivalence check |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the early sign-off run on the placed layout and the clock-switch proof, beside the flow at full size to the final GDS, the floorplan checks (against the targets and against 1.1's committed view), the flow gate (placement, supplies, unrouted nets, the router violations left by the last detailed route of the layout that reaches the final stage, and setup and hold in all three modes on extracted wires, each failing unless `signoff/pending` lists it) and the equivalence check |
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make bench-seeds` | every bench run at seeds 0 to 60 in the simulator and in Verilator (1,464 runs, one of the own checks) |
 | `make place`, `make final` | the flow to placement, or to the final GDS; a stage is redone only when its inputs' content changes |
