@@ -557,17 +557,20 @@ $(BUILD)/final/$(DESIGN)_clocks.png: $(BUILD)/final/$(DESIGN).odb flow/clock_ima
 doc-images: $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png $(BUILD)/final/$(DESIGN)_clocks.png
 	cp $(BUILD)/place/$(DESIGN)_placed.png $(BUILD)/final/$(DESIGN)_final.png $(BUILD)/final/$(DESIGN)_clocks.png doc/images/
 
-# the views against those of release 2.1, which are built from its release commit (release notes, section Release 2.1)
+# the views against those of release 3.0, which are built from its release commit 91e8ae4
 # Abstract size and pins must stay; every Liberty value that moved beyond 1% or 0.5 ps is allowed only by a line of
 # VIEW_CHANGES with its cause.
 RELEASED_VIEW_DIR =
-VIEW_CHANGES = doc/view_changes_3_0.txt
+RELEASED_LABEL = 3.0
+VIEW_LABEL = 3.1
+VIEW_CHANGES = doc/view_changes_3_1.txt
 .PHONY: compare-views
 compare-views:
-	@test -n "$(RELEASED_VIEW_DIR)" || { echo "compare-views: RELEASED_VIEW_DIR must name the 2.1 views: FAIL"; exit 1; }
+	@test -n "$(RELEASED_VIEW_DIR)" || { echo "compare-views: RELEASED_VIEW_DIR must name the $(RELEASED_LABEL) views: FAIL"; exit 1; }
 	$(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --before $(RELEASED_VIEW_DIR) --after $(VIEW_DIR) \
-	    --models $(VIEW_MODELS) --labels 2.1 3.0 --new-layout --port-timing --allowances $(VIEW_CHANGES) > $(VIEW_DIR)/compare_with_2_1.txt 2>&1; \
-	    status=$$?; cat $(VIEW_DIR)/compare_with_2_1.txt; exit $$status
+	    --models $(VIEW_MODELS) --labels $(RELEASED_LABEL) $(VIEW_LABEL) --new-layout --port-timing --allowances $(VIEW_CHANGES) \
+	    > $(VIEW_DIR)/compare_with_$(RELEASED_LABEL).txt 2>&1; \
+	    status=$$?; cat $(VIEW_DIR)/compare_with_$(RELEASED_LABEL).txt; exit $$status
 
 # robustness: the same flow, unchanged, on the sources with release 2.1's change taken out, and its clock report
 ROBUST_BUILD = build/$(DESIGN)_robust

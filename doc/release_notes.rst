@@ -1,18 +1,84 @@
 Colfax-DPD release notes
 ========================
 
-The block ``colfax_dpd`` has had two base layouts, each followed by a
-functional change routed on it. Release 1.0 is the first layout and 1.1 a
-change made on it. Release 2.0 is a new layout with the function of 1.1 and
-clock gates on the table macros, and 2.1 a change made on that layout.
-Releases 2.0 and 2.1 are rebuilt from commit 2dca7c9, whose ``make signoff``
-builds both, and 1.0 and 1.1 each from its own release commit. Every figure
-in a release's table is given with the run that measured it and the commit
-that the run read.
+The block ``colfax_dpd`` has had three base layouts. Release 1.0 is the
+first layout and 1.1 a functional change made on it. Release 2.0 is a new
+layout with the function of 1.1 and clock gates on the table macros, and 2.1
+a change made on that layout. Release 3.0 is a new layout of 2.1's function
+with a designed clock distribution. Releases 2.0 and 2.1 are rebuilt from
+commit 2dca7c9, whose ``make signoff`` builds both, and 1.0, 1.1 and 3.0
+each from its own release commit. Every figure in a release's table is given
+with the run that measured it and the commit that the run read. The current
+release is described in the README and the integration notes.
 
 The register files have a typical-only timing view and no power model of
 their own, so in every release the figures on paths through them, the power
 and the IR drop are estimates, as the sign-off command notes.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 91e8ae4. It keeps the function, registers, latency,
+die, rows, pins, pin order and macro places of release 2.1 on a new layout,
+synthesized, placed and routed from the sources, with a clock distribution
+built by script from the floorplan (specification, section Clock
+distribution). It had goals of 360 ps of insertion and 45 ps of skew at SS,
+against the 380 ps and 60 ps that every release meets.
+
+Rebuilding
+~~~~~~~~~~
+
+Clone commit 91e8ae4 afresh beside a checkout that finds the sign-off lock,
+link ``build/`` to an empty folder and run::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+In run r37 this rebuilt the layout of run r36 byte for byte (final DEF and
+abstract) and ended ``SIGNOFF PASS`` under the release bars (30 checks
+passed, 23 of 23 faults, 20 of 20 recorded figures), with every own check
+and the views' checks passing and nothing in ``signoff/pending``.
+
+Figures
+~~~~~~~
+
+==========================================  ==================  ===========================================  ==========
+Target                                      Limit or goal       Measured                                     Run
+==========================================  ==================  ===========================================  ==========
+Insertion, either clock pin, SS             <= 360 ps (goal)    353.8 ps wide, 352.8 ps narrow               r36, r37
+Skew, datapath with egress, SS              <= 45 ps (goal)     40.4 ps wide and narrow                      r36, r37
+Skew, ``clk_cfg``, SS                       <= 45 ps (goal)     18.4 ps                                      r36, r37
+Clock slew at every clock pin               <= 116 ps           80.3 ps at SS, 76.9 TT, 76.3 FF              r36
+Setup, wide at SS                           >= +30 ps (goal)    +45.4 ps (TT +188.1, FF +231.2)              r36, r37
+Setup, narrow and shift at SS               >= 0                +193.2 ps and +510.5 ps                      r36
+Hold, every mode                            >= 6 ps             +10.6 ps at FF, +20.0 TT, +24.4 SS           r36, r37
+Power at the workload, TT (estimate)        <= 216.7 mW         205.6 mW                                     r36
+SLVT share                                  <= 35%              22.3%                                        r36
+Static IR drop per rail (estimate)          <= 2%               1.75% (12.3 mV)                              r36
+Bank-gate enable setup slack                >= 100 ps           141.6 ps                                     r36
+Throughput, latency                         1474.56 MS/s, 37    1474.6 MS/s, 37 cycles wide and narrow       r36
+Views against 2.1                           pins and size kept  abstract size and 260 pins identical         r36
+DRC, LVS, routing                           clean               0 router violations                          r36, r37
+==========================================  ==================  ===========================================  ==========
+
+Integration
+~~~~~~~~~~~
+
+Nothing changed at the pins against 2.1, but every shape of the block was
+new, so a top took the 3.0 abstract and every 3.0 timing model. The causes
+of the models' changes against 2.1 are listed in
+``doc/view_changes_3_0.txt``.
+
+Found after the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of the update handshake were found in the 3.0 RTL, and release
+3.1 mends them. A core reset from about 7 ns after the write of ``UPDATE``
+until the core's acknowledge fell left the core unconfigured with ``UPDATE``
+reading 0, so the update was lost. A write that set ``TX_ENABLE`` and
+``UPDATE`` together could start transmission with the old settings where
+the enable's synchronizer resolved a datapath edge before the request's,
+and the update then waited until ``TX_ENABLE`` was cleared. The CI flow gate
+of 3.0 read the route stage's router count and the slack of mode wide only.
 
 Release 2.1
 -----------
