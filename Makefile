@@ -118,9 +118,10 @@ route: $(BUILD)/route/7_route.odb
 
 # 8 repair rounds on the routed layout
 ECO_VARS = FF_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS ECO_ROUNDS DETAILED_ROUTE_ITERATIONS DETAILED_ROUTE_TOOL_ARGS \
-           SETUP_MARGIN HOLD_MARGIN HOLD_PAD_BUFFER SHIFT_SDC NARROW_SDC PNR_DONT_USE PNR_THREADS
+           SETUP_MARGIN HOLD_MARGIN HOLD_PAD_BUFFER PORT_BUFFER_DISTANCE PORT_BUFFER_REACH SHIFT_SDC NARROW_SDC \
+           PNR_DONT_USE PNR_THREADS
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/7_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/modes.tcl $(LAYOUT_FILES) constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_narrow.sdc,$(ECO_VARS))
+	$(call stamp,$< flow/eco.tcl flow/modes.tcl flow/sites.tcl $(LAYOUT_FILES) constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_narrow.sdc,$(ECO_VARS))
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco,STAGE_INPUT=$(BUILD)/route/7_route.odb ROUTE_DRC=$(BUILD)/route/route_drc.rpt CLOCK_TREE_BUILT=1)

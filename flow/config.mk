@@ -145,6 +145,10 @@ SKEW_GOAL = 45
 export ECO_ROUNDS = 3
 # a buffer in front of each load pin that hold repair leaves short of its margin
 export HOLD_PAD_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT)
+# an input port's buffer farther than this from its pin (um, Manhattan) is moved to the free site nearest the
+# pin, in rows within the reach
+export PORT_BUFFER_DISTANCE = 20
+export PORT_BUFFER_REACH = 40
 export SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
 export NARROW_SDC = constraints/$(DESIGN)_narrow.sdc
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] sites.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -55,6 +56,33 @@ proc pad_hold {} {
     puts "eco: [llength $pins] hold pads"
 }
 
+# Placement can leave an input port's only buffer at the port's loads, far from its pin. The port's wire inside
+# the block is then resistive, and the timing models, which see it only as pin capacitance, misjudge the port
+# by several ps at the top. Such a buffer is moved to the free site nearest its pin in the first round.
+proc far_port_buffers {} {
+    set far {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set inst [[lindex $iterms 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$bterm getFirstPinLocation] found x y
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$distance > $::env(PORT_BUFFER_DISTANCE) * $::dbu} {
+            lappend far [list $inst $x $y [$bterm getName] [expr {double($distance) / $::dbu}]]
+        }
+    }
+    return $far
+}
+
 proc report_round {stage} {
     report_corners $stage
     report_mode $stage shift
@@ -74,12 +102,19 @@ report_round eco_round_0
 # earlier stages repaired to. Setup repair gives away all slack beyond its margin, so it runs only where a scene
 # falls short; on global-route estimates it once sized 1,244 cells down and left setup 12 ps under its margin.
 set violations [route_violations $::env(ROUTE_DRC)]
+set far [far_port_buffers]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set setup_met [expr {[worst_slack max] >= $::env(SETUP_MARGIN)}]
-    if {$setup_met && [worst_slack min] >= $::env(HOLD_MARGIN) && $violations == 0} {
+    if {$setup_met && [worst_slack min] >= $::env(HOLD_MARGIN) && $violations == 0 && [llength $far] == 0} {
         break
     }
     global_route -start_incremental
+    foreach entry $far {
+        lassign $entry inst x y port distance
+        place_near $inst $x $y [expr {$::env(PORT_BUFFER_REACH) * $::dbu}]
+        puts [format "eco: buffer %s of %s moved beside its pin from %.1f um away" [$inst getName] $port $distance]
+    }
+    set far {}
     repair_design
     if {!$setup_met} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
