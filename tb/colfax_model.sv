@@ -1,6 +1,10 @@
+`ifndef COLFAX_TAPS
+`define COLFAX_TAPS 5
+`endif
+
 package colfax_model;
 
-  localparam int TAPS = 5;
+  localparam int TAPS = `COLFAX_TAPS;
   localparam int LATENCY = 32 + TAPS;
 
   // stage offsets in datapath edges, west register edge = 0
