@@ -930,19 +930,6 @@ module colfax_dpd_tb;
     end
   endfunction
 
-  // each candidate either with or without an event at one edge
-  function automatic void branch_either(event_kind_t kind, longint at, settings_t update);
-    colfax_core next[$];
-    foreach (candidates[i]) begin
-      colfax_core other;
-      other = candidates[i].copy();
-      other.schedule(at, kind, 1'b1, update);
-      next.push_back(candidates[i]);
-      next.push_back(other);
-    end
-    candidates = next;
-  endfunction
-
   function automatic string describe(colfax_core model);
     return $sformatf(
         "expected a %h/%b b %h/%b supply %h/%b, design a %h/%b b %h/%b supply %h/%b",
@@ -1430,16 +1417,17 @@ module colfax_dpd_tb;
     candidates.push_back(first);
   endfunction
 
+  // the datapath edges after the pin's fall at which a core reset can act
+  localparam int RESET_FIRST = 1;
+  localparam int RESET_LAST = 5;
+
   task automatic reset_core(int cycles);
-    bit busy;
     longint at;
-    busy = update_busy;
     rst_core_n = 0;
     // RATE follows the current rate while the core is in reset
     shadow_rate = current_narrow;
     at = dp_edges;
-    branch(EVENT_RESET, at + 1, at + 5, 1'b0, shadow_settings());
-    if (busy) branch_either(EVENT_REQUEST, at + 5, shadow_settings());
+    branch(EVENT_RESET, at + RESET_FIRST, at + RESET_LAST, 1'b0, shadow_settings());
     wait_ns(cycles * cfg_period);
     rst_core_n = 1;
     branch(EVENT_RELEASE, dp_edges + 2, dp_edges + 6, 1'b0, shadow_settings());

@@ -173,7 +173,6 @@ package colfax_model;
     EVENT_UPDATE,
     EVENT_RESET,
     EVENT_RELEASE,
-    EVENT_REQUEST,
     EVENT_ACKNOWLEDGE_FALL,
     EVENT_SWITCHED
   } event_kind_t;
@@ -205,6 +204,11 @@ package colfax_model;
     longint acknowledge_edge;
     int acknowledge_seen;
     bit fall_scheduled;
+
+    // A core reset keeps a high acknowledge high and loads the held shadows again in the first
+    // cycle after it, and an acknowledge fall that meets the reset waits for that cycle.
+    bit repeat_update;
+    bit fall_deferred;
     bit [15:0] level;
     bit supply_valid;
 
@@ -265,6 +269,8 @@ package colfax_model;
       other.acknowledge_edge = acknowledge_edge;
       other.acknowledge_seen = acknowledge_seen;
       other.fall_scheduled = fall_scheduled;
+      other.repeat_update = repeat_update;
+      other.fall_deferred = fall_deferred;
       other.level = level;
       other.supply_valid = supply_valid;
       other.capture_sample = capture_sample;
@@ -299,13 +305,14 @@ package colfax_model;
           level != other.level || supply_valid != other.supply_valid ||
           event_count != other.event_count || now != other.now ||
           acknowledge != other.acknowledge || fall_scheduled != other.fall_scheduled ||
+          repeat_update != other.repeat_update || fall_deferred != other.fall_deferred ||
           switching != other.switching)
         return 0;
       if (switching && switch_edge != other.switch_edge) return 0;
       if (acknowledge && !fall_scheduled && (acknowledge_seen != other.acknowledge_seen ||
                                              acknowledge_edge != other.acknowledge_edge))
         return 0;
-      if (update_pending && update_settings != other.update_settings) return 0;
+      if ((update_pending || repeat_update) && update_settings != other.update_settings) return 0;
       for (int n = 0; n < event_count; n++)
         if (event_edge[n] != other.event_edge[n] || event_kind[n] != other.event_kind[n] ||
             event_value[n] != other.event_value[n] || event_settings[n] != other.event_settings[n])
@@ -346,6 +353,8 @@ package colfax_model;
       acknowledge = 0;
       acknowledge_seen = 0;
       fall_scheduled = 0;
+      repeat_update = 0;
+      fall_deferred = 0;
       rate_armed = 0;
       drain = DRAIN_CYCLES;
       level = 0;
@@ -375,7 +384,9 @@ package colfax_model;
 
     function void take_events();
       int kept;
+      bit fall;
       kept = 0;
+      fall = 0;
       for (int n = 0; n < event_count; n++) begin
         if (event_edge[n] == now) begin
           case (event_kind[n])
@@ -384,16 +395,9 @@ package colfax_model;
               update_pending = 1;
               update_settings = event_settings[n];
             end
-            EVENT_REQUEST: begin
-              // a request kept through a core reset is carried out again
-              if (event_value[n]) begin
-                update_pending = 1;
-                update_settings = event_settings[n];
-              end
-            end
             EVENT_RESET: in_reset = 1;
             EVENT_RELEASE: in_reset = 0;
-            EVENT_ACKNOWLEDGE_FALL: acknowledge = 0;
+            EVENT_ACKNOWLEDGE_FALL: fall = 1;
             // the core sees the new rate: the switch has completed and the update with it
             EVENT_SWITCHED: if (switching) begin
               switching = 0;
@@ -413,6 +417,10 @@ package colfax_model;
         end
       end
       event_count = kept;
+      if (fall) begin
+        if (in_reset || repeat_update) fall_deferred = 1;
+        else acknowledge = 0;
+      end
     endfunction
 
     function bit band_on(int band);
@@ -425,6 +433,32 @@ package colfax_model;
 
     function int line_delay(int line);
       return int'(settings.delay[8 * line +: 5]);
+    endfunction
+
+    // An update in flight outlives a core reset. A started switch still ends at its rate and its
+    // request is carried out again without the rate select, and a high acknowledge stays high.
+    function void reset_step();
+      bit held;
+      longint held_edge;
+      int held_seen;
+      bit held_fall;
+      bit deferred;
+      if (switching) update_pending = 1;
+      held = acknowledge;
+      held_edge = acknowledge_edge;
+      held_seen = acknowledge_seen;
+      held_fall = fall_scheduled;
+      deferred = fall_deferred;
+      settings = reset_settings(settings.narrow);
+      clear_state();
+      if (held) begin
+        acknowledge = 1;
+        acknowledge_edge = held_edge;
+        acknowledge_seen = held_seen;
+        fall_scheduled = held_fall;
+        fall_deferred = deferred;
+        repeat_update = 1;
+      end
     endfunction
 
     // one rising edge of the datapath clock with the west inputs of the cycle before it
@@ -442,9 +476,21 @@ package colfax_model;
       take_events();
 
       if (in_reset) begin
-        settings = reset_settings(settings.narrow);
-        clear_state();
+        reset_step();
         return;
+      end
+
+      if (repeat_update) begin
+        bit narrow;
+        narrow = settings.narrow;
+        settings = update_settings;
+        settings.narrow = narrow;
+        configured = 1;
+        repeat_update = 0;
+        if (fall_deferred) begin
+          fall_deferred = 0;
+          schedule(now + 1, EVENT_ACKNOWLEDGE_FALL, 1'b0, settings);
+        end
       end
 
       west_sample[0] = west_a;
@@ -591,7 +637,7 @@ package colfax_model;
       kept = 0;
       update_pending = 0;
       for (int n = 0; n < event_count; n++)
-        if (event_kind[n] != EVENT_UPDATE && event_kind[n] != EVENT_REQUEST) begin
+        if (event_kind[n] != EVENT_UPDATE) begin
           event_edge[kept] = event_edge[n];
           event_kind[kept] = event_kind[n];
           event_value[kept] = event_value[n];
