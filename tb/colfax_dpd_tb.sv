@@ -930,6 +930,32 @@ module colfax_dpd_tb;
     end
   endfunction
 
+  // A write that sets TX_ENABLE and starts an update raises the enable a clk_cfg cycle after the
+  // request, so each candidate sees the enable at an edge of its window no earlier than the request.
+  function automatic void branch_update_first(longint low, longint high, longint enable_low,
+                                              longint enable_high, settings_t update);
+    colfax_core next[$];
+    if (low <= candidates[0].now) low = candidates[0].now + 1;
+    foreach (candidates[i])
+      for (longint at = low; at <= high; at++)
+        for (longint on = (enable_low > at ? enable_low : at);
+             on <= (enable_high > at ? enable_high : at); on++) begin
+          colfax_core other;
+          other = candidates[i].copy();
+          other.schedule(at, EVENT_UPDATE, 1'b1, update);
+          other.schedule(on, EVENT_ENABLE, 1'b1, update);
+          next.push_back(other);
+        end
+    candidates = next;
+    if (candidates.size() > MAXIMUM_CANDIDATES) begin
+      merge();
+      if (candidates.size() > MAXIMUM_CANDIDATES) begin
+        fail($sformatf("%0d candidate models, more than the bench can follow", candidates.size()));
+        finish_run();
+      end
+    end
+  endfunction
+
   function automatic string describe(colfax_core model);
     return $sformatf(
         "expected a %h/%b b %h/%b supply %h/%b, design a %h/%b b %h/%b supply %h/%b",
@@ -1223,16 +1249,22 @@ module colfax_dpd_tb;
     if (tables.write(address, data)) return;
     case (address)
       ADDRESS_CONTROL: begin
-        if (data[0] != control_transmit && !models_held)
+        bit starts, enable_follows;
+        starts = data[1] && !update_busy;
+        enable_follows = starts && data[0] && !control_transmit;
+        if (data[0] != control_transmit && !models_held && !enable_follows)
           branch(EVENT_ENABLE, now_edge + 1, now_edge + 6, data[0], shadow_settings());
         control_transmit = data[0];
-        if (data[1] && !update_busy && models_held) update_busy = 1;
-        else if (data[1] && !update_busy) begin
+        if (starts && models_held) update_busy = 1;
+        else if (starts) begin
           int window;
           window = 6 + cfg_edges();
           // the core transmits only on the new clock, so the bench follows it from the request on
           if (live_switch) step_narrow = shadow_rate;
-          branch(EVENT_UPDATE, now_edge + 1, now_edge + window, 1'b1, shadow_settings());
+          if (enable_follows)
+            branch_update_first(now_edge + 1, now_edge + window, now_edge + cfg_edges(),
+                                now_edge + cfg_edges() + 6, shadow_settings());
+          else branch(EVENT_UPDATE, now_edge + 1, now_edge + window, 1'b1, shadow_settings());
           update_busy = 1;
         end
       end
