@@ -10,7 +10,8 @@ typedef enum int {
   DO_RESET_BOTH, DO_CONFIGURE, DO_LATE_ID, DO_RATE_IS, DO_STATUS_BIT, DO_FULL_SCALE,
   DO_GARBAGE, DO_REGIONS, DO_RESUME, DO_SWITCH, DO_RELOADED, DO_RESET_CORE_RATE, DO_TONE,
   DO_RAMP_WATCH, DO_OVERLAP, DO_RATE_AT_RELEASE, DO_SWITCH_INTERRUPTED, DO_OVERTAKEN,
-  DO_FIRST_REQUEST, DO_REQUEST_AT_FALL, DO_BOTH_LOW, DO_SWITCH_AT_DRAIN, DO_ACK_AT_DRAIN
+  DO_FIRST_REQUEST, DO_REQUEST_AT_FALL, DO_BOTH_LOW, DO_SWITCH_AT_DRAIN, DO_ACK_AT_DRAIN,
+  DO_RESET_IN_UPDATE
 } operation_t;
 
 class colfax_script;
@@ -661,6 +662,15 @@ class colfax_script;
     end
   endfunction
 
+  // core resets at offsets after the clk_cfg edge that takes UPDATE, from a configured core at
+  // one rate, with or without a rate change
+  function void build_reset_in_update(bit narrow, bit change);
+    regions = '{3'd0, 3'd1, 3'd2};
+    magnitude_words = 2;
+    write_tables(4, 0);
+    add(DO_RESET_IN_UPDATE, narrow, change);
+  endfunction
+
   function void build_registers();
     regions = '{3'd0, 3'd1};
     magnitude_words = 2;
@@ -984,6 +994,7 @@ module colfax_dpd_tb;
   longint window_start = -1;
   longint window_end = -1;
   longint window_samples = 0;
+  longint valid_ticks = 0;
   longint probe_tick = -1;
   longint probe_seen[3] = '{-1, -1, -1};
 
@@ -1111,6 +1122,7 @@ module colfax_dpd_tb;
 
     // figures from the design's own outputs
     if (ticks > window_start && ticks <= window_end && east_a_valid === 1'b1) window_samples++;
+    if (east_a_valid === 1'b1 || east_b_valid === 1'b1) valid_ticks++;
     if (probe_tick >= 0) begin
       if (east_a_valid === 1'b1 && probe_seen[0] < 0) probe_seen[0] = ticks - probe_tick;
       if (east_b_valid === 1'b1 && probe_seen[1] < 0) probe_seen[1] = ticks - probe_tick;
@@ -1371,9 +1383,10 @@ module colfax_dpd_tb;
           status[3] == candidates[i].in_reset && status[4] == candidates[i].configured)
         kept.push_back(candidates[i]);
     if (kept.size() == 0)
-      fail($sformatf("STATUS %h, expected active %b narrow %b reset %b configured %b", status,
-                     !candidates[0].reported_off(), candidates[0].settings.narrow,
-                     candidates[0].in_reset, candidates[0].configured));
+      fail($sformatf("%sSTATUS %h, expected active %b narrow %b reset %b configured %b",
+                     case_name == "" ? "" : {case_name, ": "}, status, !candidates[0].reported_off(),
+                     candidates[0].settings.narrow, candidates[0].in_reset,
+                     candidates[0].configured));
     else candidates = kept;
   endtask
 
@@ -2028,6 +2041,196 @@ module colfax_dpd_tb;
     case_name = "";
   endtask
 
+  // Case E: rst_core_n falls at an offset after the clk_cfg edge that takes UPDATE, with the core
+  // configured, off and drained, and stays low for 80 ns
+
+  // offsets in ps from +reset_from_ps, +reset_to_ps and +reset_step_ps, else a few of each phase
+  int reset_from_ps = -1;
+  int reset_to_ps = -1;
+  int reset_step_ps = 500;
+
+  // the first rising edge of a source clock after a time, earlier or later than now
+  function automatic realtime source_rise_after(bit narrow, realtime after);
+    real period;
+    period = source_period(narrow);
+    return source_rise(narrow) + ($floor((after - source_rise(narrow)) / period) + 1.0) * period;
+  endfunction
+
+  // configured at one rate, transmit off and drained
+  task automatic idle_at(bit narrow, output settings_t in_force);
+    bit [31:0] data;
+    if (control_transmit) begin
+      cfg_access(1'b1, ADDRESS_CONTROL, 32'h0, data);
+      wait_drained();
+    end
+    if (!candidates[0].configured || current_narrow != narrow) begin
+      cfg_access(1'b1, ADDRESS_RATE, {31'h0, narrow}, data);
+      cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+      wait_update();
+    end
+    in_force = shadow_settings();
+  endtask
+
+  // random shadows with both bands and their first taps on
+  task automatic new_shadows(bit narrow);
+    bit [31:0] data;
+    cfg_access(1'b1, ADDRESS_ENABLE, (script.random_word() & enable_mask()) | 32'h0001_0103, data);
+    cfg_access(1'b1, ADDRESS_SLEW, {16'(script.random_range(256, 4096)),
+                                    16'(script.random_range(256, 4096))}, data);
+    cfg_access(1'b1, ADDRESS_DELAY, script.random_delay(), data);
+    cfg_access(1'b1, ADDRESS_RATE, {31'h0, narrow}, data);
+  endtask
+
+  // traffic for a number of cycles with transmit enabled, then the drain
+  task automatic transmit_window(int cycles, output longint valids);
+    bit [31:0] data;
+    traffic_percent = '{100, 100};
+    cfg_access(1'b1, ADDRESS_CONTROL, 32'h1, data);
+    valid_ticks = 0;
+    wait_ticks(cycles);
+    valids = valid_ticks;
+    traffic_percent = '{0, 0};
+    cfg_access(1'b1, ADDRESS_CONTROL, 32'h0, data);
+    wait_drained();
+  endtask
+
+  function automatic string rate_variant(bit from, bit change);
+    string name;
+    name = from ? "narrow" : "wide";
+    if (change) name = {name, from ? " to wide" : " to narrow"};
+    return name;
+  endfunction
+
+  task automatic reset_in_update(bit from, bit change);
+    int offsets[$];
+    string variant, failing;
+    settings_t in_force;
+    int failed;
+    bit to;
+    to = from ^ change;
+    variant = rate_variant(from, change);
+    if (reset_from_ps >= 0) begin
+      for (int ps = reset_from_ps; ps <= reset_to_ps; ps += reset_step_ps) offsets.push_back(ps);
+    end else if (change) offsets = '{3000, 22000, 29000};
+    else offsets = '{4000, 18000, 29000};
+    failed = 0;
+    failing = "";
+    idle_at(from, in_force);
+    foreach (offsets[n]) begin
+      bit [31:0] data, control, status, rate;
+      realtime written, taken, released, first_zero, pin, lowered, switch_bound;
+      real offset;
+      longint valids;
+      bit narrow, configured, must_keep, may_keep;
+      int errors_before, reads, polls;
+      string what;
+      if (finished) break;
+      errors_before = errors;
+      offset = offsets[n] / 1000.0;
+      what = $sformatf("Case E (core reset %0.1f ns after the edge that takes UPDATE, %s)", offset,
+                       variant);
+      case_name = what;
+      settle_models(in_force, from);
+      new_shadows(to);
+
+      // the write, a poll of UPDATE from the next access, and the reset
+      first_zero = -1.0;
+      live_switch = change;
+      fork
+        begin
+          cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+          written = access_taken;
+          reads = 0;
+          do begin
+            cfg_read_word(ADDRESS_CONTROL, control);
+            reads++;
+            if (control[0] !== 1'b0) fail($sformatf("%s: CONTROL reads %h", what, control));
+            if (!control[1]) first_zero = access_taken;
+          end while (control[1] && reads < 100 && !finished);
+        end
+        begin
+          @(negedge clk_cfg);
+          taken = $realtime + cfg_period / 2;
+          #(taken + offset - $realtime);
+          reset_core(8);
+          released = $realtime;
+        end
+      join
+      live_switch = 0;
+      if (written != taken) fail($sformatf("bench error: %s, the write was taken at %0t, not %0t", what,
+                                           written, taken));
+      update_busy = 0;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[3] && polls < 20);
+      wait_ns(60.0);
+      check_status();
+      read_status(status);
+      cfg_read_word(ADDRESS_RATE, rate);
+      narrow = status[2];
+      configured = status[4];
+      current_narrow = narrow;
+      step_narrow = narrow;
+      shadow_rate = narrow;
+
+      // The port lowers its request at the third clk_cfg edge that finds the acknowledge: E + 30 ns,
+      // or E + 40 ns where a rate switch holds the acknowledge past E + 10 ns. The reset and the
+      // request's fall each pass two flip-flops, so the update must be kept where a datapath edge
+      // comes between the pin's fall and the first of these, and must not be repeated where the
+      // pin falls after the second edge that follows the last.
+      pin = taken + offset;
+      lowered = taken + SEEN_FIRST * cfg_period;
+      must_keep = source_rise_after(narrow, pin) < lowered - 0.001;
+      may_keep = pin < source_rise_after(narrow, source_rise_after(narrow,
+                                                                    lowered + change * cfg_period));
+      // the reset can stop the switch only if it falls before the second edge of the old clock
+      switch_bound = source_rise_after(from, taken) + source_period(from) - taken;
+      if (first_zero < 0.0)
+        fail($sformatf("%s: UPDATE still reads 1 after %0d reads of CONTROL", what, reads));
+      else if (first_zero < released && must_keep)
+        fail($sformatf("%s: UPDATE reads 0 %0.1f ns after E, while rst_core_n is still low",
+                       what, first_zero - taken));
+      if (status[3] !== 1'b0 || status[1:0] !== 2'b00)
+        fail($sformatf("%s: STATUS %h, expected out of reset and idle", what, status));
+      if (!configured && must_keep)
+        fail($sformatf("%s: STATUS %h, the core is unconfigured with UPDATE read as 0, and the update is lost",
+                       what, status));
+      if (configured && !may_keep)
+        fail($sformatf("%s: STATUS %h, the core is configured by an update that had completed before the reset",
+                       what, status));
+      if (!change && narrow != from)
+        fail($sformatf("%s: STATUS %h, the rate changed without a rate select", what, status));
+      if (change && narrow == from && offset >= switch_bound)
+        fail($sformatf("%s: STATUS %h, the rate stayed, though the switch started before the reset",
+                       what, status));
+      if (rate !== {31'h0, narrow})
+        fail($sformatf("%s: RATE %h with RATE_NARROW %b", what, rate, narrow));
+      check_registers();
+
+      // the east outputs with the settings in force, against the models
+      transmit_window(300, valids);
+      if (configured && valids == 0)
+        fail($sformatf("%s: no east valid in 300 cycles of transmit", what));
+      $display("%s: UPDATE reads 0 %0.1f ns after E, STATUS %h, RATE %h, %0d cycles with an east valid",
+               what, first_zero - taken, status, rate, valids);
+
+      if (!configured) begin
+        cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+        wait_update();
+      end
+      case_name = "";
+      idle_at(from, in_force);
+      if (errors != errors_before) begin
+        failed++;
+        failing = {failing, $sformatf(" %0.1f", offset)};
+      end
+    end
+    if (failed > 0) failing = {" at", failing};
+    $display("Case E (%s): %0d offsets, %0d failing%s", variant, offsets.size(), failed, failing);
+  endtask
+
   // Case B: a request raised at the first clk_cfg falling edge after the pins rise, held until
   // acknowledged; returns the rising edge that took it, counted from the pins' release
   localparam int PIN_CFG = 1;
@@ -2392,6 +2595,7 @@ module colfax_dpd_tb;
         DO_BOTH_LOW: both_low(int'(first));
         DO_SWITCH_AT_DRAIN: switch_at_drain(int'(first));
         DO_ACK_AT_DRAIN: ack_at_drain(int'(first));
+        DO_RESET_IN_UPDATE: reset_in_update(first[0], second[0]);
         default: ;
       endcase
     end
@@ -2419,7 +2623,10 @@ module colfax_dpd_tb;
   // watchdog
 
   initial begin
-    #(60000.0);
+    real watchdog_ns;
+    watchdog_ns = 60000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
     fail("watchdog: the run did not finish");
     finish_run();
   end
@@ -2446,6 +2653,9 @@ module colfax_dpd_tb;
     split_tests();
     script = new();
     void'($value$plusargs("enables_off=%h", script.enables_off));
+    void'($value$plusargs("reset_from_ps=%d", reset_from_ps));
+    void'($value$plusargs("reset_to_ps=%d", reset_to_ps));
+    void'($value$plusargs("reset_step_ps=%d", reset_step_ps));
     script.random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0F0F);
     for (int n = 0; n < tests[0].len(); n++)
       script.random_state = script.random_state * 33 + tests[0][n];
@@ -2499,6 +2709,10 @@ module colfax_dpd_tb;
         "both_low": script.build_both_low();
         "switch_at_drain": script.build_switch_at_drain();
         "ack_at_drain": script.build_ack_at_drain();
+        "reset_in_update_wide": script.build_reset_in_update(1'b0, 1'b0);
+        "reset_in_update_narrow": script.build_reset_in_update(1'b1, 1'b0);
+        "reset_in_update_to_narrow": script.build_reset_in_update(1'b0, 1'b1);
+        "reset_in_update_to_wide": script.build_reset_in_update(1'b1, 1'b1);
         default: fail($sformatf("unknown test %s", tests[n]));
       endcase
     carry_out();
