@@ -11,7 +11,7 @@ typedef enum int {
   DO_GARBAGE, DO_REGIONS, DO_RESUME, DO_SWITCH, DO_RELOADED, DO_RESET_CORE_RATE, DO_TONE,
   DO_RAMP_WATCH, DO_OVERLAP, DO_RATE_AT_RELEASE, DO_SWITCH_INTERRUPTED, DO_OVERTAKEN,
   DO_FIRST_REQUEST, DO_REQUEST_AT_FALL, DO_BOTH_LOW, DO_SWITCH_AT_DRAIN, DO_ACK_AT_DRAIN,
-  DO_RESET_IN_UPDATE
+  DO_RESET_IN_UPDATE, DO_UPDATE_WITH_ENABLE
 } operation_t;
 
 class colfax_script;
@@ -669,6 +669,15 @@ class colfax_script;
     magnitude_words = 2;
     write_tables(4, 0);
     add(DO_RESET_IN_UPDATE, narrow, change);
+  endfunction
+
+  // one write of CONTROL = 3 with the core configured and off, at each rate, with and without a
+  // rate change
+  function void build_update_with_enable();
+    regions = '{3'd0, 3'd1, 3'd2};
+    magnitude_words = 2;
+    write_tables(4, 0);
+    add(DO_UPDATE_WITH_ENABLE);
   endfunction
 
   function void build_registers();
@@ -2231,6 +2240,85 @@ module colfax_dpd_tb;
     $display("Case E (%s): %0d offsets, %0d failing%s", variant, offsets.size(), failed, failing);
   endtask
 
+  // Case F: TX_ENABLE and UPDATE set in one write of CONTROL = 3 with the core configured and off;
+  // the update runs first and no east valid rises while UPDATE reads 1
+  task automatic update_with_enable();
+    int failed;
+    string failing;
+    failed = 0;
+    failing = "";
+    for (int from = 0; from < 2 && !finished; from++)
+      for (int change = 0; change < 2 && !finished; change++) begin
+        bit [31:0] data, control;
+        realtime written, busy_edge, first_zero;
+        settings_t in_force;
+        bit to;
+        int polls, errors_before;
+        string what;
+        errors_before = errors;
+        to = from ^ change;
+        what = $sformatf("Case F (TX_ENABLE and UPDATE in one write, %s)",
+                         rate_variant(1'(from), 1'(change)));
+        idle_at(from, in_force);
+        settle_models(in_force, from);
+        case_name = what;
+        case_mismatch = 0;
+        new_shadows(to);
+        traffic_percent = '{100, 100};
+        wait_ticks(20);
+        valid_rise = -1.0;
+        rise_watch = 1;
+        live_switch = change;
+        cfg_access(1'b1, ADDRESS_CONTROL, 32'h3, data);
+        live_switch = 0;
+        written = access_taken;
+        busy_edge = -1.0;
+        first_zero = -1.0;
+        polls = 0;
+        do begin
+          cfg_read_word(ADDRESS_CONTROL, control);
+          polls++;
+          if (control[1]) busy_edge = access_taken;
+          else first_zero = access_taken;
+          if (control[0] !== 1'b1) fail($sformatf("%s: CONTROL reads %h", what, control));
+        end while (control[1] && polls < 20 && !finished);
+        if (valid_rise >= 0.0 && valid_rise <= busy_edge)
+          fail($sformatf("%s: an east valid rose at %0t, at or before the edge %0t that sampled a read of CONTROL with UPDATE = 1",
+                         what, valid_rise, busy_edge));
+        if (first_zero < 0.0) begin
+          // the update waits for transmit off, so TX_ENABLE is cleared to let it finish
+          fail($sformatf("%s: UPDATE still reads 1 %0d clk_cfg cycles after the write, first east valid %0.1f ns after it",
+                         what, int'((busy_edge - written) / cfg_period + 0.5), valid_rise - written));
+          rise_watch = 0;
+          traffic_percent = '{0, 0};
+          cfg_access(1'b1, ADDRESS_CONTROL, 32'h0, data);
+          wait_update();
+          wait_drained();
+        end else begin
+          if (first_zero - written > 10 * cfg_period + 0.5)
+            fail($sformatf("%s: UPDATE reads 0 %0d clk_cfg cycles after the write, at most 10 expected",
+                           what, int'((first_zero - written) / cfg_period + 0.5)));
+          wait_update();
+          wait_ticks(300);
+          rise_watch = 0;
+          if (valid_rise < 0.0) fail($sformatf("%s: no east valid after the update", what));
+          $display("%s: UPDATE reads 0 %0d clk_cfg cycles after the write, first east valid %0.1f ns after it",
+                   what, int'((first_zero - written) / cfg_period + 0.5), valid_rise - written);
+          traffic_percent = '{0, 0};
+          cfg_access(1'b1, ADDRESS_CONTROL, 32'h0, data);
+          wait_drained();
+        end
+        case_name = "";
+        if (errors != errors_before) begin
+          failed++;
+          if (failing != "") failing = {failing, ","};
+          failing = {failing, " ", rate_variant(1'(from), 1'(change))};
+        end
+      end
+    if (failed > 0) failing = {":", failing};
+    $display("Case F: 4 cases, %0d failing%s", failed, failing);
+  endtask
+
   // Case B: a request raised at the first clk_cfg falling edge after the pins rise, held until
   // acknowledged; returns the rising edge that took it, counted from the pins' release
   localparam int PIN_CFG = 1;
@@ -2596,6 +2684,7 @@ module colfax_dpd_tb;
         DO_SWITCH_AT_DRAIN: switch_at_drain(int'(first));
         DO_ACK_AT_DRAIN: ack_at_drain(int'(first));
         DO_RESET_IN_UPDATE: reset_in_update(first[0], second[0]);
+        DO_UPDATE_WITH_ENABLE: update_with_enable();
         default: ;
       endcase
     end
@@ -2713,6 +2802,7 @@ module colfax_dpd_tb;
         "reset_in_update_narrow": script.build_reset_in_update(1'b1, 1'b0);
         "reset_in_update_to_narrow": script.build_reset_in_update(1'b0, 1'b1);
         "reset_in_update_to_wide": script.build_reset_in_update(1'b1, 1'b1);
+        "update_with_enable": script.build_update_with_enable();
         default: fail($sformatf("unknown test %s", tests[n]));
       endcase
     carry_out();
