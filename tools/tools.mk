@@ -15,9 +15,11 @@ PNR_RUN = $(PNR_TOOL) -exit
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -exit
 
 SIM_RUN = $(SIM_TOOL) sim --threads 1 --build-threads 1
+# a define on the simulator's command line, followed at once by NAME=VALUE
+SIM_DEFINE = +define+
 # a random two-state start of the block, SEED replaced by each run's seed
 SIM_RANDOM_START = --two-state=random:SEED --two-state-module $(DESIGN)
-export SIM_RUN SIM_RANDOM_START
+export SIM_RUN SIM_RANDOM_START SIM_DEFINE
 
 # equivalence: the RTL as a reference without the removed ports, then one job from the template
 # The reference writer is part of the synthesis program.
