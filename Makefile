@@ -259,8 +259,8 @@ define check_equiv
 	    scripts/equiv_check.sh $(1) $(2) $(4)
 endef
 
-# own simulations: the bench in both simulators, clock switching, four-state reset, table macro clocks, seeds
-.PHONY: bench clock-switch xcheck table-clocks
+# own simulations: the bench in both simulators, clock switching, four-state reset, table macro clocks, update handshake, seeds
+.PHONY: bench clock-switch xcheck table-clocks update-handshake
 bench:
 	scripts/run_bench.sh
 
@@ -272,6 +272,9 @@ xcheck:
 
 table-clocks:
 	scripts/table_clock_check.sh build/checks/table_clocks
+
+update-handshake:
+	scripts/update_handshake_check.sh build/checks/update_handshake
 
 # every bench run at seeds other than its default, in both simulators
 BENCH_SEEDS_FIRST = 0
@@ -306,7 +309,7 @@ signoff-early: $(BUILD)/place/5_place.odb
 # the targets that the sign-off command does not measure
 own-checks: final
 	$(MAKE) check-floorplan check-release-floorplan check-clocks check-clock-goals check-clock-slew check-slvt scan-sim clock-switch \
-	    clock-switch-proof xcheck table-clocks enable-slack bench-seeds equiv flow-gate
+	    clock-switch-proof xcheck table-clocks update-handshake enable-slack bench-seeds equiv flow-gate
 
 # The whole run's verdict line is kept beside its folder, which each run empties.
 # The hand-off views are made and checked on the layout that was signed off, so a release carries them.
