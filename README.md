@@ -89,7 +89,7 @@ it runs, Verilator, OpenROAD and KLayout.
 | `make compare-views RELEASED_VIEW_DIR=DIR` | the views against those of release 2.1, built from its commit: abstract size and pins, pin order, and every Liberty value that moved, each with its cause (`doc/view_changes_3_0.txt`) |
 | `make clock-latency`, `make doc-tables` | tables of the clock latency of every tree per mode and corner and of the scan chains, and their copies in `doc/tables/` for the integration notes |
 | `make clock-picture`, `make doc-images` | the picture of the clock trees over the floorplan, and the copies of the layout pictures in `doc/images/` |
-| `make clock-switch`, `make xcheck`, `make table-clocks`, `make enable-slack`, `make scan-sim`, `make check-slvt`, `make check-floorplan`, `make check-release-floorplan`, `make equiv` | the project's other own checks of what the sign-off command does not measure |
+| `make clock-switch`, `make xcheck`, `make table-clocks`, `make update-handshake`, `make enable-slack`, `make scan-sim`, `make check-slvt`, `make check-floorplan`, `make check-release-floorplan`, `make equiv` | the project's other own checks of what the sign-off command does not measure |
 
 A release is signed off with `make signoff SIGNOFF_FLAGS=--release`, which
 holds the run to the release bars, under which nothing may be open. Only
@@ -129,6 +129,16 @@ r31). An acknowledge raised a little later, ahead of the core's synchronizer,
 is still caught at only 7 of 61 seeds, because the models accept a switch one
 edge shorter than measured. No compared sequence writes the stimulus of the
 2.0 `delays` run, because the bench list joins it with `gaps`.
+
+A write that sets `TX_ENABLE` and `UPDATE` together raises the enable one
+`clk_cfg` cycle after the request. Without that delay the two still reach the
+core at one edge in a zero-delay simulation, so the bench of the sign-off
+command passes the RTL of 91e8ae4, which lacks it. Only `make
+update-handshake` sees the order, with the request's synchronizer made to
+resolve one edge late. A core reset whose pin falls just after the port has
+lowered its request can still act after the acknowledge has fallen, which
+leaves the core unconfigured while `UPDATE` reads 0, and the bench accepts
+either outcome there.
 
 Control survivor 109 of the 2.1 draw (the settings block's switching flag
 never set) acknowledges in the same cycle as the design. It repeats the
