@@ -362,6 +362,7 @@ ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(CI_SIGNOFF_JOBS)
 	$(SIGNOFF_RUN) --early $(BUILD)/place/5_place.def --out build/signoff/early -j $(CI_SIGNOFF_JOBS)
 	$(MAKE) clock-switch-proof
+	$(MAKE) update-handshake
 
 ci-flow:
 	$(MAKE) final
