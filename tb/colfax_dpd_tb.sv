@@ -11,7 +11,7 @@ typedef enum int {
   DO_GARBAGE, DO_REGIONS, DO_RESUME, DO_SWITCH, DO_RELOADED, DO_RESET_CORE_RATE, DO_TONE,
   DO_RAMP_WATCH, DO_OVERLAP, DO_RATE_AT_RELEASE, DO_SWITCH_INTERRUPTED, DO_OVERTAKEN,
   DO_FIRST_REQUEST, DO_REQUEST_AT_FALL, DO_BOTH_LOW, DO_SWITCH_AT_DRAIN, DO_ACK_AT_DRAIN,
-  DO_RESET_IN_UPDATE, DO_UPDATE_WITH_ENABLE
+  DO_RESET_IN_UPDATE, DO_UPDATE_WITH_ENABLE, DO_HELD_BOTH, DO_HELD_PORT
 } operation_t;
 
 class colfax_script;
@@ -678,6 +678,15 @@ class colfax_script;
     magnitude_words = 2;
     write_tables(4, 0);
     add(DO_UPDATE_WITH_ENABLE);
+  endfunction
+
+  // both pins low, or the port's reset inside a long core reset, while an update's acknowledge is
+  // high, from a configured, drained core
+  function void build_acknowledge_held(bit both);
+    regions = '{3'd0, 3'd1, 3'd2};
+    magnitude_words = 2;
+    write_tables(4, 0);
+    add(both ? DO_HELD_BOTH : DO_HELD_PORT);
   endfunction
 
   function void build_registers();
@@ -1487,10 +1496,37 @@ module colfax_dpd_tb;
     branch(EVENT_RELEASE, dp_edges + 2, dp_edges + 6, 1'b0, shadow_settings());
   endtask
 
+  // The core sees the port's reset and its end through a synchronizer, at an edge that matters
+  // only around a core reset; a core held in reset past the window sees the same at any edge.
+  realtime core_release_due = -1.0;
+
+  function automatic void port_reset_seen(bit value);
+    longint last;
+    bit around;
+    last = dp_edges + 3 * cfg_edges() + 6;
+    around = 0;
+    foreach (candidates[i]) begin
+      if (candidates[i].in_reset) around = 1;
+      for (int n = 0; n < candidates[i].event_count; n++)
+        if (candidates[i].event_kind[n] == EVENT_RESET || candidates[i].event_kind[n] == EVENT_RELEASE)
+          around = 1;
+    end
+    if (rst_core_n === 1'b0 && core_release_due > $realtime + 4 * cfg_period) around = 0;
+    branch(EVENT_PORT_RESET, around ? dp_edges + 1 : last, last, value, shadow_settings());
+  endfunction
+
   task automatic reset_cfg(int cycles);
     longint at;
     at = dp_edges;
     rst_cfg_n = 0;
+    port_reset_seen(1'b1);
+    // With rst_core_n low as well both pins are low, so the switch controller resets, runs clk_wb
+    // and returns the rate to wide while the core is in reset.
+    if (rst_core_n === 1'b0) begin
+      current_narrow = 0;
+      step_narrow = 0;
+      foreach (candidates[i]) candidates[i].settings.narrow = 0;
+    end
     if (control_transmit)
       branch(EVENT_ENABLE, at + 1, at + 4 * cfg_edges() + 6, 1'b0, shadow_settings());
     // the core either took the request before the withdrawal or never does
@@ -1510,6 +1546,7 @@ module colfax_dpd_tb;
     tables.staging = 0;
     wait_ns(cycles * cfg_period);
     rst_cfg_n = 1;
+    port_reset_seen(1'b0);
     shadows_to_reset();
   endtask
 
@@ -2319,6 +2356,245 @@ module colfax_dpd_tb;
     $display("Case F: 4 cases, %0d failing%s", failed, failing);
   endtask
 
+  // Case G: resets that meet an acknowledge held through a core reset. Only the port's reset
+  // withdraws an update, so a held acknowledge falls while the core is in reset and the update is
+  // not repeated: the core comes out unconfigured, whatever the offset.
+
+  // a read raised at the first falling edge after the port's release, up to 30 edges late;
+  // returns the rising edge that took it, counted from the release, or -1
+  task automatic read_from_release(realtime released, bit [15:0] address, output bit [31:0] data,
+                                   output int taken);
+    access_taken = 0.0;
+    cfg_access(1'b0, address, 32'h0, data, 30);
+    taken = access_taken > released ? int'($ceil((access_taken - released) / cfg_period)) : -1;
+  endtask
+
+  // checks after the resets, on an unconfigured core at the current rate: STATUS and the
+  // registers, TX_ENABLE alone, then a new update
+  task automatic after_withdrawal(string what);
+    bit [31:0] status, data;
+    longint valids;
+    read_status(status);
+    if (status[4] !== 1'b0)
+      fail($sformatf("%s: STATUS %h, CONFIGURED reads 1 after the withdrawn update", what, status));
+    if (status[3] !== 1'b0 || status[1:0] !== 2'b00)
+      fail($sformatf("%s: STATUS %h, expected out of reset and idle", what, status));
+    check_status();
+    check_registers();
+    transmit_window(300, valids);
+    if (valids != 0)
+      fail($sformatf("%s: %0d cycles with an east valid after TX_ENABLE alone, expected none until an update",
+                     what, valids));
+    new_shadows(current_narrow);
+    cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+    wait_update();
+    transmit_window(300, valids);
+    if (valids == 0) fail($sformatf("%s: no east valid in 300 cycles of transmit after the new update", what));
+  endtask
+
+  function automatic void held_offsets(int defaults[$], output int offsets[$]);
+    offsets.delete();
+    if (reset_from_ps >= 0)
+      for (int ps = reset_from_ps; ps <= reset_to_ps; ps += reset_step_ps) offsets.push_back(ps);
+    else offsets = defaults;
+  endfunction
+
+  // Both pins fall together at an offset after the clk_cfg edge E that takes UPDATE, stay low for
+  // the minimum, and rise together or the port's pin first. The sign-off offsets alternate the
+  // rate and the order of the rise; a sweep runs each offset at both rates.
+  task automatic acknowledge_held_both();
+    int offsets[$];
+    int runs, failed;
+    string failing;
+    held_offsets('{6000, 12000, 18000, 25000, 33000}, offsets);
+    runs = 0;
+    failed = 0;
+    failing = "";
+    foreach (offsets[n])
+      for (int pass = 0; pass < (reset_from_ps >= 0 ? 2 : 1) && !finished; pass++) begin
+        bit [31:0] data, enable;
+        realtime taken, written, released;
+        settings_t in_force;
+        real offset;
+        bit from, port_first;
+        int taken_edge, errors_before;
+        string what;
+        errors_before = errors;
+        offset = offsets[n] / 1000.0;
+        from = reset_from_ps >= 0 ? 1'(pass) : 1'(n % 2);
+        port_first = reset_from_ps >= 0 ? 1'(n % 2) : 1'((n / 2) % 2);
+        what = $sformatf("Case G (both pins low %0.1f ns after the edge that takes UPDATE, %s, %s)",
+                         offset, rate_variant(from, 1'b0),
+                         port_first ? "rst_cfg_n rising first" : "pins rising together");
+        idle_at(from, in_force);
+        settle_models(in_force, from);
+        case_name = what;
+        new_shadows(from);
+        fork
+          begin
+            cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+            written = access_taken;
+          end
+          begin
+            @(negedge clk_cfg);
+            taken = $realtime + cfg_period / 2;
+            #(taken + offset - $realtime);
+            compare_on = 0;
+            rst_core_n = 0;
+            rst_cfg_n = 0;
+            control_transmit = 0;
+            update_busy = 0;
+            tables.staging = 0;
+          end
+        join
+        if (written != taken)
+          fail($sformatf("bench error: %s, the write was taken at %0t, not %0t", what, written, taken));
+        wait_ns(taken + offset + 8 * cfg_period - $realtime);
+        if (east_a_valid !== 1'b0 || east_b_valid !== 1'b0 || east_supply_valid !== 1'b0)
+          fail($sformatf("%s: east valids %b%b%b at the end of the resets", what, east_a_valid,
+                         east_b_valid, east_supply_valid));
+        // the port's pin rises just after a clk_cfg edge, so that edges count from it
+        @(posedge clk_cfg);
+        wait_ns(1.0);
+        rst_cfg_n = 1;
+        released = $realtime;
+        current_narrow = 0;
+        step_narrow = 0;
+        shadows_to_reset();
+        fork
+          begin
+            read_from_release(released, ADDRESS_ENABLE, enable, taken_edge);
+            if (taken_edge != 4)
+              fail($sformatf("%s: a read held from the port's release taken at clk_cfg edge %0d, expected 4",
+                             what, taken_edge));
+            if (enable !== shadow_enable)
+              fail($sformatf("%s: ENABLE reads %h after the resets, expected %h", what, enable,
+                             shadow_enable));
+          end
+          begin
+            if (port_first) wait_ns(37.0);
+            rst_core_n = 1;
+            start_models();
+            branch(EVENT_RELEASE, dp_edges + 1, dp_edges + 1, 1'b0, shadow_settings());
+          end
+        join
+        // the controller's reset and the core hold end within 150 ns of the later pin's rise
+        wait_ns(released + 250.0 - $realtime);
+        merge();
+        compare_on = 1;
+        $display("%s: first request after the release taken at clk_cfg edge %0d", what, taken_edge);
+        after_withdrawal(what);
+        case_name = "";
+        runs++;
+        if (errors != errors_before) begin
+          failed++;
+          failing = {failing, $sformatf(" %0.1f%s", offset, from ? "n" : "w")};
+        end
+      end
+    if (failed > 0) failing = {" at", failing};
+    $display("Case G (both pins): %0d runs, %0d failing%s", runs, failed, failing);
+  endtask
+
+  // rst_core_n falls at an offset after E and stays low for 1 us; 300 ns into it rst_cfg_n is
+  // low for 80 ns. The port restores its shadows and takes requests while the core is still in
+  // reset, and the core leaves reset unconfigured. Both pins are low during the pulse, so the
+  // rate is wide after it.
+  localparam real CORE_HOLD_NS = 1000.0;
+
+  task automatic acknowledge_held_port();
+    int offsets[$];
+    int runs, failed;
+    string failing;
+    held_offsets('{8000, 15000, 24000, 35000}, offsets);
+    runs = 0;
+    failed = 0;
+    failing = "";
+    foreach (offsets[n])
+      for (int pass = 0; pass < (reset_from_ps >= 0 ? 2 : 1) && !finished; pass++) begin
+        bit [31:0] data, enable, status;
+        realtime taken, written, core_fall, released;
+        settings_t in_force;
+        real offset;
+        bit from;
+        int taken_edge, polls, errors_before;
+        longint at;
+        string what;
+        errors_before = errors;
+        offset = offsets[n] / 1000.0;
+        from = reset_from_ps >= 0 ? 1'(pass) : 1'(n == 1);
+        what = $sformatf("Case G (rst_cfg_n pulsed in a core reset %0.1f ns after the edge that takes UPDATE, %s)",
+                         offset, rate_variant(from, 1'b0));
+        idle_at(from, in_force);
+        settle_models(in_force, from);
+        case_name = what;
+        new_shadows(from);
+        fork
+          begin
+            cfg_access(1'b1, ADDRESS_CONTROL, 32'h2, data);
+            written = access_taken;
+          end
+          begin
+            @(negedge clk_cfg);
+            taken = $realtime + cfg_period / 2;
+            #(taken + offset - $realtime);
+            core_fall = $realtime;
+            core_release_due = core_fall + CORE_HOLD_NS;
+            rst_core_n = 0;
+            shadow_rate = current_narrow;
+            at = dp_edges;
+            branch(EVENT_RESET, at + RESET_FIRST, at + RESET_LAST, 1'b0, shadow_settings());
+          end
+        join
+        if (written != taken)
+          fail($sformatf("bench error: %s, the write was taken at %0t, not %0t", what, written, taken));
+
+        // the port's pulse, its pin falling and rising just after a clk_cfg edge
+        wait_ns(core_fall + 300.0 - $realtime);
+        @(posedge clk_cfg);
+        wait_ns(1.0);
+        reset_cfg(8);
+        released = $realtime;
+        read_from_release(released, ADDRESS_ENABLE, enable, taken_edge);
+        if (taken_edge != 4)
+          fail($sformatf("%s: a read held from the port's release taken at clk_cfg edge %0d, expected 4 while the core is in reset",
+                         what, taken_edge));
+        if (enable !== shadow_enable)
+          fail($sformatf("%s: ENABLE reads %h after the port's reset, expected %h", what, enable,
+                         shadow_enable));
+        check_registers();
+        check_status();
+        read_status(status);
+        if (status[3] !== 1'b1 || $realtime > core_release_due)
+          fail($sformatf("bench error: %s, the core reset ended before the port's checks", what));
+        if (status[4] !== 1'b0)
+          fail($sformatf("%s: STATUS %h in the core reset, expected unconfigured", what, status));
+        if (taken_edge > 0)
+          $display("%s: first request after the port's release taken at clk_cfg edge %0d, %0.1f ns before the core's release",
+                   what, taken_edge, core_release_due - access_taken);
+        else $display("%s: no request taken while the core is in reset", what);
+
+        wait_ns(core_release_due - $realtime);
+        rst_core_n = 1;
+        core_release_due = -1.0;
+        branch(EVENT_RELEASE, dp_edges + 2, dp_edges + 6, 1'b0, shadow_settings());
+        polls = 0;
+        do begin
+          read_status(status);
+          polls++;
+        end while (status[3] && polls < 20);
+        wait_ns(60.0);
+        after_withdrawal(what);
+        case_name = "";
+        runs++;
+        if (errors != errors_before) begin
+          failed++;
+          failing = {failing, $sformatf(" %0.1f%s", offset, from ? "n" : "w")};
+        end
+      end
+    if (failed > 0) failing = {" at", failing};
+    $display("Case G (port reset in a core reset): %0d runs, %0d failing%s", runs, failed, failing);
+  endtask
+
   // Case B: a request raised at the first clk_cfg falling edge after the pins rise, held until
   // acknowledged; returns the rising edge that took it, counted from the pins' release
   localparam int PIN_CFG = 1;
@@ -2685,6 +2961,8 @@ module colfax_dpd_tb;
         DO_ACK_AT_DRAIN: ack_at_drain(int'(first));
         DO_RESET_IN_UPDATE: reset_in_update(first[0], second[0]);
         DO_UPDATE_WITH_ENABLE: update_with_enable();
+        DO_HELD_BOTH: acknowledge_held_both();
+        DO_HELD_PORT: acknowledge_held_port();
         default: ;
       endcase
     end
@@ -2803,6 +3081,8 @@ module colfax_dpd_tb;
         "reset_in_update_to_narrow": script.build_reset_in_update(1'b0, 1'b1);
         "reset_in_update_to_wide": script.build_reset_in_update(1'b1, 1'b1);
         "update_with_enable": script.build_update_with_enable();
+        "acknowledge_held_both": script.build_acknowledge_held(1'b1);
+        "acknowledge_held_port": script.build_acknowledge_held(1'b0);
         default: fail($sformatf("unknown test %s", tests[n]));
       endcase
     carry_out();

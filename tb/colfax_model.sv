@@ -174,7 +174,8 @@ package colfax_model;
     EVENT_RESET,
     EVENT_RELEASE,
     EVENT_ACKNOWLEDGE_FALL,
-    EVENT_SWITCHED
+    EVENT_SWITCHED,
+    EVENT_PORT_RESET
   } event_kind_t;
 
   localparam int EVENTS = 8;
@@ -209,6 +210,11 @@ package colfax_model;
     // cycle after it, and an acknowledge fall that meets the reset waits for that cycle.
     bit repeat_update;
     bit fall_deferred;
+
+    // The port's reset, as the core sees it. Seen while the core is in reset, it withdraws the
+    // update in flight: a held acknowledge falls, the repeat is cancelled and a pending request
+    // is dropped.
+    bit port_in_reset;
     bit [15:0] level;
     bit supply_valid;
 
@@ -246,6 +252,7 @@ package colfax_model;
       tables = shared;
       settings = reset_settings(1'b0);
       update_settings = settings;
+      port_in_reset = 0;
       event_count = 0;
       now = 0;
       clear_state();
@@ -271,6 +278,7 @@ package colfax_model;
       other.fall_scheduled = fall_scheduled;
       other.repeat_update = repeat_update;
       other.fall_deferred = fall_deferred;
+      other.port_in_reset = port_in_reset;
       other.level = level;
       other.supply_valid = supply_valid;
       other.capture_sample = capture_sample;
@@ -306,7 +314,7 @@ package colfax_model;
           event_count != other.event_count || now != other.now ||
           acknowledge != other.acknowledge || fall_scheduled != other.fall_scheduled ||
           repeat_update != other.repeat_update || fall_deferred != other.fall_deferred ||
-          switching != other.switching)
+          port_in_reset != other.port_in_reset || switching != other.switching)
         return 0;
       if (switching && switch_edge != other.switch_edge) return 0;
       if (acknowledge && !fall_scheduled && (acknowledge_seen != other.acknowledge_seen ||
@@ -397,6 +405,7 @@ package colfax_model;
             end
             EVENT_RESET: in_reset = 1;
             EVENT_RELEASE: in_reset = 0;
+            EVENT_PORT_RESET: port_in_reset = event_value[n];
             EVENT_ACKNOWLEDGE_FALL: fall = 1;
             // the core sees the new rate: the switch has completed and the update with it
             EVENT_SWITCHED: if (switching) begin
@@ -417,7 +426,7 @@ package colfax_model;
         end
       end
       event_count = kept;
-      if (fall) begin
+      if (fall && acknowledge) begin
         if (in_reset || repeat_update) fall_deferred = 1;
         else acknowledge = 0;
       end
@@ -451,6 +460,13 @@ package colfax_model;
       deferred = fall_deferred;
       settings = reset_settings(settings.narrow);
       clear_state();
+      // only the port's reset withdraws an update
+      if (port_in_reset) begin
+        held = 0;
+        update_pending = 0;
+        drop_events(EVENT_UPDATE);
+        drop_events(EVENT_ACKNOWLEDGE_FALL);
+      end
       if (held) begin
         acknowledge = 1;
         acknowledge_edge = held_edge;
@@ -633,11 +649,15 @@ package colfax_model;
 
     // an update request withdrawn before the core took it
     function void cancel_update();
+      update_pending = 0;
+      drop_events(EVENT_UPDATE);
+    endfunction
+
+    function void drop_events(event_kind_t kind);
       int kept;
       kept = 0;
-      update_pending = 0;
       for (int n = 0; n < event_count; n++)
-        if (event_kind[n] != EVENT_UPDATE) begin
+        if (event_kind[n] != kind) begin
           event_edge[kept] = event_edge[n];
           event_kind[kept] = event_kind[n];
           event_value[kept] = event_value[n];
