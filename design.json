@@ -41,7 +41,8 @@
     "plusargs": ["+test=workload", "+test=narrow,update_overtaken_narrow,ack_at_drain",
                  "+test=transmit,stop_in_flight,update_after_ramp,update_overtaken,update_overtaken_slow",
                  "+test=enables", "+test=gaps,delays", "+test=reset_core,reset_in_update_wide,reset_in_update_to_narrow",
-                 "+test=reset_cfg,first_request,request_at_fall", "+test=reset_both,pin_overlap,both_low",
+                 "+test=reset_cfg,first_request,request_at_fall,acknowledge_held_port",
+                 "+test=reset_both,pin_overlap,both_low,acknowledge_held_both",
                  "+test=full_scale", "+test=registers,update_with_enable",
                  "+test=rates,rate_at_release,switch_interrupted,switch_at_drain",
                  "+test=enables,reset_core,reset_in_update_narrow,reset_in_update_to_wide +enables_off=100"]
