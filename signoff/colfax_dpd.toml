@@ -177,6 +177,12 @@ name = "update_ack_early_plain"
 patch = "tests/faults/update_ack_early_plain.patch"
 fails = "bench"
 
+# caught by acknowledge_held_both (reset_both run) and acknowledge_held_port (reset_cfg run), Case G
+[[fault]]
+name = "held_ack_survives_port_reset"
+patch = "tests/faults/held_ack_survives_port_reset.patch"
+fails = "bench"
+
 [[fault]]
 name = "west_pins_swapped"
 build = "python3 tests/faults/swap_west_pins.py build/colfax_dpd/place/5_place.def"
