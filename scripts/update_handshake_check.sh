@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# core resets swept through an update's handshake, and one write that sets TX_ENABLE and UPDATE
-# with a synchronizer that resolves late, at TAPS = 5 and 2, in Verilator and in the simulator
+# core resets swept through an update's handshake, both pins or a port reset inside a core reset
+# swept through it, and one write that sets TX_ENABLE and UPDATE with a synchronizer that resolves
+# late, at TAPS = 5 and 2, in Verilator and in the simulator
 # usage: update_handshake_check.sh OUT_DIR   (SIM_RUN, SIM_DEFINE and SIM_RANDOM_START come from tools/)
 # SOURCE_DIR gives another source tree (rtl, tb, macros, design.json), such as an older commit.
 set -uo pipefail
@@ -27,6 +28,8 @@ done
 sweep_end_ps=45000
 switch_sweep_end_ps=60000
 sweep_step_ps=500
+# Case G runs each offset at both rates, so its step is 1 ns
+held_sweep_step_ps=1000
 
 rm -rf "$out"
 mkdir -p "$out/logs"
@@ -106,6 +109,11 @@ for tool in verilator sim; do
         "+reset_to_ps=$end +reset_step_ps=$sweep_step_ps +watchdog_ns=1000000"
       seed=$((seed + 1))
     done
+    for variant in both port; do
+      echo "$tool $taps plain held_$variant $seed +test=acknowledge_held_$variant +reset_from_ps=1000" \
+        "+reset_to_ps=$sweep_end_ps +reset_step_ps=$held_sweep_step_ps +watchdog_ns=2000000"
+      seed=$((seed + 1))
+    done
     echo "$tool $taps late enable_late_request $seed +test=update_with_enable +late_sync=u_settings_sync.u_sync_request"
     echo "$tool $taps late enable_late_enable $((seed + 1)) +test=update_with_enable +late_sync=u_settings_sync.u_sync_enable"
     echo "$tool $taps plain enable_in_step $((seed + 2)) +test=update_with_enable"
@@ -133,7 +141,7 @@ run_one() {
   fi
   code=$?
   seconds=$(awk -v end="$(date +%s.%N)" -v begin="$begin" 'BEGIN { print end - begin }')
-  summary=$(grep -h "^Case E ([a-z ]*): \|^Case F: " "$log" | tail -1)
+  summary=$(grep -h "^Case E ([a-z ]*): \|^Case F: \|^Case G ([a-z ]*): " "$log" | tail -1)
   reason=""
   if [ "$code" -eq 124 ]; then
     reason="timeout after $limit s"
@@ -184,4 +192,4 @@ if [ "$failed" -ne 0 ]; then
   echo "update handshake: FAIL $failed of $total runs"
   exit 1
 fi
-echo "update handshake: PASS $total runs (core reset sweeps and one-write updates, TAPS 5 and 2, Verilator and the simulator)"
+echo "update handshake: PASS $total runs (core reset sweeps, resets through a held acknowledge and one-write updates, TAPS 5 and 2, Verilator and the simulator)"
