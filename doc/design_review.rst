@@ -268,3 +268,59 @@ the specification, section Clock distribution.
     gated, and the delay lines, which carry               and its registers share one driver at the macro, with a    log; every macro clock pin counted by the
     the worst hold, had no lead                           stage for the same lead                                    clock report; hold at FF (r34, r36)
 ==  ==========================================  ========  =========================================================  ==========================================
+
+Seventh review
+--------------
+
+The seventh review read the requirements and the plan of release 3.1, with
+the interface description, worked the update handshake, the resets and the
+new statements edge by edge, and ran nothing. It found the reload after a
+core reset sound in every phase of the handshake, a second core reset in the
+first cycle after one, the order of one write's enable and request in every
+state of the core, a port reset during the enable's delay, and the bounds
+that keep east valids low while ``UPDATE`` reads 1. The fixes are in the
+specification, sections Transmit, updates and rate, Resets and Crossings,
+and in the interface description.
+
+==  ==========================================  ========  =========================================================  ==========================================
+#   Failing case                                Severity  Fix                                                        Covered by
+==  ==========================================  ========  =========================================================  ==========================================
+44  Both pins low while an update's             serious   The port's reset, seen in the core while the core is in    bench sequences of both pins, or a port
+    acknowledge is high: nothing in the plan              reset, lowers a held acknowledge and cancels the reload,   reset inside a long core reset, while the
+    lowers the held acknowledge, so the core              so the core comes out unconfigured                         acknowledge is held (Case G), and the
+    comes out configured with the shadows of                                                                         fault ``held_ack_survives_port_reset``;
+    the withdrawn update, and a scan exit or a                                                                       four-state check (r38)
+    four-state start leaves it unknown
+45  A core that reloads an update after its     moderate  The reset rows, ``CONFIGURED`` and the row of a west       bench sequences of a core reset in each
+    reset reports ``CONFIGURED`` with no                  sample after ``rst_core_n`` name the reload, and the       phase of the handshake, and the sweep of
+    update since the reset, against four                  shadows cross qualified by the request or the held         ``make update-handshake`` (r38)
+    statements, and the shadows cross with the            acknowledge
+    request already low
+46  ``UPDATE`` within ten ``clk_cfg`` cycles    moderate  The bound holds while the core is out of reset with its    ``make update-handshake`` checks the bound
+    while off is false during a core reset,               clocks running and reports transmit off                    for one write of ``TX_ENABLE`` and
+    the controller's hold or with a stopped                                                                          ``UPDATE`` (r38); not tested in a reset
+    clock
+47  The clock-stop rule leaves a port reset     moderate  The selected source runs while either pin is low and       not tested
+    with a held acknowledge waiting for a                 while ``UPDATE`` reads 1, both sources while an update
+    stopped clock, and a switch's start unseen            with a new ``RATE`` is in flight
+    by the port
+48  Rewriting a table word while ``TX_ACTIVE``  moderate  A word is rewritten only while ``TX_ENABLE`` is 0 and      not tested
+    reads 0 is unsafe after a write of                    ``TX_ACTIVE``, read after the write that cleared it,
+    ``TX_ENABLE`` and ``UPDATE``, which starts            reads 0
+    transmission a little later
+49  An ``UPDATE`` taken just after              moderate  The update is carried out if the core reports transmit     not tested
+    ``rst_cfg_n`` falls is not carried out                off, and withdrawn while it transmits or drains
+    while the core drains, against "if the
+    core is not transmitting"
+50  Edge counts of the port reset, the rate     moderate  Each count gives the edge one later where the              ``make update-handshake`` with either
+    select and the releases assume that no                synchronizer resolves late; the times stand                synchronizer of one write late (r38); not
+    synchronizer resolves late                                                                                       tested for the resets
+51  ``RATE`` both held as a shadow and          moderate  ``RATE`` follows the current rate while either side is in  not tested during the reset
+    following the current rate during a core              reset, even while the other shadows are held
+    reset with an update in flight
+52  "No reset creates or drops a request"       minor     No reset creates a request, and only the port's reset      statement only
+    against the port's reset withdrawing one              withdraws one
+53  The enable's delay was missing from         minor     ``CONTROL.TX_ENABLE`` names the exception, for a change    one write of ``TX_ENABLE`` and ``UPDATE``
+    ``CONTROL.TX_ENABLE``, and an enable                  from 0 to 1 only, and the four edges count from the        in the bench and in ``make
+    already set must not dip                              delayed cycle                                              update-handshake`` (r38)
+==  ==========================================  ========  =========================================================  ==========================================

@@ -60,7 +60,8 @@ A write takes effect at the edge that samples it. ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata`` must be stable while ``cfg_req`` is high.
 The port's reset passes a two-flip-flop synchronizer, so a request is still
 taken at the first and at the second ``clk_cfg`` edge after ``rst_cfg_n``
-falls. From the third edge, while the pin is low, and after its release
+falls, and at the third where the synchronizer resolves late. From the third
+edge (then the fourth), while the pin is low, and after its release
 until the port has restored its shadows, ``cfg_ack`` stays low and no request
 is taken.
 
@@ -88,7 +89,9 @@ Address      Name         Access  Reset             Fields
 At ``TAPS`` = 5 the ``ID`` reads ``0xCFD0_0105`` and ``ENABLE`` resets to
 ``0x001F_1F03``. Tap enable bits at or above ``TAPS`` are reserved.
 
-``CONTROL.TX_ENABLE`` is passed straight to the core. Writing 1 to
+``CONTROL.TX_ENABLE`` is passed straight to the core, except that a write
+that changes it from 0 to 1 and starts an update raises it one ``clk_cfg``
+cycle after the request. Writing 1 to
 ``CONTROL.UPDATE`` requests an update. The bit reads as 1 until the update's
 handshake has completed, and writing 0 to it has no effect.
 
@@ -102,7 +105,8 @@ Bit    Name                Meaning
 1      ``UPDATE_BUSY``     an update request is in flight
 2      ``RATE_NARROW``     the clocks run at the narrow rate
 3      ``CORE_RESET``      the core is in reset
-4      ``CONFIGURED``      the core has completed an update since its last reset
+4      ``CONFIGURED``      the core has completed an update since its last reset, or has
+                           reloaded one that was in flight at that reset
 =====  ==================  ======================================================
 
 ``ENABLE``, ``SLEW``, ``DELAY`` and ``RATE`` are shadow registers. The core
@@ -155,8 +159,9 @@ transmit is off                                           set while an update is
 reports off                                               can start, because neither runs unless transmit is off
 table word written while the datapath reads it            the macro does not define a read of the word on the
                                                           edge that writes it, so that read can return any data;
-                                                          a host rewrites a word only while ``TX_ACTIVE`` reads
-                                                          0, when no read reaches an east output
+                                                          a host rewrites a word only while ``TX_ENABLE`` is 0
+                                                          and ``TX_ACTIVE``, read after the write that cleared
+                                                          it, reads 0, when no read reaches an east output
 high half written with no low half since reset            the low half is zero
 ``RATE`` written while transmit is on                     nothing until an update, which then waits for transmit
                                                           off and switches before acknowledging
@@ -167,7 +172,8 @@ acknowledge has fallen                                    reset, without the rat
 ``rst_core_n`` alone while a rate change waits            the rate does not change; ``RATE`` follows the current
                                                           rate while the port sees the core in reset
 ``RATE`` written while either side is in reset, up to     acknowledged with no effect; ``RATE`` reads the current
-two ``clk_cfg`` edges after the core leaves reset          rate, and a later write is kept
+two ``clk_cfg`` edges after the core leaves reset (three   rate, also while an update holds the other shadows,
+where the synchronizer resolves late)                     and a later write is kept
 ``rst_core_n`` alone during a rate switch                 the switch completes at the requested rate; after its
                                                           reset the core carries out the kept request without its
                                                           rate select and acknowledges it
@@ -181,7 +187,7 @@ update requested while the level is still falling         the update waits for t
                                                           after the level has reached zero
 a request at the first or the second ``clk_cfg``          taken and acknowledged as usual; a shadow write is undone
 edge after ``rst_cfg_n`` falls                            by the restore; an ``UPDATE`` is carried out with the
-                                                          shadows as they stood if the core is not transmitting,
+                                                          shadows as they stood if the core reports transmit off,
                                                           and is withdrawn by the port's reset otherwise
 a request held high from the release of ``rst_cfg_n``     not taken until the shadows are restored, so
                                                           ``cfg_ack`` is held off; the restore takes the first edge
@@ -191,8 +197,9 @@ a request held high from the release of ``rst_cfg_n``     not taken until the sh
                                                           fourth ``clk_cfg`` edge after the pin rises
 a request held high from the release of ``rst_core_n``    taken at once, since the port is not in reset; an
 alone                                                     ``UPDATE`` is carried out when the core leaves reset
-a west sample in the first cycle after ``rst_core_n``     ignored: the core is unconfigured until an update
-rises
+a west sample in the first cycle after ``rst_core_n``     ignored: the core is unconfigured until an update, or
+rises                                                     until it reloads one that was in flight at the reset,
+                                                          and an update keeps it off until its acknowledge falls
 ========================================================  =====================================================
 
 Resets
@@ -201,12 +208,16 @@ Resets
 Each reset pin must be held low for at least 8 ``clk_cfg`` cycles (80 ns),
 alone or together. ``clk_cfg`` must run while either is low, and ``clk_wb``
 and ``clk_nb`` while both are low and until 12 ``clk_cfg`` cycles after both
-have risen. The selected source must also run while ``rst_core_n`` is low.
-Otherwise either source may stop and restart outside a rate switch, and the
-logic that it clocks holds its state meanwhile. The register port releases its reset two ``clk_cfg`` edges after
-``rst_cfg_n`` rises and takes requests once it has restored its shadows.
-After ``rst_core_n`` rises alone, the core leaves reset three datapath clock
-edges later and reports ``CONFIGURED`` low until the next update.
+have risen. The selected source must also run while either reset pin is low
+and while ``UPDATE`` reads 1, and both sources must run while ``UPDATE`` reads
+1 for an update whose ``RATE`` differs from the current rate. Otherwise
+either source may stop and restart, and the logic that it clocks holds its
+state meanwhile. The register port releases its reset two ``clk_cfg`` edges after
+``rst_cfg_n`` rises (three where its synchronizer resolves late) and takes
+requests once it has restored its shadows. After ``rst_core_n`` rises alone,
+the core leaves reset three datapath clock edges later (four where late) and
+reports ``CONFIGURED`` low until the next update, unless it reloads an update
+that was in flight at the reset.
 
 While both pins are low, the switch controller runs ``clk_wb`` on the
 datapath and egress clocks, so the core and egress resets act: the east

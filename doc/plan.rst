@@ -230,9 +230,10 @@ set, the core has been configured by an update since its last reset, and no
 rate switch is in progress. A write that sets or clears ``TX_ENABLE`` reaches
 the west registers at the fourth datapath edge after the ``clk_cfg`` edge
 that samples it, or at the fifth where its synchronizer resolves late, and
-the other conditions of transmission still apply. A write that sets
-``TX_ENABLE`` and starts an update raises the enable one ``clk_cfg`` cycle
-after the request, so the core always sees the request first. While it is not transmitting, west valids are
+the other conditions of transmission still apply. A write that changes
+``TX_ENABLE`` from 0 to 1 and starts an update raises the enable one
+``clk_cfg`` cycle after the request, so the core always sees the request
+first, and the four edges then count from that cycle. While it is not transmitting, west valids are
 ignored, and the slots accepted then carry a clear transmit flag. When
 transmission stops the core drains. It reports transmit off 128 cycles after
 the last cycle in which it transmitted or in which the limiter's level was
@@ -247,7 +248,8 @@ is a four-phase handshake: the register port raises the request, the core
 acts while the request is high and its acknowledge is low, raises its
 acknowledge, and the register port lowers the request and waits for the
 acknowledge to fall. The shadows are held from the request until the
-acknowledge has fallen. The core acts only while it reports transmit off. It
+acknowledge has fallen, ``RATE`` apart (see below). The core acts only while
+it reports transmit off. It
 then loads the settings, flushes the delay lines, clears the slew limiter's
 level, marks itself configured, and, where the rate select differs from the
 current rate, switches the clocks. It raises its acknowledge after the switch
@@ -261,18 +263,21 @@ time after the last transmitting cycle and before that fall, therefore has no
 effect until the update has completed, and the core then transmits with the
 new settings. The update starts when the core reports transmit off, as
 always. ``UPDATE`` reads 0 at most two ``clk_cfg`` edges after the
-acknowledge falls, while the first sample taken after it needs ``LATENCY``
+acknowledge falls (three where the synchronizer resolves late, still within
+two periods), while the first sample taken after it needs ``LATENCY``
 cycles (25.1 ns wide) to reach the east edge, so no east valid rises while
-``UPDATE`` still reads 1. While the core reports transmit off, ``UPDATE``
-reads 0 within ten ``clk_cfg`` cycles of the edge that samples the write, a
-rate switch included.
+``UPDATE`` still reads 1. While the core is out of reset with its clocks
+running and reports transmit off, ``UPDATE`` reads 0 within ten ``clk_cfg``
+cycles of the edge that samples the write, a rate switch included.
 
 A core reset does not end an update in flight. An acknowledge that is
 already high stays high through the reset, so the shadows stay held, and in
 the first cycle after the reset the core loads them again and marks itself
 configured, without a rate switch. A request that the core has not yet
 acknowledged is carried out after the reset as usual. Only the port's reset
-withdraws an update.
+withdraws an update. Seen in the core while the core is in reset, it lowers
+a held acknowledge and cancels the reload, so after both resets, or a port
+reset during a core reset, the core comes out unconfigured.
 
 The rate changes only through an update, only while the core is off, and
 only after the core has seen the request low once since its last reset. A
@@ -290,9 +295,11 @@ acknowledges it. Only the switch controller's own reset returns the rate
 request to wide, while the controller holds the core in reset.
 
 While either side is in reset, the rate select ``RATE`` follows the current
-rate, and a write to it is acknowledged and has no effect. The register port
+rate, even while an update in flight holds the other shadows, and a write to
+it is acknowledged and has no effect. The register port
 sees the core's reset through its status synchronizer, so this lasts until
-two ``clk_cfg`` edges after the core has left reset. The port also reads the
+two ``clk_cfg`` edges after the core has left reset (three where the
+synchronizer resolves late). The port also reads the
 core hold through a synchronizer of its own, so it sees the core in reset while
 the datapath clock is stopped. ``STATUS.CORE_RESET`` shows the same view.
 There is no reload after the reset, so a write accepted after both sides are
@@ -386,10 +393,12 @@ Reset             Effect
 ================  =============================================================================================
 ``rst_core_n``    West valids are ignored and east valids are low. Core settings return to their reset values,
                   the core is unconfigured and reports transmit off, the delay lines are flushed and the limiter
-                  level is zero. Transmission resumes only after the next update. The rate does not change.
-``rst_cfg_n``     ``cfg_ack`` stays low from the third ``clk_cfg`` edge after the pin falls. Registers return to
+                  level is zero. Transmission resumes only after the next update, or after the reload of an
+                  update in flight (section Transmit, updates and rate). The rate does not change.
+``rst_cfg_n``     ``cfg_ack`` stays low from the third ``clk_cfg`` edge after the pin falls, or the fourth where
+                  its synchronizer resolves late. Registers return to
                   their reset values, so transmit enable clears and the core drains and stops. An update request
-                  in flight is withdrawn at that third edge, the edge from which ``cfg_ack`` stays low. The
+                  in flight is withdrawn at that edge, the edge from which ``cfg_ack`` stays low. The
                   shadows return to their reset values once the core's acknowledge has been seen low, and the
                   rate select takes the current rate then. No request is taken until the shadows are restored.
 both              As both rows. During its reset the switch controller runs ``clk_wb`` on both trees, so the
@@ -402,12 +411,13 @@ covers the two-flip-flop synchronizers in every domain, the status
 synchronizers between the domains and the withdrawal of an update request.
 
 The port's reset passes its own synchronizer, so a request is still taken at
-the first and the second ``clk_cfg`` edge after ``rst_cfg_n`` falls, and
-acknowledged as usual. A shadow write taken then is undone by the restore that
+the first and the second ``clk_cfg`` edge after ``rst_cfg_n`` falls (and at
+the third where the synchronizer resolves late), and acknowledged as usual. A shadow write taken then is undone by the restore that
 the reset starts. An ``UPDATE`` taken then reaches the core before the port's
 reset status does. The core carries it out with the shadows as they stood if
-it is not transmitting, a rate switch included, and ``CONFIGURED`` shows it.
-If the core is transmitting, the port's reset withdraws the request, as it
+it reports transmit off, a rate switch included, and ``CONFIGURED`` shows it.
+If the core is transmitting or still draining, the port's reset withdraws the
+request, as it
 withdraws any request that it finds pending. The core's settings are loaded
 only as a whole, so either outcome leaves a consistent core, and a host must
 in any case write every shadow and update again after a port reset.
@@ -451,7 +461,7 @@ core hold covers the clock's restart after the reset, and scan exit, where
 the chains may leave any state in the controller.
 
 Each side's reset reaches the other through a status synchronizer, so no
-reset creates or drops an update request.
+reset creates an update request, and only the port's reset withdraws one.
 
 Proof of the clock switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,6 +552,7 @@ rate request and each source's enable to the controller domains   two-flip-flop 
 controller reset from ``clk_cfg`` to the controller domains        reset synchronizer
 core hold to the core's rate request                              two-flip-flop synchronizer
 shadow settings into the core                                     qualified by the update request
+                                                                  or the held acknowledge
 reset pins into each domain                                       reset synchronizer
 table macros, written on ``clk_cfg``, read on the datapath clock  inside the macro
 ================================================================  ===============================
