@@ -231,7 +231,7 @@ needs = ["build/colfax_dpd/eco/eco.log", "build/colfax_dpd/final/final.log", "bu
 name = "narrow_hold_negative"
 build = "python3 tests/faults/narrow_hold_negative.py build/colfax_dpd/final/final.log"
 command = "make flow-gate"
-says = "narrow ff setup"
+says = "hold -3.0 ps, not listed as pending"
 needs = ["build/colfax_dpd/eco/eco.log", "build/colfax_dpd/final/final.log", "build/colfax_dpd/final/colfax_dpd.odb"]
 
 [[fault]]
