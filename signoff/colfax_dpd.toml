@@ -165,6 +165,19 @@ patch = "tests/faults/transmit_flag_early.patch"
 command = "make bench-seeds BENCH_SEEDS_LAST=1"
 says = "bench seeds: FAIL"
 
+# the mend of release 3.1 taken out: caught by the core-reset runs of the bench (Case E)
+[[fault]]
+name = "core_reset_drops_update"
+patch = "tests/faults/core_reset_drops_update.patch"
+fails = "bench"
+
+# the mend of release 3.1 taken out: seen only with a late request synchronizer, so by the own check
+[[fault]]
+name = "enable_with_request"
+patch = "tests/faults/enable_with_request.patch"
+command = "make update-handshake"
+says = "update handshake: FAIL"
+
 # caught by the sequences switch_at_drain (rates run) and ack_at_drain (narrow run), which place a switch's start just before a clk_cfg edge
 [[fault]]
 name = "update_ack_early"
