@@ -59,6 +59,8 @@ r37  a990539  release 3.0, clone (SS)         +45.4     0         +35.4      -- 
 r37  a990539  release 3.0, clone (FF)         +231.2    0         +10.6      --        0    89,920  12,185
 r38  5ab175a  3.1 sign-off (SS)               +47.0     0         +34.3      --        0    89,474  12,112
 r38  5ab175a  3.1 sign-off (FF)               +217.6    0         +11.7      --        0    89,474  12,112
+r39  7596b41  release 3.1, clone (SS)         +47.0     0         +34.3      --        0    89,474  12,112
+r39  7596b41  release 3.1, clone (FF)         +217.6    0         +11.7      --        0    89,474  12,112
 ===  =======  ==============================  ========  ========  =========  ========  ===  ======  ==========
 
 Rows up to r03 are the flow's own timing with ideal clocks before the clock
@@ -115,4 +117,5 @@ Record                                    Subject
 ``r36_release_3_0_clock_stage.rst``       the 3.0 clock stage revised: causes of the insertion miss, trials, the layout that meets the goals, sign-off
 ``r37_release_3_0.rst``                   release 3.0 with the revised clock stage from a fresh clone: make signoff under the release bars, CI
 ``r38_release_3_1.rst``                   release 3.1: the update handshake mended and tested, the flow gate, the new layout and its sign-off
+``r39_release_3_1.rst``                   release 3.1 from a fresh clone: make signoff under the release bars, CI
 ========================================  ===============================================================

@@ -11,59 +11,63 @@ about 90,000 placed cells and 44 register-file macros, in a 275.4 x 137.7 um
 outline. Each gain macro's read clock and each table macro's write clock has
 its own clock gate, so a macro is clocked only when it is read or written.
 
-![Final layout of release 3.0](doc/images/colfax_dpd_final.png)
+![Final layout of release 3.1](doc/images/colfax_dpd_final.png)
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 is a new base layout of the block with a clock distribution
-designed from the floorplan and built by script (specification, section Clock
-distribution): a top tree from each scan mux through matched branches to one
-driver in each of six regions, one gate per region for each band, every leaf
-tree below exactly one gate-level cell placed at the centre of its sinks, a
-trim of the leaf trees to one common latency below the region drivers, and
-designed stages that let the table and delay-line clocks lead their address
-registers by about 15 ps. Function, registers, latency, die, rows, pins, pin
-order and macro places are those of release 2.1, whose change to the bank
-read gates the sources now hold, and the abstract keeps 2.1's size and every
-pin.
+The clock distribution is designed from the floorplan and built by script
+(specification, section Clock distribution): a top tree from each scan mux
+through matched branches to one driver in each of six regions, one gate per
+region for each band, every leaf tree below exactly one gate-level cell
+placed at the centre of its sinks, a trim of the leaf trees to one common
+latency below the region drivers, and designed stages that let the table and
+delay-line clocks lead their address registers by about 15 ps.
 
-The layout meets every goal of release 3.0 and every target of the
-specification (run r36). From a fresh clone, `make signoff
+Release 3.1 mends two faults of the update handshake of release 3.0. A core
+reset while an update is in flight, until the core's acknowledge has fallen,
+keeps the update, which the core carries out after its reset. A write that
+sets `TX_ENABLE` and `UPDATE` together runs the update first, whichever of
+the core's synchronizers resolves first (interface, section Requests that
+meet). The CI flow gate reads the router violations of the last detailed
+route of the layout that reaches the final stage, and the slack of all three
+modes on extracted wires. The layout is a new run of the 3.0 flow on the
+mended sources. Its registers apart from the two new ones, latency, die,
+rows, pins, pin order and macro places are those of 3.0, and the abstract
+keeps 3.0's size and every pin.
+
+The layout meets every target of the specification and every goal that
+release 3.0 set (run r38). From a fresh clone, `make signoff
 SIGNOFF_FLAGS=--release` gives `SIGNOFF PASS` from the sign-off command under
 the release bars, with nothing open in `signoff/pending`, and every own check
-and the views' checks pass (run r37).
-
-The first 3.0 layout (run r34) missed the insertion goal at 368.0 ps; run r36
-gives the causes and the changes of the clock stage that brought it to
-353.8 ps.
+and the views' checks pass (run r39).
 
 A picture of the clock trees over the floorplan, made by `make clock-picture`
 from the final DEF, stands beside the layout picture in `doc/images/`.
 
-| Target | 3.0 goal | 2.1 figure (run) | 3.0 figure | Run, commit |
-|---|---|---|---|---|
-| Insertion, either clock pin to any sink, SS | <= 360 ps (target 380) | 370.0 ps wide, 373.4 narrow (r30) | 353.8 ps wide, 352.8 narrow | r36, 6e7600a |
-| Skew, datapath with egress, SS | <= 45 ps (target 60) | 55.9 ps wide, 55.7 narrow (r30) | 40.4 ps wide and narrow | r36, 6e7600a |
-| Skew, `clk_cfg`, SS | <= 45 ps | 24.3 ps (r30) | 18.4 ps | r36, 6e7600a |
-| Clock slew at every pin of every tree, every mode at SS, TT, FF | <= 116 ps | 116.4 ps at SS (measured in this release's check) | 80.3 ps at SS, 76.9 TT, 76.3 FF | r36, 6e7600a |
-| Setup, wide at SS, 5% OCV, 20 ps uncertainty | >= +30 ps | +28.5 ps (r30) | +45.4 ps (TT +188.1, FF +231.2); narrow +193.2, shift +510.5 at SS | r36, 6e7600a |
-| Hold, every mode at SS, TT, FF | >= 6 ps | +10.8 ps at FF (r30) | +10.6 ps at FF, +20.0 at TT, +24.4 at SS | r36, 6e7600a |
-| Power at the workload, TT (estimate) | <= 216.7 mW | 204.3 mW (r30) | 205.6 mW | r36, 6e7600a |
-| SLVT share | <= 35% | 17.6% (r30) | 22.3% | r36, 6e7600a |
-| Static IR drop per rail (estimate) | <= 2% | 1.75% (r30) | 1.75% (12.3 mV) | r36, 6e7600a |
-| Throughput and latency | 1474.56 MS/s a band, 37 cycles at both rates | met (r30) | 1474.6 MS/s, 37 wide and narrow | r36, 6e7600a |
-| Outline, pins, pin order, macro places | equal to 2.1's | 275.40 x 137.70 um | equal (floorplan check against 1.1's committed view, 262 pins; abstract and 260 pins identical to 2.1's views) | r36, 6e7600a |
-| Bench, coverage, mutants, faults | every run passes, bars of the limits | 18 of 18 (r30) | 18 of 18; coverage and mutants pass; faults 23 of 23 | r36, 6e7600a |
-| Equivalence, final netlist equal to the RTL | proved | proved (r30) | proved, with the ten band gate copies folded into their gates | r36, 6e7600a |
-| Bank-gate enable setup slack | >= 100 ps | 107.8 ps (r32) | 141.6 ps | r36, 6e7600a |
-| DRC, LVS, routing | clean | clean (r30) | clean, 0 router violations | r36, 6e7600a |
-| Second netlist (sources without the 2.1 change), same flow | clock goals | -- | 353.1 ps, skew 41.3 ps (narrow 352.1, 41.3) | r36, 6e7600a |
+| Target | Goal | 3.0 figure (run r36) | 3.1 figure (run r38) |
+|---|---|---|---|
+| Insertion, either clock pin to any sink, SS | <= 360 ps (target 380) | 353.8 ps wide, 352.8 narrow | 351.8 ps wide, 350.6 narrow |
+| Skew, datapath with egress, SS | <= 45 ps (target 60) | 40.4 ps wide and narrow | 44.7 ps wide and narrow |
+| Skew, `clk_cfg`, SS | <= 45 ps | 18.4 ps | 23.2 ps |
+| Clock slew at every pin of every tree, every mode at SS, TT, FF | <= 116 ps | 80.3 ps at SS, 76.9 TT, 76.3 FF | 82.9 ps at SS, 79.5 TT, 79.0 FF |
+| Setup, wide at SS, 5% OCV, 20 ps uncertainty | >= +30 ps | +45.4 ps (TT +188.1, FF +231.2); narrow +193.2, shift +510.5 at SS | +47.0 ps (TT +163.8, FF +217.6); narrow +178.4, shift +511.9 at SS |
+| Hold, every mode at SS, TT, FF | >= 6 ps | +10.6 ps at FF, +20.0 at TT, +24.4 at SS | +11.7 ps at FF, +20.9 at TT, +34.3 at SS |
+| Power at the workload, TT (estimate) | <= 216.7 mW | 205.6 mW | 205.4 mW |
+| SLVT share | <= 35% | 22.3% | 19.7% |
+| Static IR drop per rail (estimate) | <= 2% | 1.75% (12.3 mV) | 1.75% (12.3 mV) |
+| Throughput and latency | 1474.56 MS/s a band, 37 cycles at both rates | 1474.6 MS/s, 37 wide and narrow | 1474.6 MS/s, 37 wide and narrow |
+| Outline, pins, pin order, macro places | equal to 3.0's | equal to 2.1's | equal (floorplan check against 1.1's committed view, 262 pins; abstract and 260 pins identical to 3.0's views) |
+| Bench, coverage, mutants, faults | every run passes, bars of the limits | 18 of 18; coverage and mutants pass; faults 23 of 23 | 18 of 18 (12 runs); coverage 99.5% of lines, 99.4% of branches; mutants 29 of 30 and 18 of 20; faults 29 of 29 (r39) |
+| Update handshake, own check | a core reset at every offset until the acknowledge falls, and one write of `TX_ENABLE` and `UPDATE` with either synchronizer late, at `TAPS` = 5 and 2 | fails (run r38) | passes, 36 runs in both simulators |
+| Equivalence, final netlist equal to the RTL | proved | proved | proved, with the ten band gate copies folded into their gates |
+| Bank-gate enable setup slack | >= 100 ps | 141.6 ps | 143.6 ps |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean, 0 router violations after the last detailed route |
+| Second netlist (sources without the 2.1 change), same flow | clock goals | 353.1 ps, skew 41.3 ps | 350.8 ps, skew 40.4 ps (narrow 349.8, 40.4; r39) |
 
-Run r36 is the 3.0 layout and its sign-off, and run r37 the release run from
-a fresh clone of commit a990539, whose layout and abstract are byte-identical
-to r36's. Runs r33 to r35 are the first distributions and the first 3.0
-layout. Releases 1.0 to 2.1 are in
-`doc/release_notes.rst`; 2.0 and 2.1 rebuild from commit 2dca7c9.
+Run r38 is the 3.1 layout and its sign-off, and run r39 the release run from
+a fresh clone of commit 7596b41, whose layout and abstract are byte-identical
+to r38's. Releases 1.0 to 3.0 are in `doc/release_notes.rst`; 2.0 and
+2.1 rebuild from commit 2dca7c9, and 3.0 from commit 91e8ae4.
 
 ## Building and checking
 
@@ -75,7 +79,7 @@ it runs, Verilator, OpenROAD and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the early sign-off run on the placed layout and the clock-switch proof, beside the flow at full size to the final GDS, the floorplan checks (against the targets and against 1.1's committed view), the flow gate (placement, supplies, unrouted nets, the router violations left by the last detailed route of the layout that reaches the final stage, and setup and hold in all three modes on extracted wires, each failing unless `signoff/pending` lists it) and the equivalence check |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the early sign-off run on the placed layout, the clock-switch proof and the update handshake check, beside the flow at full size to the final GDS, the floorplan checks (against the targets and against 1.1's committed view), the flow gate (placement, supplies, unrouted nets, the router violations left by the last detailed route of the layout that reaches the final stage, and setup and hold in all three modes on extracted wires, each failing unless `signoff/pending` lists it) and the equivalence check |
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make bench-seeds` | every bench run at seeds 0 to 60 in the simulator and in Verilator (1,464 runs, one of the own checks) |
 | `make place`, `make final` | the flow to placement, or to the final GDS; a stage is redone only when its inputs' content changes |
@@ -86,7 +90,7 @@ it runs, Verilator, OpenROAD and KLayout.
 | `make clock-switch-proof` | the formal proof of the clock-switch controller and its two muxes at RTL, and the miters of its fault classes |
 | `make views`, `make check-views` | the hand-off views (GDS, LEF, a Liberty model of wide and narrow mode at SS, TT and FF and of shift mode at SS and FF, netlist, SPEF, mode SDCs, pin order) and their checks against the layout's own timing |
 | `make flat-top` | the wide and narrow models at SS, TT and FF timed inside a test top against the routed netlist timed flat in it; every port bit's setup and hold slack must agree within 3 ps |
-| `make compare-views RELEASED_VIEW_DIR=DIR` | the views against those of release 2.1, built from its commit: abstract size and pins, pin order, and every Liberty value that moved, each with its cause (`doc/view_changes_3_0.txt`) |
+| `make compare-views RELEASED_VIEW_DIR=DIR` | the views against those of release 3.0, built from its commit: abstract size and pins, pin order, and every Liberty value that moved, each with its cause (`doc/view_changes_3_1.txt`) |
 | `make clock-latency`, `make doc-tables` | tables of the clock latency of every tree per mode and corner and of the scan chains, and their copies in `doc/tables/` for the integration notes |
 | `make clock-picture`, `make doc-images` | the picture of the clock trees over the floorplan, and the copies of the layout pictures in `doc/images/` |
 | `make clock-switch`, `make xcheck`, `make table-clocks`, `make update-handshake`, `make enable-slack`, `make scan-sim`, `make check-slvt`, `make check-floorplan`, `make check-release-floorplan`, `make equiv` | the project's other own checks of what the sign-off command does not measure |
@@ -103,13 +107,15 @@ test enable and clock root (`tools/README.rst` gives why).
 
 The clock stage trims the leaf trees by whole steps of a BUFx2 (18 ps)
 measured on placement estimates, and the tree builder's tap leaf trees spread
-over some 20 ps, so the datapath tree spans 313 to 354 ps at SS (run r36);
-the goals leave 6 ps of insertion and 4.6 ps of skew. The read-clock leads of
-the gain macros land at 9.1 to 18.3 ps by bank on the routed layout (12.6 to
-15.7 ps by tap) against the 15 ps of the specification, and those of the
-delay lines at 7.7 to 16.9 ps on the clock stage's estimates. The top tree
-and the gate level take up to 11 and 12 ps more than their budgets, which the
-leaf trees make up.
+over some 20 ps, so the datapath tree spans 307.1 to 351.8 ps at SS (run r38);
+the goals leave 8.2 ps of insertion and only 0.3 ps of skew. The earliest
+sinks are those on the ungated datapath clock below the wide mux gate, and
+the latest are tap A4's registers. The read-clock leads of the gain macros
+come out 9.3 to 17.4 ps by bank on the clock stage's estimates against the
+15 ps of the specification, and those of the delay lines 12.3 to 17.7 ps;
+they were not measured on the routed layout of this release. The top tree
+and the gate level take more than their budgets, which the leaf trees make
+up.
 
 The equivalence of the ten band gate copies rests on the project's fold
 before the proof, a structural check of cell, enable, test enable and clock
@@ -138,7 +144,17 @@ update-handshake` sees the order, with the request's synchronizer made to
 resolve one edge late. A core reset whose pin falls just after the port has
 lowered its request can still act after the acknowledge has fallen, which
 leaves the core unconfigured while `UPDATE` reads 0, and the bench accepts
-either outcome there.
+either outcome there. The models accept a core that acts up to about 21
+datapath edges after the write and a reset that acts one to five edges after
+the pin, so the sweeps also hold the design to bounds taken from the bench's
+own clock edges (the port lowering its request 30 ns after the write, 40 ns
+with a rate change), which the test does not observe. After a port pulse
+inside a core reset the bench models the switch controller's reset only by
+the return to the wide rate, not by its 32-cycle hold. The seventh review's
+findings on stopped clocks, table rewrites, an `UPDATE` taken at a port
+reset during a drain, late synchronizers in the resets and `RATE` during a
+core reset are mended in the documents and have no test (design review,
+section Seventh review).
 
 Control survivor 109 of the 2.1 draw (the settings block's switching flag
 never set) acknowledges in the same cycle as the design. It repeats the
@@ -149,7 +165,11 @@ Survivor 10 of the same draw, the shaping table's write-gate enable stuck at
 it; the own table clock check fails on it in every run, with write edges
 without a table write (`tests/cases/shaping_write_gate_always_on.patch`, run
 r36). The sign-off command's mutant check counts it as a survivor all the
-same, since it runs the bench alone.
+same, since it runs the bench alone. In the draw of release 3.1 (run r38)
+the survivors are 10 (all), which is this mutant, and 90 and 96 (control),
+both in the clock-switch controller. The clock-switch proof fails on 90 and
+finds 96 equal from every state in which both counts have the same steps
+left (specification, section Proof of the clock switch).
 
 The clock-switch proof leaves out metastability and delays, and it needs
 `clk_cfg` well below the sources for the reset's end state (a ratio of about
@@ -164,7 +184,7 @@ review beyond the sign-off checks.
 
 ## Documents
 
-Releases 1.0 to 2.1, with their commits, figures, changes for integration
+Releases 1.0 to 3.0, with their commits, figures, changes for integration
 and the way to rebuild each, are in `doc/release_notes.rst`. The runs and
 their records are listed in `runs/README.rst`.
 
@@ -174,7 +194,7 @@ their records are listed in `runs/README.rst`.
 | `doc/interface.rst` | ports, register-port protocol, register map and requests that meet |
 | `doc/integration.rst` | views, pins, supplies, clock latencies and port budgets for the chip team |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
-| `doc/release_notes.rst` | releases 1.0 to 2.1 |
-| `doc/view_changes_3_0.txt` | the causes of the timing models' changes against 2.1 |
+| `doc/release_notes.rst` | releases 1.0 to 3.0 |
+| `doc/view_changes_3_1.txt` | the causes of the timing models' changes against 3.0 |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 | `tools/README.rst` | the programs, their versions and the step that each one runs |
