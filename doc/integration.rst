@@ -456,8 +456,8 @@ from run r36 (release notes, section Release 3.0) and the 3.1 figures from
 run r38.
 
 The update handshake changes as the interface description gives it: a core
-reset while an update is in flight keeps the update, which the core carries
-out after its reset, and a write that changes ``TX_ENABLE`` from 0 to 1 and
+reset that the core enters before its acknowledge of an update falls keeps
+the update, which the core carries out after its reset, and a write that changes ``TX_ENABLE`` from 0 to 1 and
 sets ``UPDATE`` runs the update first. A host that rewrote its settings
 after every core reset still may, and one that wrote ``TX_ENABLE`` and
 ``UPDATE`` together now gets the new settings in every case.

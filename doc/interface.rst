@@ -165,8 +165,12 @@ table word written while the datapath reads it            the macro does not def
 high half written with no low half since reset            the low half is zero
 ``RATE`` written while transmit is on                     nothing until an update, which then waits for transmit
                                                           off and switches before acknowledging
-``rst_core_n`` alone during an update, until the core's   the request is kept; the core carries it out after its
-acknowledge has fallen                                    reset, without the rate select if it was already high
+``rst_core_n`` alone during an update, where the core     the request is kept; the core carries it out after its
+enters reset (within three datapath edges of the pin)     reset, without the rate select if it was already high
+before its acknowledge falls
+``rst_core_n`` alone, where the core enters reset at or   the update has completed; the core comes out
+after the datapath edge at which its acknowledge falls    unconfigured and ``UPDATE`` reads 0, so
+                                                          ``CONFIGURED`` reads 0 until the next update
 ``rst_cfg_n`` alone during an update                      the request is withdrawn; an update that the core had
                                                           already started completes
 ``rst_core_n`` alone while a rate change waits            the rate does not change; ``RATE`` follows the current

@@ -24,8 +24,8 @@ latency below the region drivers, and designed stages that let the table and
 delay-line clocks lead their address registers by about 15 ps.
 
 Release 3.1 mends two faults of the update handshake of release 3.0. A core
-reset while an update is in flight, until the core's acknowledge has fallen,
-keeps the update, which the core carries out after its reset. A write that
+reset that the core enters before its acknowledge of an update falls keeps
+the update, which the core carries out after its reset. A write that
 sets `TX_ENABLE` and `UPDATE` together runs the update first, whichever of
 the core's synchronizers resolves first (interface, section Requests that
 meet). The CI flow gate reads the router violations of the last detailed
@@ -141,14 +141,17 @@ A write that sets `TX_ENABLE` and `UPDATE` together raises the enable one
 core at one edge in a zero-delay simulation, so the bench of the sign-off
 command passes the RTL of 91e8ae4, which lacks it. Only `make
 update-handshake` sees the order, with the request's synchronizer made to
-resolve one edge late. A core reset whose pin falls just after the port has
-lowered its request can still act after the acknowledge has fallen, which
-leaves the core unconfigured while `UPDATE` reads 0, and the bench accepts
-either outcome there. The models accept a core that acts up to about 21
-datapath edges after the write and a reset that acts one to five edges after
-the pin, so the sweeps also hold the design to bounds taken from the bench's
-own clock edges (the port lowering its request 30 ns after the write, 40 ns
-with a rate change), which the test does not observe. After a port pulse
+resolve one edge late. The acknowledge is not seen at the pins, so that
+check's core-reset sweep requires the update kept where a datapath edge
+comes between the pin's fall and the port's lowering of its request,
+requires it completed where the pin falls after the second datapath edge
+that follows that (one `clk_cfg` period later with a rate change), and
+accepts either outcome between, where the core's acknowledge falls. The
+models accept a core that acts up to about 21 datapath edges after the write
+and a reset that acts one to five edges after the pin, so the sweeps also
+hold the design to bounds taken from the bench's own clock edges (the port
+lowering its request 30 ns after the write, 40 ns with a rate change), which
+the test does not observe. After a port pulse
 inside a core reset the bench models the switch controller's reset only by
 the return to the wide rate, not by its 32-cycle hold. The seventh review's
 findings on stopped clocks, table rewrites, an `UPDATE` taken at a port
